@@ -1,0 +1,187 @@
+=============
+Design review
+=============
+
+Before design work began, the plan was checked by working concrete cases through it step
+by step: area and pin counts against the floorplan, timing budgets across boundaries and
+corners, the clock and power plans, and the hazards of the design. Each finding below
+gives the case that failed, its severity, the change made to the plan or the reason for
+none, and the bench run or flow run that covers it. Bench runs are named by their
+``+test`` argument.
+
+.. list-table:: Findings on the plan
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - With the write pointer at 300 and the read pointer at 296, a camera reset clears
+       the Gray write pointer, and the core side sees up to 728 beats and replays stale
+       ones, ``pix_sof`` included. A core reset alone left the camera side filling a
+       buffer with no reader, and the ring node passed accesses into a core in reset.
+     - Serious
+     - Each reset is synchronized into each domain that it clears. Either pixel-side
+       reset clears both pointers and both synchronized copies, beats drop until both
+       sides are released, and the ring node refuses accesses during a core reset.
+     - ``resets_alone``, ``resets_min``
+   * - R2
+     - An image-only run, a full run with no pair and a run with a broken frame did not
+       raise ``seq_done``. ``seq_busy`` stayed high until a core reset and the
+       ingest figure could not be taken.
+     - Serious
+     - ``seq_done`` ends each run that no core reset cuts short (F4), and ``seq_busy``
+       is 1 during and right after a core reset.
+     - ``run_ends``
+   * - R3
+     - With targets in rows 12 to 19 and a window over rows 0 to 19 at 50% loading,
+       about 32 moves put a second atom into a trap that already held one.
+     - Serious
+     - A source is loaded, inside the window and not a target. A target is in the map
+       and not loaded.
+     - ``masking``
+   * - R4
+     - A 512 x 256 frame that arrived during a solve kept its first 512 beats and lost
+       about 23,000, and the next run read its head and tail as one image.
+     - Serious
+     - The imager drains the buffer at all times. After a dropped beat all beats up to
+       the next ``pix_sof`` is discarded, and a broken frame ends its run with an error
+       status.
+     - ``frame_errors``
+   * - R5
+     - A 5 x 5 region of 2,700 counts sums to 67,500, is stored as 1,964 in 16 bits, and
+       a loaded site reads empty.
+     - Serious
+     - Regions are 1 to 4 pixels each way. A sum is then at most 65,520, and the fields
+       cannot express more.
+     - ``regions``
+   * - R6
+     - Sources (0, 1) and (2, 1) with targets (2, 1) and (2, 2) have two assignments of
+       cost 5, and the choice depended on whether an equal distance replaced the stored
+       one. A merge ordered by lane picked column 56 over column 1.
+     - Serious
+     - A distance is replaced only by a strictly smaller one, the merge compares
+       {distance, k, b}, rows go in list order and the sources are the rows when they
+       are no more than the targets. Columns beyond the count are masked.
+     - ``ties``
+   * - R7
+     - With the last region ending at line 253 of 256, the solve figure missed the
+       tail of the frame, and the ingest figure passed an imager losing one cycle per line
+       (3.969 true, 3.998 measured).
+     - Serious
+     - In each figure run the region of the last site row ends on the last line of the
+       frame, and
+       ``mv_ready`` is held high while the solve is measured.
+     - ``workload``, ``ingest``, with the geometry asserted by the bench
+   * - R8
+     - The ratio was applied to the core (2,105 x 1,504 um), which with the 35 um inset
+       gives a 2,175 x 1,574 um die, a ratio of 1.38.
+     - Serious
+     - The die is 1.4:1 and the core follows, about 2,190 x 1,564 um and
+       2,120 x 1,494 um at the estimate.
+     - Floorplan check (``make check-floorplan``), which reports the die ratio
+   * - R9
+     - Eight banks at a 267 um pitch needed 2,106 um against a 2,105 um core, with gaps
+       narrower than two halos. At N = 48 the core narrows to about 2,060 um.
+     - Serious
+     - The pitch is derived from the queried core with gaps of at least 20 um, the fit
+       is checked before the outline is frozen, and two facing rows of four are the
+       fallback.
+     - Floorplan check (``make check-floorplan``), with its bank gaps and its
+       keep-out check on the placed design
+   * - R10
+     - A macro address needs about 0.9 ns of hold at the slow corner, and one delay
+       cell covers it by only 10 to 40 ps before about 0.2 ns of clock derate.
+     - Serious
+     - About 1,200 hold cells are planned, two on most macro inputs, and the macro clock
+       pins hang on the register tree.
+     - Hold at both corners after the first clock tree, with the hold cells counted. Not
+       yet run.
+   * - R11
+     - A read-modify-write of the row table at the phase end, three cycles per step,
+       takes the worst solve to about 36,800 cycles.
+     - Serious
+     - The potential of a tree row stays in the lane registers of its column, and the
+       write-back takes one write per cycle and no read.
+     - ``worst_solve``, and the cycle count of the model
+   * - m1
+     - A bench that compared descriptors in order would fail a correct design, because
+       one move can end where another starts.
+     - Minor
+     - The descriptors of a run form a set, and the interface says that their order
+       carries no meaning.
+     - ``workload``
+   * - m2
+     - The west column leaves about 490 um between the bank row and the site tables.
+     - Minor
+     - The pixel pair sits high, which fixes the height of the pixel pins.
+     - Floorplan check (``make check-floorplan``)
+   * - m3
+     - The 2P 512x32 read takes 6.56 to 6.86 ns and leaves about 1.0 ns at 115 MHz.
+     - Minor
+     - Each read port is captured by a register at its pins, with no logic between.
+     - Setup at 115 MHz in the ECO sign-off
+   * - m4
+     - Buffer trees on ``scan_en`` and the resets at fanout 8 add about 2,500 to 3,000
+       cells.
+     - Minor
+     - They are counted outside the logic count, as the ``logic_cells`` figure of
+       sign-off does.
+     - Cell count of the first synthesis
+   * - m5
+     - The ECO keeps the locked setup uncertainty of 0.2727 ns, which is 3.14% of the
+       8.6957 ns period.
+     - Minor
+     - None needed, because it is stricter than 3%. The ECO configuration adds the
+       115 MHz period.
+     - ECO sign-off
+   * - n1
+     - The locked ceiling of 62,000 cells is twice the planned 31,000.
+     - Not changed
+     - Synthesis settings alone move the count by half. ``ASSIGN_SIZE`` holds the design
+       to 31,000.
+     - Cell count of the first synthesis
+
+Reading the plan against its hazards found four more cases.
+
+.. list-table:: Further findings
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - F1
+     - A reset from another domain, applied as an asynchronous clear, cleared flops that
+       the running core logic was sampling, and could cut an SRAM access in half.
+     - Serious
+     - The assertion is synchronized too and applied as a synchronous clear, a started
+       SRAM access finishes first, and the minimum reset is four periods of the slowest
+       clock cleared.
+     - ``resets_alone``, ``resets_min``
+   * - F2
+     - A response that the ring node sent as a new packet could collide with a packet
+       passing through the node.
+     - Serious
+     - The node does not originate packets. It returns each result by overwriting a later
+       fetch packet.
+     - ``ring``
+   * - F3
+     - A frame shorter than the programmed grid left the run waiting forever or mixed
+       the next frame into the map.
+     - Serious
+     - A ``pix_sof`` before the last site row, or a ``pix_eol`` before the last region
+       column, ends the run with an error status.
+     - ``frame_errors``
+   * - F4
+     - ``seq_done`` and the status were promised after a core reset, but the same reset
+       clears them.
+     - Serious
+     - A core reset ends a run without ``seq_done``, and the sequencer treats it as an
+       abort. STATUS.reset_occurred resets to 1 and is cleared over the ring.
+     - ``resets_alone``
