@@ -11,6 +11,9 @@ from ora_model import (GRID, Window, case_words, map_bit, map_from_sites, run, s
 
 CASE_FOLDER = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 
+# Assignment size of the design, ASSIGN_SIZE of ora_top
+DESIGN_SIZE = 48
+
 
 def all_sites():
     return [(row, col) for row in range(GRID) for col in range(GRID)]
@@ -43,13 +46,11 @@ def ties_lane(size):
     return map_from_sites([source]), map_from_sites(targets), Window()
 
 
-def rect_50(size):
-    if size < 50:
-        return None
+def rect_partial(size):
     generator = random.Random(50)
     window = Window(4, 27, 2, 29)
     inside = [site for site in all_sites() if window.contains(*site)]
-    sources = generator.sample(inside, 50)
+    sources = generator.sample(inside, size - 6)
     free = [site for site in all_sites() if site not in set(sources)]
     targets = generator.sample(free, 29)
     return map_from_sites(sources), map_from_sites(targets), window
@@ -93,7 +94,7 @@ def empty(size):
     return map_from_sites(atoms), map_from_sites(targets), Window(8, 15, 8, 15)
 
 
-CASES = [near_worst, ties_equal, ties_lane, rect_50, overflow, partly_loaded_targets, random_full, edge_window, empty]
+CASES = [near_worst, ties_equal, ties_lane, rect_partial, overflow, partly_loaded_targets, random_full, edge_window, empty]
 
 
 # Intent checks
@@ -126,8 +127,8 @@ def check_intent(name, occupancy, target_map, window, result, size):
         first, second = compaction.targets[1], compaction.targets[size - 8]
         assert site_cost(compaction.sources[0], first) == site_cost(compaction.sources[0], second)
         assert moves[0]["target"] == first and compaction.nc == size and not compaction.tgt_overflow
-    elif name == "rect_50":
-        assert compaction.nc == 50 and compaction.nr < 50
+    elif name == "rect_partial":
+        assert compaction.nc == size - 6 and compaction.nr < compaction.nc
     elif name == "overflow":
         assert compaction.src_overflow and compaction.tgt_overflow and compaction.nr == size
     elif name == "partly_loaded_targets":
@@ -153,7 +154,7 @@ def brute_force_total(result):
 
 def main():
     parser = argparse.ArgumentParser(description="Write the solve cases")
-    parser.add_argument("--size", type=int, default=64)
+    parser.add_argument("--size", type=int, default=DESIGN_SIZE)
     parser.add_argument("--out", default=CASE_FOLDER)
     arguments = parser.parse_args()
     os.makedirs(arguments.out, exist_ok=True)

@@ -305,11 +305,12 @@ def test_case_files():
         assert lines[-1] == "" and len(lines) == CASE_WORDS + 1
         assert all(len(line) == 8 and int(line, 16) >= 0 for line in lines[:-1])
         case = read_case(path)
-        result = run(case["occupancy"], case["target_map"], case["window"])
+        result = run(case["occupancy"], case["target_map"], case["window"], size=make_cases.DESIGN_SIZE)
         words = case_words(case["occupancy"], case["target_map"], case["window"], result)
         assert words == [int(line, 16) for line in lines[:-1]], path
-        assert case["row_steps"] <= 64 * 65 // 2
-    assert read_case(os.path.join(CASE_FOLDER, "near_worst.mem"))["row_steps"] == 2080
+        assert case["row_steps"] <= make_cases.DESIGN_SIZE * (make_cases.DESIGN_SIZE + 1) // 2
+    bound = make_cases.DESIGN_SIZE * (make_cases.DESIGN_SIZE + 1) // 2
+    assert read_case(os.path.join(CASE_FOLDER, "near_worst.mem"))["row_steps"] == bound
 
 
 TESTS = [value for name, value in list(globals().items()) if name.startswith("test_")]

@@ -3,7 +3,7 @@
 module ora_top
   import ora_pkg::*;
 #(
-  parameter int ASSIGN_SIZE = 64
+  parameter int ASSIGN_SIZE = 48
 ) (
   input  logic        clk_core,
   input  logic        rst_core_n,
