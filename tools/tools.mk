@@ -1,0 +1,48 @@
+# Tool commands of the build
+
+comma := ,
+space := $(subst ,, )
+
+# Run synthesis: $(1) netlist, $(2) log
+SYNTH_ENV = SYNTH_TOP=$(TOP) SYNTH_THREADS=$(THREADS) SYNTH_MACROS="$(MACROS)" SYNTH_ASSIGN_SIZE="$(ASSIGN_SIZE)" \
+  SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=$(SDC) SYNTH_SDC_DIR=$(SIGNOFF_SDC_DIR)
+
+define run_synthesis
+	mkdir -p $(dir $(1))
+	$(call timed,synthesis,$(SYNTH_ENV) SYNTH_OUT=$(abspath $(dir $(1))) SYNTH_NETLIST=$(abspath $(1)) \
+	  taskset -c $(CPUS) gatesyn tools/synth.tcl 2>&1 | tee $(2))
+endef
+
+# Run one router stage: $(1) script, $(2) log
+define run_router
+	$(call timed,$(notdir $(1)),$(FLOW_ENV) taskset -c $(CPUS) laypnr -exit $(1) 2>&1 | tee $(2))
+endef
+
+# Equivalence of a netlist of the flow against the RTL: $(1) netlist, $(2) folder
+# An x that the RTL leaves (a read past an array's end) may take any value only where the reference names one.
+define run_equivalence
+	rm -rf $(2)
+	mkdir -p $(2)/inputs
+	taskset -c $(CPUS) gatesyn ref --top $(TOP) $(if $(ASSIGN_SIZE),-G ASSIGN_SIZE=$(ASSIGN_SIZE)) \
+	  $(foreach macro,$(MACROS),--lib $(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib) \
+	  --lib $(CELL_LIB) --remove-port scan_out --findings $(2)/inputs/ref.findings \
+	  -o $(2)/inputs/ref.v $(RTL_FILES)
+	python3 tools/strip_ports.py $(1) $(2)/inputs/netlist.v scan_out
+	cp -r $(BUILD)/synth/stages $(2)/inputs/stages
+	sed -e 's|@TOP@|$(TOP)|g' -e 's|@CELL_LIB@|$(CELL_LIB)|g' \
+	  -e "s|@MACRO_LIBS@|$(subst $(space),$(comma) ,$(foreach macro,$(MACROS),'$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib'))|" \
+	  -e 's|@THREADS@|$(THREADS)|g' -e "s|@GOLDEN_X@|$$(grep -q '^x ' $(2)/inputs/ref.findings && echo dont_care || echo free)|" \
+	  tools/eqcheck.job > $(2)/job.yaml
+	cd "$$(realpath $(2))" && $(call timed,equivalence,taskset -c $(CPUS) eqcheck --config job.yaml 2>&1 | tee equivalence.log)
+endef
+
+.PHONY: equivalence ci-equivalence eqcheck ci-eqcheck
+equivalence: $(PLACED_NETLIST)
+	$(call run_equivalence,$(PLACED_NETLIST),$(BUILD)/equivalence/placed)
+
+ci-equivalence: $(CI_NETLIST)
+	$(call run_equivalence,$(CI_NETLIST),$(BUILD)/equivalence/global_place)
+
+eqcheck: equivalence
+
+ci-eqcheck: ci-equivalence
