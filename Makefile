@@ -1,0 +1,140 @@
+# Build of ora_top
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+TOP := ora_top
+THREADS ?= 8
+CPUS ?= 0-7
+# Trial assignment size; empty takes the RTL's own
+ASSIGN_SIZE ?=
+BUILD := build/flow
+SDC ?= constraints/ora_top.func.sdc
+SIGNOFF_SDC_DIR := /opt/signoff
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CELL_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+MACROS := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
+
+SYNTH_NETLIST := $(BUILD)/synth/$(TOP).synth.v
+FLOORPLAN_DB := $(BUILD)/floorplan/$(TOP).odb
+PDN_DB := $(BUILD)/pdn/$(TOP).odb
+GLOBAL_DB := $(BUILD)/global_place/$(TOP).odb
+SCAN_DB := $(BUILD)/scan/$(TOP).odb
+PLACED_DB := $(BUILD)/detail_place/$(TOP).odb
+CI_NETLIST := $(BUILD)/scan/$(TOP).v
+PLACED_NETLIST := $(BUILD)/detail_place/$(TOP).v
+FLOW_COMMON := flow/config.tcl flow/views.tcl
+FLOW_ENV = FLOW_BUILD=$(abspath $(BUILD)) FLOW_NETLIST=$(abspath $(SYNTH_NETLIST)) FLOW_SDC=$(abspath $(SDC)) \
+  THREADS=$(THREADS)
+
+# Run a command and add its wall time to the stage times: $(1) name, $(2) command
+timed = start=$$(date +%s); $(2); echo "$(1) $$(( $$(date +%s) - start )) s" >> $(abspath $(BUILD))/times.txt
+
+include tools/tools.mk
+
+.PHONY: synth floorplan pdn global-place scan-stitch place clock-tree route gds picture check-floorplan check-floorplan-mutants \
+  ci-flow ci-checks ci clean-flow
+
+# Synthesis and cell count
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(RTL_FILES) $(SDC) design.json tools/synth.tcl tools/tools.mk flow/count_cells.py
+	mkdir -p $(BUILD)
+	$(call run_synthesis,$@,$(BUILD)/synth/synth.log)
+	python3 flow/count_cells.py $@ --report $(BUILD)/synth/cells.txt
+
+# Floorplan, scan swap and power grid
+floorplan: $(FLOORPLAN_DB)
+
+$(FLOORPLAN_DB): $(SYNTH_NETLIST) flow/floorplan.tcl flow/floorplan.py flow/scan_swap.tcl $(FLOW_COMMON)
+	mkdir -p $(dir $@)
+	$(call run_router,flow/floorplan.tcl,$(dir $@)floorplan.log)
+
+pdn: $(PDN_DB)
+
+$(PDN_DB): $(FLOORPLAN_DB) flow/pdn.tcl $(FLOW_COMMON)
+	mkdir -p $(dir $@)
+	$(call run_router,flow/pdn.tcl,$(dir $@)pdn.log)
+
+# Global placement and scan stitching
+global-place: $(GLOBAL_DB)
+
+$(GLOBAL_DB): $(PDN_DB) flow/global_place.tcl $(FLOW_COMMON)
+	mkdir -p $(dir $@)
+	$(call run_router,flow/global_place.tcl,$(dir $@)global_place.log)
+
+scan-stitch: $(SCAN_DB)
+
+$(SCAN_DB) $(CI_NETLIST) &: $(GLOBAL_DB) flow/scan_stitch.tcl flow/scan_chains.py $(FLOW_COMMON)
+	mkdir -p $(dir $@)
+	$(call run_router,flow/scan_stitch.tcl,$(dir $@)scan_stitch.log)
+
+# Repair, detailed placement and placed timing
+place: $(PLACED_DB)
+
+$(PLACED_DB) $(PLACED_NETLIST) &: $(SCAN_DB) flow/detail_place.tcl flow/timing_report.tcl $(FLOW_COMMON)
+	mkdir -p $(dir $@)
+	$(call run_router,flow/detail_place.tcl,$(dir $@)detail_place.log)
+
+# Clock tree with setup and hold repair
+CTS_DB := $(BUILD)/clock_tree/$(TOP).odb
+
+clock-tree: $(CTS_DB)
+
+$(CTS_DB): $(PLACED_DB) flow/clock_tree.tcl flow/timing_report.tcl $(FLOW_COMMON)
+	mkdir -p $(dir $@)
+	$(call run_router,flow/clock_tree.tcl,$(dir $@)clock_tree.log)
+
+# Routing
+ROUTED_DB := $(BUILD)/route/$(TOP).odb
+
+route: $(ROUTED_DB)
+
+$(ROUTED_DB): $(CTS_DB) flow/route.tcl flow/timing_report.tcl $(FLOW_COMMON)
+	mkdir -p $(dir $@)
+	$(call run_router,flow/route.tcl,$(dir $@)route.log)
+
+# Final views for sign-off
+FINAL_DEF := $(BUILD)/final/$(TOP).def
+FINAL_GDS := $(BUILD)/final/$(TOP).gds
+
+gds: $(FINAL_GDS)
+
+$(FINAL_GDS) $(FINAL_DEF) &: $(ROUTED_DB) flow/gds.py
+	mkdir -p $(dir $@)
+	cp $(BUILD)/route/$(TOP).def $(FINAL_DEF)
+	$(call timed,gds,python3 flow/gds.py $(FINAL_DEF) $(FINAL_GDS) --macros $(MACROS) 2>&1 | tee $(dir $@)gds.log)
+
+# Layout picture and congestion map
+picture: $(BUILD)/picture/$(TOP).png
+
+$(BUILD)/picture/$(TOP).png: $(PLACED_DB) flow/picture.tcl flow/congestion.tcl
+	mkdir -p $(dir $@)
+	$(call run_router,flow/congestion.tcl,$(dir $@)congestion.log)
+	PICTURE_DEF=$(BUILD)/detail_place/$(TOP).def PICTURE_PNG=$@ PICTURE_CONGESTION=$(dir $@)congestion.rpt \
+	  QT_QPA_PLATFORM=offscreen $(FLOW_ENV) openroad -exit flow/picture.tcl 2>&1 | tee $(dir $@)picture.log
+
+# Floorplan and scan targets on the placed design
+check-floorplan: $(PLACED_DB)
+	python3 flow/check_floorplan.py --def $(BUILD)/detail_place/$(TOP).def \
+	  --start-def $(BUILD)/floorplan/$(TOP).def --config flow/config.tcl
+
+check-floorplan-mutants: $(PLACED_DB)
+	python3 flow/check_floorplan.py --def $(BUILD)/detail_place/$(TOP).def \
+	  --start-def $(BUILD)/floorplan/$(TOP).def --config flow/config.tcl \
+	  --mutants tests/cases/floorplan_mutants.txt
+
+# Synthesis through global placement, as CI runs it
+ci-flow: $(CI_NETLIST) ci-checks
+
+ci-checks: $(SCAN_DB) flow/ci_checks.tcl flow/ci_verdict.py
+	$(call run_router,flow/ci_checks.tcl,$(BUILD)/scan/ci_checks.log)
+	python3 flow/ci_verdict.py $(BUILD)/scan/ci_checks.log
+
+# Layout part of continuous integration
+ci: ci-flow ci-equivalence check-floorplan check-floorplan-mutants
+
+clean-flow:
+	rm -rf $(BUILD)

@@ -1,0 +1,24 @@
+# Layout pictures
+
+source [file join [file dirname [info script]] config.tcl]
+read_lef $tech_lef
+read_lef $cell_lef
+foreach master $macro_masters {
+  read_lef $kit/sg13g2_sram/lef/$master.lef
+}
+read_def $::env(PICTURE_DEF)
+
+set block [ord::get_db_block]
+set resolution [expr {double([[$block getDieArea] dx]) / [$block getDbUnitsPerMicron] / 1600.0}]
+set picture $::env(PICTURE_PNG)
+set stem [file rootname $picture]
+
+# Draw cells and macros without the grid
+save_image -resolution $resolution -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} $picture
+
+# Draw the grid
+save_image -resolution $resolution $stem\_grid.png
+
+# Draw the estimated routing demand
+save_image -resolution $resolution -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} \
+  -display_option {{Heat Maps/Estimated Congestion (RUDY)} true} $stem\_congestion.png
