@@ -89,7 +89,11 @@ set_input_delay {*}$outside -min 0.0 [get_ports {scan_en scan_mode}]
 # Asynchronous resets
 # Each reset port is asserted at any time and released through a two-stage synchronizer in every domain that it
 # clears, so it is bounded to one core period and has no hold check.
+# The input delays only give the bound a start.
 set reset_ports [get_ports {rst_core_n rst_cam_n rst_ring_n}]
+set_input_delay 0.0 -clock clk_core [get_ports rst_core_n]
+set_input_delay 0.0 -clock clk_cam [get_ports rst_cam_n]
+set_input_delay 0.0 -clock clk_ring [get_ports rst_ring_n]
 set_max_delay -ignore_clock_latency 9.0909 -from $reset_ports
 set_false_path -hold -from $reset_ports
 

@@ -80,6 +80,7 @@ module ora_move_emitter #(
   logic        skid_pop;
   logic        skid_push;
   logic [31:0] skid_data [SKID_WORDS];
+  logic [31:0] skid_head;
 
   // Give the lists a full index range
   for (genvar index = 0; index < 64; index++) begin : g_site
@@ -228,6 +229,9 @@ module ora_move_emitter #(
 
   // Queue read words behind the output register
   assign head_free = !mv_valid || mv_ready;
+  // Select the oldest held word without indexing past the last slot
+  assign skid_head = (skid_read == 2'd0) ? skid_data[0] : ((skid_read == 2'd1) ? skid_data[1] : skid_data[2]);
+
   assign skid_pop = head_free && (skid_count != 0);
   assign skid_push = capture_valid && !(head_free && (skid_count == 0));
 
@@ -241,7 +245,7 @@ module ora_move_emitter #(
     end else begin
       if (head_free) begin
         mv_valid <= (skid_count != 0) || capture_valid;
-        mv_data <= (skid_count != 0) ? skid_data[skid_read] : capture;
+        mv_data <= (skid_count != 0) ? skid_head : capture;
       end
       if (skid_pop) begin
         skid_read <= (skid_read == 2'(SKID_WORDS - 1)) ? 2'd0 : skid_read + 2'd1;

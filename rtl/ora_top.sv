@@ -373,10 +373,10 @@ module ora_top
     .occ_we      (occ_we),
     .occ_site    (occ_site),
     .occ_bit     (occ_bit),
-    .cmp_rd_row  (occ_cmp_rd_row),
-    .cmp_rd_data (occ_cmp_rd_data),
-    .reg_rd_row  (occ_reg_rd_row),
-    .reg_rd_data (occ_reg_rd_data)
+    .compactor_rd_row  (occ_cmp_rd_row),
+    .compactor_rd_data (occ_cmp_rd_data),
+    .register_rd_row   (occ_reg_rd_row),
+    .register_rd_data  (occ_reg_rd_data)
   );
 
   ora_target_map u_target_map (
