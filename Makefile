@@ -119,11 +119,11 @@ $(BUILD)/picture/$(TOP).png: $(PLACED_DB) flow/picture.tcl flow/congestion.tcl
 # Floorplan and scan targets on the placed design
 check-floorplan: $(PLACED_DB)
 	python3 flow/check_floorplan.py --def $(BUILD)/detail_place/$(TOP).def \
-	  --start-def $(BUILD)/floorplan/$(TOP).def --config flow/config.tcl
+	  --start-def $(BUILD)/floorplan/$(TOP).def --outline-def $(BUILD)/floorplan/outline.def --config flow/config.tcl
 
 check-floorplan-mutants: $(PLACED_DB)
 	python3 flow/check_floorplan.py --def $(BUILD)/detail_place/$(TOP).def \
-	  --start-def $(BUILD)/floorplan/$(TOP).def --config flow/config.tcl \
+	  --start-def $(BUILD)/floorplan/$(TOP).def --outline-def $(BUILD)/floorplan/outline.def --config flow/config.tcl \
 	  --mutants tests/cases/floorplan_mutants.txt
 
 # Synthesis through global placement, as CI runs it

@@ -483,6 +483,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="placed", required=True)
     parser.add_argument("--start-def", required=True)
+    parser.add_argument("--outline-def", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--mutants")
     args = parser.parse_args()
@@ -495,6 +496,9 @@ def main():
         read_lef(os.path.join(kit, "sg13g2_sram", "lef", f"{master}.lef"), masters)
     placed = read_def(args.placed)
     start = read_def(args.start_def)
+
+    # Take the core from the rows before macros cut them
+    start["rows"] = read_def(args.outline_def)["rows"]
 
     if args.mutants:
         escaped = []

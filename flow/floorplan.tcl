@@ -70,6 +70,9 @@ puts [exec python3 $flow_dir/floorplan.py size $stage_dir/facts.json $stage_dir/
 source $stage_dir/size.tcl
 align_tracks
 
+# Keep the outline with whole rows, before macros cut them
+write_def $stage_dir/outline.def
+
 # Place macros, blockages and pin regions on the queried core
 proc box_um {rect} {
   global dbu
