@@ -4,10 +4,14 @@ include = "signoff/ora_top.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+layout = "build/flow/final"
+netlist = "build/flow/synth/ora_top.synth.v"
+
 [files]
-synth = "build/flow/synth/ora_top.synth.v"
-def = "build/flow/final/ora_top.def"
-gds = "build/flow/final/ora_top.gds"
+synth = "$netlist"
+def = "$layout/ora_top.def"
+gds = "$layout/ora_top.gds"
 
 [[mode]]
 name = "func"
