@@ -9,6 +9,7 @@ module ora_cost_bank #(
 
   input  logic        fill_start,
   input  logic        fill_write,
+  input  logic        fill_first,
   input  logic [10:0] fill_cost,
 
   input  logic        read_start,
@@ -23,38 +24,57 @@ module ora_cost_bank #(
 
   logic        access;
   logic        writing;
+  logic [5:0]  row_address;
+  logic [2:0]  word_address;
   logic [8:0]  address;
+  logic        last_word;
+  logic        row_load;
+  logic        row_clock;
   logic [15:0] write_data;
   logic [15:0] read_data;
-  logic        last_word;
-  logic [8:0]  next_address;
   logic        write_clock;
   logic        capture_clock;
 
   // Step through the words of a row
   assign word_reading = access & !writing;
-  assign last_word = (address[2:0] == LAST_WORD);
-  assign next_address = last_word ? {address[8:3] + 6'd1, 3'd0} : address + 9'd1;
+  assign last_word = (word_address == LAST_WORD);
+  assign address = {row_address, word_address};
 
-  // Drive the macro pins from registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       access <= 1'b0;
       writing <= 1'b0;
-      address <= 9'd0;
+      word_address <= 3'd0;
       word_arriving <= 1'b0;
     end else begin
       access <= read_start | fill_write | (access & !writing & !last_word);
       writing <= fill_write;
       word_arriving <= word_reading;
 
+      // Every row ends on its last word, so a new row starts at word zero
       if (fill_start) begin
-        address <= 9'd0;
-      end else if (read_start) begin
-        address <= {read_row, 3'd0};
+        word_address <= 3'd0;
       end else if (access) begin
-        address <= next_address;
+        word_address <= last_word ? 3'd0 : word_address + 3'd1;
       end
+    end
+  end
+
+  // Load the row straight from the solver's register, for a read and for each filled row
+  assign row_load = read_start | (fill_write & fill_first);
+
+  ora_clock_gate u_row_gate (
+    .clk     (clk),
+    .enable  (row_load),
+    .scan_en (scan_en),
+    .gclk    (row_clock)
+  );
+
+  always_ff @(posedge row_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      row_address <= 6'd0;
+    end else begin
+      row_address <= read_row;
     end
   end
 

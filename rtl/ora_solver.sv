@@ -78,9 +78,13 @@ module ora_solver #(
   logic [12:0] phase_distance;
 
   // Phase end
-  logic        grant_valid;
-  logic [2:0]  grant_lane;
-  logic [5:0]  walk_column;
+  logic [LANES-1:0] grant;
+  logic [2:0]       grant_lane;
+  logic             fixup_reading;
+  logic [2:0]       reading_lane;
+  logic             fixup_writing;
+  logic [2:0]       fixup_lane;
+  logic [5:0]       walk_column;
 
   // Row table requests
   logic                  table_access;
@@ -118,6 +122,7 @@ module ora_solver #(
   logic [LANES-1:0] bank_word_arriving;
   logic [10:0]      bank_cost_word [LANES];
   logic [LANES-1:0] lane_fill_write;
+  logic [LANES-1:0] lane_fill_first;
   logic [10:0]      lane_fill_cost [LANES];
   logic [LANES-1:0] lane_minimum_valid;
   logic [12:0]      lane_minimum_distance [LANES];
@@ -125,6 +130,7 @@ module ora_solver #(
   logic [5:0]       lane_minimum_row [LANES];
   logic [LANES-1:0] lane_minimum_assigned;
   logic [LANES-1:0] lane_tree_pending;
+  logic [LANES-1:0] lane_tree_several;
   logic [LANES-1:0] lane_fixup_grant;
   logic [5:0]       lane_fixup_row [LANES];
   logic [10:0]      lane_fixup_potential [LANES];
@@ -149,8 +155,9 @@ module ora_solver #(
   logic        walked_root;
 
   // Fix-up grant
-  logic [LANES-1:0] grant_onehot;
-  logic [2:0]       grant_encoded;
+  logic [LANES-1:0] grant_available;
+  logic [LANES-1:0] grant_next;
+  logic [2:0]       grant_next_lane;
 
   // Lanes and their banks
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
@@ -169,6 +176,7 @@ module ora_solver #(
       .scan_en       (scan_en),
       .fill_start    (initialize),
       .fill_write    (lane_fill_write[lane]),
+      .fill_first    (lane_fill_first[lane]),
       .fill_cost     (lane_fill_cost[lane]),
       .read_start    (row_start),
       .read_row      (next_row),
@@ -191,6 +199,7 @@ module ora_solver #(
       .fill_row_site    (fill_row_site),
       .column_sites     (column_sites),
       .fill_write       (lane_fill_write[lane]),
+      .fill_first       (lane_fill_first[lane]),
       .fill_cost        (lane_fill_cost[lane]),
       .word_reading     (bank_word_reading[lane]),
       .word_arriving    (bank_word_arriving[lane]),
@@ -209,6 +218,7 @@ module ora_solver #(
       .minimum_row      (lane_minimum_row[lane]),
       .minimum_assigned (lane_minimum_assigned[lane]),
       .tree_pending     (lane_tree_pending[lane]),
+      .tree_several     (lane_tree_several[lane]),
       .fixup_grant      (lane_fixup_grant[lane]),
       .fixup_row        (lane_fixup_row[lane]),
       .fixup_potential  (lane_fixup_potential[lane]),
@@ -252,19 +262,23 @@ module ora_solver #(
     end
   end
 
-  // Grant the lowest lane with a tree column left
+  // Grant the lowest lane with a tree column left after the grant in flight
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_available
+    assign grant_available[lane] = grant[lane] ? lane_tree_several[lane] : lane_tree_pending[lane];
+  end
+
   always_comb begin
-    grant_onehot = '0;
-    grant_encoded = 3'd0;
+    grant_next = '0;
+    grant_next_lane = 3'd0;
     for (int lane = LANES - 1; lane >= 0; lane--) begin
-      if (lane_tree_pending[lane]) begin
-        grant_onehot = LANES'(1) << lane;
-        grant_encoded = 3'(lane);
+      if (grant_available[lane]) begin
+        grant_next = LANES'(1) << lane;
+        grant_next_lane = 3'(lane);
       end
     end
   end
 
-  assign lane_fixup_grant = (state == STATE_FIXUP) ? grant_onehot : '0;
+  assign lane_fixup_grant = grant;
 
   // Read the walked column
   assign walk_step = (state == STATE_WALK);
@@ -301,8 +315,12 @@ module ora_solver #(
       next_row <= 6'd0;
       next_column <= 6'd0;
       phase_distance <= 13'd0;
-      grant_valid <= 1'b0;
+      grant <= '0;
       grant_lane <= 3'd0;
+      fixup_reading <= 1'b0;
+      reading_lane <= 3'd0;
+      fixup_writing <= 1'b0;
+      fixup_lane <= 3'd0;
       walk_column <= 6'd0;
       table_access <= 1'b0;
       table_write <= 1'b0;
@@ -322,14 +340,19 @@ module ora_solver #(
       table_write_potential <= 1'b0;
       table_write_column <= 1'b0;
       slv_done <= 1'b0;
+      grant <= '0;
+      fixup_reading <= |grant;
+      reading_lane <= grant_lane;
+      fixup_writing <= fixup_reading;
+      fixup_lane <= reading_lane;
 
-      // Write back a fixed-up tree row
-      if (grant_valid) begin
+      // Write back a fixed-up tree row, three cycles after its grant
+      if (fixup_writing) begin
         table_access <= 1'b1;
         table_write <= 1'b1;
         table_write_potential <= 1'b1;
-        table_address <= lane_fixup_row[grant_lane];
-        table_data <= WORD_BITS'(lane_fixup_potential[grant_lane]);
+        table_address <= lane_fixup_row[fixup_lane];
+        table_data <= WORD_BITS'(lane_fixup_potential[fixup_lane]);
       end
 
       case (state)
@@ -351,12 +374,14 @@ module ora_solver #(
           end
         end
 
-        // Send eight costs a cycle and clear each row's table word
+        // Send eight costs a cycle and clear each row's table word. The banks take their
+        // row address from next_row when the row's first cost reaches them, three cycles on.
         STATE_FILL: begin
           fill_valid <= 1'b1;
           fill_index <= fill_word;
           fill_row_site <= row_coord[fill_row*10 +: 10];
           if (fill_word == 3'd0) begin
+            next_row <= fill_row;
             table_access <= 1'b1;
             table_write <= 1'b1;
             table_write_potential <= 1'b1;
@@ -424,14 +449,16 @@ module ora_solver #(
           table_write_potential <= 1'b1;
           table_address <= phase_row;
           table_data <= WORD_BITS'(phase_distance[POTENTIAL_BITS-1:0]);
-          state <= STATE_FIXUP;
+          grant <= grant_next;
+          grant_lane <= grant_next_lane;
+          state <= (|grant_available) ? STATE_FIXUP : STATE_WALK;
         end
 
-        // Visit every tree column once
+        // Visit every tree column once, and walk when the last grant has been read
         STATE_FIXUP: begin
-          grant_valid <= |lane_tree_pending;
-          grant_lane <= grant_encoded;
-          if (!(|lane_tree_pending)) begin
+          grant <= grant_next;
+          grant_lane <= grant_next_lane;
+          if (!(|grant) & !fixup_reading & !(|grant_available)) begin
             state <= STATE_WALK;
           end
         end

@@ -16,7 +16,6 @@ import ora_model  # noqa: E402
 
 LANES = 8
 GRID = 32
-BUILD = ROOT / "build" / "solver"
 KIT_MEMORIES = ["RM_IHPSG13_1P_512x16_c2_bm_bist.v", "RM_IHPSG13_1P_64x64_c2_bm_bist.v",
                 "RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
 SOURCES = ["rtl/ora_sram_1p_512x16.sv", "rtl/ora_sram_1p_64x64.sv", "rtl/ora_cost_bank.sv",
@@ -24,6 +23,10 @@ SOURCES = ["rtl/ora_sram_1p_512x16.sv", "rtl/ora_sram_1p_64x64.sv", "rtl/ora_cos
 
 STALLS = 1
 RESET = 2
+
+# A phase of s row steps ends within 2s + 3 cycles: s - 1 tree columns fixed one a
+# cycle, a walk of at most s columns, and three cycles of grant and write pipeline
+PHASE_END_CYCLES = 3
 
 
 # Instances
@@ -148,14 +151,14 @@ def kit_folder():
     return folder
 
 
-def clock_gate_sources():
+def clock_gate_sources(folder):
     gate = ROOT / "rtl/ora_clock_gate.sv"
     cell = ROOT / "tb/models/sg13g2_slgcp_1.v"
     if gate.exists() and cell.exists():
         return [gate, cell]
 
     # Stand-in gate for this bench only
-    stand_in = BUILD / "ora_clock_gate.sv"
+    stand_in = folder / "ora_clock_gate.sv"
     stand_in.write_text(
         "// Clock gate stand-in for the unit testbench\n\n"
         "module ora_clock_gate (\n"
@@ -175,9 +178,9 @@ def clock_gate_sources():
     return [stand_in]
 
 
-def build(size, threads):
-    folder = BUILD / f"obj_{size}"
-    gates = clock_gate_sources()
+def build(build_folder, size, threads):
+    folder = build_folder / f"obj_{size}"
+    gates = clock_gate_sources(build_folder)
     kit = kit_folder()
     command = ["verilator", "--binary", "--timing", "-j", str(threads), "--top-module", "ora_solver_tb",
                f"-GASSIGN_SIZE={size}", "+define+FUNCTIONAL", "-Wno-fatal", "-Wno-lint", "-Wno-style",
@@ -187,7 +190,7 @@ def build(size, threads):
     command += [str(kit / name) for name in KIT_MEMORIES]
     command += [str(HERE / "ora_solver_tb.sv")]
     print(f"building the bench for size {size} ({', '.join(path.name for path in gates)})", flush=True)
-    result = subprocess.run(command, cwd=BUILD, capture_output=True, text=True)
+    result = subprocess.run(command, cwd=build_folder, capture_output=True, text=True)
     if result.returncode != 0:
         print(result.stdout[-4000:])
         print(result.stderr[-4000:])
@@ -197,7 +200,7 @@ def build(size, threads):
 
 def run_bench(binary, case_path, count, seed):
     command = [str(binary), f"+cases={case_path}", f"+count={count}", f"+verilator+seed+{seed}"]
-    result = subprocess.run(command, cwd=BUILD, capture_output=True, text=True)
+    result = subprocess.run(command, cwd=case_path.parent, capture_output=True, text=True)
     return result.returncode, result.stdout + result.stderr
 
 
@@ -293,12 +296,15 @@ def check_case(record, result, size):
     if read_gaps != sum(steps) - len(steps):
         faults.append(f"{read_gaps} read gaps checked of {sum(steps) - len(steps)} row steps")
     worst_end = 0
+    worst_step_end = 0
     for phase, phase_steps, end_cycles in result["phases"]:
-        allowed = 2 * (phase + 1) + 8
+        allowed = 2 * phase_steps + PHASE_END_CYCLES
         worst_end = max(worst_end, end_cycles - 2 * (phase + 1))
+        worst_step_end = max(worst_step_end, end_cycles - 2 * phase_steps)
         if end_cycles > allowed:
-            faults.append(f"phase {phase} ended in {end_cycles} cycles, over {allowed}")
-    summary = {"cycles": total, "steps": sum(steps), "end_over_2k": worst_end, "nr": nr, "nc": nc}
+            faults.append(f"phase {phase} of {phase_steps} row steps ended in {end_cycles} cycles, over {allowed}")
+    summary = {"cycles": total, "steps": sum(steps), "end_over_2k": worst_end, "end_over_2s": worst_step_end,
+               "nr": nr, "nc": nc}
     return faults, summary
 
 
@@ -310,15 +316,17 @@ def main():
     parser.add_argument("--sizes", default="64,56,48")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--build", default=str(ROOT / "build" / "solver"), help="folder for the bench's outputs")
     arguments = parser.parse_args()
-    BUILD.mkdir(parents=True, exist_ok=True)
+    build_folder = Path(arguments.build).resolve()
+    build_folder.mkdir(parents=True, exist_ok=True)
     generator = random.Random(arguments.seed)
 
     passed = 0
     failed = 0
     worst_square = None
     for size in [int(value) for value in arguments.sizes.split(",")]:
-        binary = build(size, arguments.threads)
+        binary = build(build_folder, size, arguments.threads)
 
         # Write the instances of this size
         records = []
@@ -333,19 +341,20 @@ def main():
                 reset_cycle = generator.randint(1, 3000)
             records.append((rows, cols, flags))
             words += case_record(generator, rows, cols, size, flags, reset_cycle)
-        case_path = BUILD / f"cases_{size}.hex"
+        case_path = build_folder / f"cases_{size}.hex"
         case_path.write_text("".join(f"{word:08x}\n" for word in words))
 
         # Run them and check every case
         print(f"running {arguments.count} instances of size {size}", flush=True)
         code, output = run_bench(binary, case_path, arguments.count, arguments.seed)
-        (BUILD / f"bench_{size}.log").write_text(output)
+        (build_folder / f"bench_{size}.log").write_text(output)
         results, bench_errors = parse(output)
         if code != 0 or bench_errors:
             print(f"  bench exit {code}: {bench_errors[:3]}")
             failed += 1
         size_worst = 0
         size_end = 0
+        size_step_end = 0
         for number, record in enumerate(records):
             faults, summary = check_case(record, results.get(number, {"errors": ["missing"]}), size)
             if faults:
@@ -354,11 +363,13 @@ def main():
             else:
                 passed += 1
                 size_end = max(size_end, summary["end_over_2k"])
+                size_step_end = max(size_step_end, summary["end_over_2s"])
                 if summary["nr"] == size and summary["nc"] == size:
                     size_worst = max(size_worst, summary["cycles"])
                     if size == 64 and (worst_square is None or summary["cycles"] > worst_square[0]):
                         worst_square = (summary["cycles"], summary["steps"], number)
-        print(f"  size {size}: worst full solve {size_worst} cycles, phase end at most 2k + {size_end}", flush=True)
+        print(f"  size {size}: worst full solve {size_worst} cycles, phase end at most 2k + {size_end} "
+              f"and 2s + {size_step_end}", flush=True)
 
     if worst_square:
         print(f"worst 64x64 solve: {worst_square[0]} cycles, {worst_square[1]} row steps (case {worst_square[2]})")
