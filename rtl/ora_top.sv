@@ -177,9 +177,11 @@ module ora_top
     .q     (core_in_cam_sync_n)
   );
 
+  // Left out of the ring reset, so that the copy is valid when the ring node
+  // leaves reset; the ring reset's minimum length fills both stages first
   ora_sync #(.RESET_VALUE(1'b0)) u_core_in_ring (
     .clk   (clk_ring),
-    .rst_n (rst_ring_sync_n),
+    .rst_n (1'b1),
     .d     (rst_core_n),
     .q     (core_in_ring_sync_n)
   );
