@@ -102,8 +102,10 @@ Parameters
        A packet with this id in flit 0 bits 11:8 is answered, and others pass. A
        different id needs a new build of the block.
    * - ``ASSIGN_SIZE``
-     - 64 by plan
-     - Readable in ID bits 15:8. The final value is set after the first synthesis.
+     - 48
+     - Largest number of sources and of targets in a run, readable in ID bits 15:8.
+       *Occupancy imager and rearrangement assigner*, section Size and ASSIGN_SIZE,
+       gives the reason for the value.
 
 
 Pins
@@ -128,23 +130,40 @@ Pins
        ``ring_*``, ``scan_*``
      - Metal2
 
-The west pins lie in the band of the pixel buffer channel, 820 to 920 um above the south
-edge of the core. The east pins lie in a 200 um band below the move buffer, and the
-north pins in the zone between the site tables and the row table. The pin placement of
-the flow orders the pins within each band, and the hand-off LEF holds the exact order
-and coordinates. The list of pins by edge and position is to be added here from the
-first placed run.
+The pin placement of the flow keeps each group in a band and orders the pins within it,
+and the hand-off LEF holds the exact order and coordinates. The bands below are those of
+the current flow, measured from the south-west corner of the die. They move with the
+outline until it is fixed at RTL freeze.
+
+.. list-table:: Pin bands
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - Edge
+     - Band
+     - Place
+   * - West
+     - 859.8 to 955.8 um up the edge
+     - Pixel buffer channel
+   * - East
+     - 760.1 to 940.1 um up the edge
+     - The 200 um below the move buffer, less its halo
+   * - North
+     - 928.5 to 1,413.4 um along the edge
+     - Between the SUM table and the row table, 40 um clear of each
 
 
 Power
 =====
 
-The block has two supply nets, ``VDD`` and ``VSS``, with pins on TopMetal1 straps that
-run north-south. The block draws nothing on TopMetal2, which belongs to the chip. Where
-TopMetal2 lines of the chip run over the block, the chip keeps to the kit's spacing
-rules there. Static drop inside the block stays within 3% of each rail, measured from
-its TopMetal1 pins. The drop of the chip grid down to those pins adds to it, and the
-chip grid must keep to its share of the total budget.
+The block has two supply nets, ``VDD`` and ``VSS``, with pins on its TopMetal1 straps,
+which run north-south over the whole core. The block draws nothing on TopMetal2, which
+belongs to the chip, so the chip can connect its TopMetal2 grid to those straps anywhere
+along them. Where TopMetal2 lines of the chip run over the block, the chip keeps to the
+kit's spacing rules there. Static drop inside the block must stay within 3% of each
+rail, measured from its TopMetal1 pins. The drop of the chip grid down to those pins
+adds to it, and the chip grid must keep to its share of the total budget. The drop of
+the block is measured in the first whole sign-off run.
 
 
 Site-table map
@@ -210,8 +229,8 @@ thresholds after power-up, before the first run.
 Hand-off views
 ==============
 
-The Makefile builds each view from a clean checkout, for the base and for the ECO
-database.
+``make handoff`` builds each view of the base database from a clean checkout. The views
+of the 115 MHz database are not built yet.
 
 .. list-table:: Views
    :header-rows: 1
@@ -225,11 +244,12 @@ database.
      - Abstract with the outline, pins, and obstructions on Metal1 to Metal5 and
        TopMetal1
    * - Liberty
-     - Timing model of the block at the slow (1.08 V, 125 C) and fast corners
+     - Timing model of the block at the slow (1.08 V, 125 C), typical (1.20 V, 25 C)
+       and fast (1.32 V, -40 C) corners, one file per corner
    * - Netlist
      - Verilog of the routed block with scan stitched
    * - SPEF
-     - Parasitics of the routed block at each corner
+     - Parasitics of the routed block
    * - SDC
      - Constraints of the ``func`` and ``shift`` modes
 
@@ -255,18 +275,19 @@ rearrangement assigner*, section Modes. ``scan_en`` and ``scan_mode`` are timed 
      - ``clk_core``
      - ``scan_in[0]`` to ``scan_in[7]``
      - ``scan_out[0]`` to ``scan_out[7]``
-     - From the first scan stitch
+     - 1,307 flops each
    * - 8
      - ``clk_cam``
      - ``scan_in[8]``
      - ``scan_out[8]``
-     - From the first scan stitch
+     - 141 flops
    * - 9
      - ``clk_ring``
      - ``scan_in[9]``
      - ``scan_out[9]``
-     - From the first scan stitch
+     - 115 flops
 
-The chain lengths are to be filled in from the run record of the first scan stitch. The
-BIST pins of the macros are tied off inside the block, and the SRAMs cannot be tested
-through the ports of the block.
+The lengths are those of the current flow, which stitches the chains by location after
+global placement. The scan shift simulation of the routed netlist passes a pattern
+through every chain unchanged. The BIST pins of the macros are tied off inside the
+block, and the SRAMs cannot be tested through the ports of the block.

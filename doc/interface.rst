@@ -166,7 +166,7 @@ sampled at the rising edge of its clock.
      - Meaning
    * - ``ASSIGN_SIZE``
      - ``ora_top``
-     - 64
+     - 48
      - Largest number of sources and of targets in a run (48, 56 or 64), readable in ID
    * - ``RING_NODE_ID``
      - ``ora_ring_node``
@@ -188,10 +188,11 @@ needs.
 The pixel buffer holds 512 beats. A beat that finds it full is dropped and counted in
 DROP_COUNT. After a dropped beat, every beat up to the next ``pix_sof`` is discarded.
 While no run is armed, the block reads and discards frames. A run takes the first frame
-whose ``pix_sof`` beat reaches the imager after ``seq_start`` is accepted, and a frame
-already in progress is skipped. A frame that starts at the pins within a few cycles of
-``seq_start`` may be taken or skipped because of the latency of the buffer. Start the
-run before the camera starts the frame that you want.
+whose ``pix_sof`` beat reaches the imager after the imager is armed (section Sequencer
+handshake). A frame already in progress is skipped.
+A frame that starts at the pins within a few cycles of ``seq_start`` may be taken or
+skipped because of the latency of the buffer. Start the run before the camera starts the
+frame that you want.
 
 Frames
 ------
@@ -233,17 +234,18 @@ The sequencer starts a run with ``seq_start`` and learns of its end from ``seq_d
      - Rule
    * - ``seq_start``
      - One-cycle pulse. It is accepted only in a cycle in which ``seq_busy`` is 0, and
-       otherwise it is ignored with no effect. A level held high starts a new run in each
-       cycle in which ``seq_busy`` is 0.
+       otherwise it is ignored with no effect. A level held high starts a new run in
+       each cycle in which ``seq_busy`` is 0.
    * - Acceptance
-     - The core copies CONTROL, GRID_ORIGIN, GRID_PITCH and WINDOW, clears STATUS bits 1
-       to 7 and RESULT, and arms the imager. ``seq_busy`` is 1 from the next cycle.
+     - ``seq_busy`` is 1 from the next cycle. At the end of that cycle the core copies
+       CONTROL, GRID_ORIGIN, GRID_PITCH and WINDOW and clears RESULT. At the end of the
+       cycle after it, the core clears STATUS bits 1 to 7 and arms the imager.
    * - ``seq_done``
-     - One-cycle pulse that ends each run, except a run ended by a core reset. STATUS
-       and RESULT are final when it is high.
+     - One-cycle pulse that ends each run, except a run ended by a core reset.
    * - ``seq_busy``
-     - Falls in the cycle after ``seq_done``. It is also 1 during a core reset and after
-       it until the core can accept ``seq_start``.
+     - Falls in the cycle after ``seq_done``, when STATUS and RESULT hold the outcome of
+       the run. It is also 1 during a core reset and after it until the core can accept
+       ``seq_start`` (section Resets).
 
 .. list-table:: How a run ends
    :header-rows: 1
@@ -254,11 +256,12 @@ The sequencer starts a run with ``seq_start`` and learns of its end from ``seq_d
    * - Image-only (CONTROL.full_run = 0)
      - When the map is ready
    * - Full run with at least one pair
-     - When the last descriptor is written into the move buffer
+     - When the solver has handed over the last pair and the last descriptor is written
+       into the move buffer
    * - Full run with no pair (no source or no target)
      - Right after compaction, with no descriptor
    * - Broken frame
-     - When the break is found, with an error status
+     - When the break is found and the imager has drained, with an error status
    * - Any run, at a core reset
      - Never. Treat the run as aborted.
 
@@ -271,9 +274,10 @@ Move stream
 
 A descriptor is transferred at a rising edge of ``clk_core`` at which ``mv_valid`` and
 ``mv_ready`` are both high. Once ``mv_valid`` is high it stays high, and ``mv_data``
-stays unchanged, until the transfer. ``mv_ready`` may stay low for any time. The move
-buffer holds 256 descriptors, and descriptors leave in the order in which they were
-written. When the buffer is full the run waits, and its ``seq_done`` comes later.
+stays unchanged, until the transfer. ``mv_ready`` may stay low for any time.
+Descriptors leave in the order in which they were written. With ``mv_ready`` low, up to
+260 descriptors wait in the block (256 in the move buffer and 4 read ahead of the
+stream). A run that finds the buffer full waits, and its ``seq_done`` comes later.
 
 .. list-table:: Move descriptor
    :header-rows: 1
@@ -404,8 +408,9 @@ ERROR.
 Write and read packets keep flits 1 to 3 as sent. To write a register, you send a write
 packet and check that it returns ACCEPTED, then send fetch packets until one returns
 DONE or ERROR. A read works the same way, and the fetch that returns DONE carries the
-data. DONE or ERROR frees the node for the next access. A packet cut short by a new
-``ring_in_sop`` before its fourth flit is not carried out.
+data. DONE or ERROR frees the node when the fourth flit of the fetch has passed. A write
+or read packet cut short by a new ``ring_in_sop`` before its fourth flit is not carried
+out, and a fetch cut short leaves the result in place for the next fetch.
 
 
 Registers
@@ -427,7 +432,7 @@ through all resets.
    * - 0x0000
      - ID
      - ro
-     - 0x0A5A_4001
+     - 0x0A5A_3001
      - Block tag and size
    * - 0x0001
      - CONTROL
@@ -485,9 +490,8 @@ through all resets.
      - none
      - Last sums, laid out as THRESHOLD
 
-Any address outside the map completes with ERROR. The ID reset value is given for
-``ASSIGN_SIZE`` = 64. The words that hold each site are listed in *ora_top integration
-notes*, section Site-table map.
+A write to THRESHOLD replaces both sites of the word. The words that hold each site are
+listed in *ora_top integration notes*, section Site-table map.
 
 .. list-table:: Register fields
    :header-rows: 1
@@ -610,9 +614,10 @@ notes*, section Site-table map.
      - col_max
      - Last column of the source window
 
-STATUS bits 1 to 7 describe the last run. They are cleared when a run is accepted and
-set when it ends, and writing 1 also clears them. RESULT is cleared when a run is
-accepted and written when its compaction ends. It reads 0 after an image-only run.
+STATUS bits 1 to 7 describe the last run. They are cleared after a run is accepted and
+set when it ends, and writing 1 also clears them. RESULT is cleared after a run is
+accepted and written when its compaction ends. It reads 0 after an image-only run and
+after a broken frame.
 DROP_COUNT is cleared only by ``rst_cam_n`` or ``rst_core_n``. The window bounds are
 inclusive, and a window whose minimum exceeds its maximum holds no source. The ranges of
 the geometry fields are given in *Occupancy imager and rearrangement assigner*, section
@@ -629,39 +634,44 @@ Where requests meet
    * - Resource
      - Requests
      - Outcome
+   * - Site table
+     - Imager access and ring access in the same cycle
+     - The imager goes first. The ring access is served in the first cycle in which the
+       imager leaves the tables free.
    * - SUM word
      - Imager write and ring read of the same word
-     - The imager goes first. The ring read is served later and returns the new sum. A
-       SUM read during a run returns the sum of this frame or of the last one, and the
-       order is free until ``seq_done``.
+     - The ring read returns the new sum. A SUM read during a run returns the sum of
+       this frame or of the last one, and the order is free until ``seq_done``.
    * - THRESHOLD word
      - Imager threshold read and ring write of the same word
-     - The imager goes first and compares with the old threshold. A site compares with
-       the threshold that it reads when its region completes. Whether a write during
-       imaging reaches a given site is therefore free. Write thresholds while
-       ``seq_busy`` is 0.
+     - A site compares with the threshold that it reads when its region completes, so
+       whether a write during imaging reaches a given site is free. Write thresholds
+       while ``seq_busy`` is 0.
    * - Target map
      - Ring write while ``seq_busy`` is 1
-     - The write is held until the run ends, and fetches return PENDING meanwhile. A run
-       does not see the map change.
+     - The write is held until ``seq_busy`` is 0, and fetches return PENDING meanwhile.
+       A run does not see the map change. A ring read is not held.
    * - Occupancy map
-     - Ring read during imaging
-     - Free. The read returns the bits written so far in this frame.
+     - Ring read while a run is imaging
+     - Free. The read returns the bits written so far in this frame, or the last map
+       before the frame starts.
    * - Configuration (CONTROL, GRID_ORIGIN, GRID_PITCH, WINDOW)
-     - Ring write during a run
-     - The write completes at once and applies from the next accepted run. For a write
-       that completes in the cycle in which ``seq_start`` is accepted, the order is
-       free.
+     - Ring write and ``seq_start``
+     - A write that the core carries out no later than the edge that accepts
+       ``seq_start`` applies to that run, and a later one to the next run. A write whose
+       fetch returned DONE before you raised ``seq_start`` therefore applies. For a
+       write still outstanding then, the order is free.
    * - STATUS bit
      - Ring write of 1 and the run end setting the same bit in one cycle
      - The run end wins, and the bit reads 1.
    * - Move buffer
      - Emitter write and stream read
-     - The buffer has one port, and the emitter write goes first while the stream read
-       waits a cycle. Each descriptor leaves once, in the order written.
+     - The buffer has one port. The write goes first, and the stream reads in the cycles
+       without a write. Each descriptor leaves once, in the order written.
    * - Move buffer, full
-     - Emitter write
-     - The emitter waits until a descriptor leaves, and ``seq_done`` comes later.
+     - Emitter and a stopped stream
+     - The emitter takes no new pair while every buffer word is written or reserved and
+       not yet read. The solver waits, and ``seq_done`` comes later.
    * - Pixel buffer, full
      - Camera beat
      - The beat is dropped and counted, and the armed frame breaks with ``frame_drop``.
@@ -677,6 +687,10 @@ Where requests meet
    * - Ring node
      - Second write or read while one is outstanding
      - BUSY, and nothing is latched.
+   * - Ring node
+     - Write or read within three ``clk_ring`` cycles after ``rst_core_n`` falls
+     - ACCEPTED may still be returned, because the node sees the core reset through a
+       synchronizer. The access then completes with ERROR and is not carried out.
 
 
 Resets
@@ -709,8 +723,9 @@ periods of the slowest clock that it clears, with those clocks running.
 The logic behind a port leaves reset at the second or third rising edge of its clock
 after the reset rises, and the port takes a transfer from the next edge. A transfer at
 the fourth rising edge after the release is always taken. No port takes a transfer
-while the logic behind it is in reset. In ``shift`` the resets act directly from their
-ports.
+while the logic behind it is in reset, except for the ring node in the few cycles after
+``rst_core_n`` falls (section Where requests meet). In ``shift`` the resets act directly
+from their ports.
 
 .. list-table:: Camera reset alone
    :header-rows: 1
@@ -741,22 +756,25 @@ ports.
    * - ``seq_*``
      - ``seq_busy`` is 1 and ``seq_done`` is 0. ``seq_start`` is ignored. A run in
        progress ends without ``seq_done``.
-     - ``seq_busy`` stays 1 until both sides of the pixel buffer are out of reset, which
-       needs ``clk_cam`` running and ``rst_cam_n`` high, and then falls. ``seq_start``
-       is accepted from the first cycle in which ``seq_busy`` is 0.
+     - ``seq_busy`` stays 1 until the camera side of the pixel buffer stores beats
+       again, which needs ``clk_cam`` running and ``rst_cam_n`` high. It falls a few
+       ``clk_cam`` and ``clk_core`` cycles after both hold. ``seq_start`` is accepted
+       from the first cycle in which ``seq_busy`` is 0.
    * - ``mv_*``
-     - ``mv_valid`` is 0 and ``mv_ready`` is ignored. Descriptors not yet transferred are
-       lost.
+     - ``mv_valid`` is 0 and ``mv_ready`` is ignored. Descriptors not yet transferred
+       are lost.
      - ``mv_valid`` stays 0 until a new run emits.
    * - ``pix_*``
      - Beats are dropped and not counted.
      - Beats are stored from the fourth ``clk_cam`` edge.
    * - ``ring_*``
-     - Packets pass. A write or read to this node returns REFUSED_RESET. An access that
-       was outstanding completes with ERROR, whether or not the core had carried it
-       out, and one that had completed keeps its result.
-     - Writes and reads return ACCEPTED from the fourth ``clk_ring`` edge. Registers
-       hold their reset values, and STATUS.reset_occurred is 1.
+     - Packets pass. A write or read to this node returns REFUSED_RESET from the fourth
+       ``clk_ring`` edge after ``rst_core_n`` falls at the latest. An access that was
+       outstanding completes with ERROR, whether or not the core had carried it out, and
+       one that had completed keeps its result.
+     - Writes and reads return REFUSED_RESET up to the second or third ``clk_ring`` edge
+       after ``rst_core_n`` rises, and ACCEPTED from the fourth edge. Registers hold
+       their reset values, and STATUS.reset_occurred is 1.
 
 .. list-table:: Ring reset alone
    :header-rows: 1
@@ -770,9 +788,10 @@ ports.
        flits are lost. The outstanding access is abandoned after a started site-table
        access finishes. A write accepted before the reset may or may not have been
        carried out.
-     - Flits pass from the fourth ``clk_ring`` edge. Flits that arrive before the next
-       ``ring_in_sop`` pass unchanged. No access is outstanding, and a fetch returns
-       NO_ACCESS.
+     - Flits pass, and writes and reads return ACCEPTED, from the first edge at which
+       the node is out of reset, the fourth ``clk_ring`` edge at the latest. Flits that
+       arrive before the next ``ring_in_sop`` pass unchanged. No access is outstanding,
+       and a fetch returns NO_ACCESS.
    * - ``pix_*``, ``seq_*``, ``mv_*``
      - Unchanged. A run in progress is not affected.
      - Unchanged.

@@ -4,12 +4,11 @@ Occupancy imager and rearrangement assigner
 
 ``ora_top`` takes camera frames of a 32 x 32 trap grid, decides which sites hold an
 atom, and computes the moves that bring loaded atoms onto a target pattern at the least
-total squared distance. It is one flat block in IHP SG13G2 with 14 SRAM macros and about
-31,000 logic cells. The core clock runs at 110 MHz in the base database and at 115 MHz
-in the database that a timing ECO derives from the routed base. You program the block
-over the register ring, start each run from the sequencer and receive the moves as a
-stream of 32-bit descriptors. What you see at the ports and registers is specified in
-*ora_top interface*.
+total squared distance. It is one flat block in IHP SG13G2 with 14 SRAM macros. The core
+clock runs at 110 MHz in the base database and at 115 MHz in the database that a timing
+ECO derives from the routed base. You program the block over the register ring, start
+each run from the sequencer and receive the moves as a stream of 32-bit descriptors.
+What you see at the ports and registers is specified in *ora_top interface*.
 
 
 Data flow
@@ -35,6 +34,9 @@ row is done. An image-only run ends there. A full run goes on through four more 
 #. The move emitter writes one descriptor per pair into the move buffer, which streams
    them east over valid/ready.
 
+A full run ends when the solver has handed its last pair to the emitter and the emitter
+has written the last descriptor into the move buffer.
+
 Each unit is one module named ``ora_<unit>``. SRAMs, clock gates, synchronizers and
 reset synchronizers sit behind wrappers (``ora_sram_*``, ``ora_clock_gate``,
 ``ora_sync``, ``ora_reset_sync``), and no other module instantiates a kit cell.
@@ -56,19 +58,19 @@ reset synchronizers sit behind wrappers (``ora_sram_*``, ``ora_clock_gate``,
      - Thresholds and last sums, two sites a word, imager first and ring second
      - Two 1P 512x32
    * - ``ora_occupancy_map``, ``ora_target_map``
-     - 1,024-bit maps
+     - 1,024-bit maps, read one row at a time
      - Flops
    * - ``ora_compactor``
-     - Source and target scans, row list, column coordinates to the lanes
-     - Coordinate lists
+     - A counting scan and a listing scan of both maps, row and column lists
+     - Coordinate lists in flops
    * - ``ora_solver``
-     - Phase and row-step control, merge, distance accumulator, row table access
+     - Cost fill and phase control, merge, row table access, pair queue
      - One 1P 64x64
    * - ``ora_solver_lane`` (8)
-     - Cost capture, column compare, running lane minimum, cost fill of its bank
+     - Cost of its columns, column compare, running lane minimum, column registers
      - Registers of N/8 columns
    * - ``ora_cost_bank`` (8)
-     - Bank wrapper with the fill and solve address multiplexers
+     - Bank wrapper with the fill and solve address steps
      - One 1P 512x16
    * - ``ora_move_emitter``
      - Descriptors, move buffer, valid/ready stream
@@ -114,37 +116,59 @@ GRID_PITCH.
      -
 
 Because ``pitch_x`` is at least 4 and a region is at most 4 pixels wide, regions do not
-overlap within a line. Because ``pitch_y`` is at least ``roi_h``, no two site rows share
-a line, and 32 column accumulators hold all partial sums of the site row in progress.
+overlap within a line, and at most one region ends in a beat. Because ``pitch_y`` is at
+least ``roi_h``, no two site rows share a line, and 32 column accumulators hold all
+partial sums of the site row in progress.
 
 A region holds at most 4 x 4 = 16 pixels of at most 4,095 counts. A sum is therefore at
 most 16 x 4,095 = 65,520, which fits the 16 bits of a site-table half word (65,535)
 without wrapping. Thresholds have the same 16 bits. A site is loaded when its sum is at
 least its threshold.
 
-When the region of a site is complete, the imager reads the threshold of the site,
-compares, writes the sum into the SUM table and writes the bit into the occupancy map.
-The threshold is read at that moment and is not copied at ``seq_start``. The map is
-cleared when the armed frame starts and is ready when site row 31 is complete. A frame
-that ends early or loses a beat ends the run with an error status, as *ora_top
-interface*, section Frames, describes.
+When the region of a site is complete, the imager reads the threshold word of the site
+and writes the sum into the SUM table in the same cycle. Two cycles later it compares
+and writes the bit into the occupancy map. The threshold is read at that moment and is
+not copied at ``seq_start``. The map is cleared when the armed frame starts and is ready
+when site row 31 is complete and the pipeline has drained. A frame that ends early or
+loses a beat ends the run with an error status, as *ora_top interface*, section Frames,
+describes.
+
+Site table
+----------
+
+Each table word holds two sites, laid out as *ora_top interface*, section Registers,
+gives. The imager writes a sum as one half word under a write mask. A register access to
+THRESHOLD or SUM is handed to the site table as a request that ``ora_regs`` holds until
+the table answers with a one-cycle acknowledge. The table serves the access in the first
+cycle in which the imager does not use the tables, and the acknowledge, with the read
+data, follows two cycles later. Because the imager finishes at most one site per beat, a
+register access waits at most 32 cycles, the sites of one site row. A SUM write is
+refused by ``ora_regs`` and never reaches the table.
 
 
 Compaction
 ==========
 
-Compaction scans the grid in raster order, row 0 column 0 first. A site is a source when
-it is loaded, lies inside the source window of the run and is not in the target map. A
-site is a target when it is in the target map and is not loaded. An atom that already
-sits on a target stays there, and a loaded target receives no second atom. Up to N =
-``ASSIGN_SIZE`` sources and N targets are listed in scan order, and two status flags
-record that more were found.
+A site is a source when it is loaded, lies inside the source window of the run and is
+not in the target map. A site is a target when it is in the target map and is not
+loaded. An atom that already sits on a target stays there, and a loaded target receives
+no second atom.
 
-When there are no more sources than targets, the sources give the rows and the targets
-give the columns. Otherwise the targets give the rows. Every row is assigned, so a run
-has nr = min(n_src, n_tgt) pairs. When the counts differ, the solve is rectangular with
-nc = max(n_src, n_tgt) columns. Columns nc to N - 1 are masked in the lanes and
-cannot win. A full run with nr = 0 writes no descriptor and ends after compaction.
+Compaction makes two scans of both maps in raster order, row 0 column 0 first. The
+first scan reads one map row per cycle and adds up the sources and the targets of each
+row. The counts are then limited to N = ``ASSIGN_SIZE``, two status flags record
+that more were found, and the rows are chosen. When there are no more sources than
+targets, the sources give the rows and the targets give the columns. Otherwise the
+targets give the rows. The second scan writes each site straight into the row list or
+the column list, up to two sites per cycle for each list, and holds a map row until both
+lists have taken its sites. It stops when both lists are full or the last map row has
+been read. Both lists therefore hold the first sites in
+scan order.
+
+Every row is assigned, so a run has nr = min(n_src, n_tgt) pairs. When the counts
+differ, the solve is rectangular with nc = max(n_src, n_tgt) columns. Columns nc to
+N - 1 are masked in the lanes and cannot win. A full run with nr = 0 writes no
+descriptor and ends after compaction.
 
 
 Cost fill
@@ -157,9 +181,10 @@ word with the upper five bits zero.
 
 Bank b, from 0 to 7, holds column j = 8k + b of row i at word 8i + k, for k from 0 to
 N/8 - 1. Each bank delivers one word in each cycle of a row step, and lane b owns the
-columns of bank b. Cost fill writes one word into each bank per cycle and takes
-nr x N/8 cycles, at most N\ :sup:`2`/8 (512 at N = 64). The banks keep all 512 words
-whatever N is.
+columns of bank b. Each lane computes the costs of its columns from the site
+coordinates, so cost fill writes one word into each bank per cycle and takes nr x N/8
+cycles, at most N\ :sup:`2`/8. Cost fill also clears the row table word of each row. The
+banks keep all 512 words whatever N is.
 
 
 Assignment solve
@@ -169,9 +194,10 @@ The solver adds the rows one at a time in list order, i = 0 to nr - 1. Adding a 
 phase. A phase grows a tree of rows and columns from the new row by row steps until the
 tree reaches a free column, and then moves the assignments along the path that it found.
 
-Each row has a potential u and each column a potential v. The row table holds u and the
-assigned column of each row. The lanes hold, for each of their columns, v, the distance,
-the tree flag, the predecessor and the assigned row.
+Each row has a potential u and each column a potential v. The row table holds u in bits
+10:0 and the assigned column in bits 16:11 of the word of each row. The lanes hold, for
+each of their columns, v, the distance, the tree flag, the predecessor and the assigned
+row.
 
 Row step
 --------
@@ -213,11 +239,11 @@ is the clock edge at which the banks latch the address of the last word of a row
      -
 
 The next row's first read is latched five cycles after the last read of the previous
-row. A row step reads N/8 words from each bank and takes N/8 + 4 cycles, which is 12
-cycles at N = 64. The potential of the next row reaches the lanes by E + 6, one cycle
-before its first compare. The 64-way lookup from the winning column to its row is split
-in two, an 8-way pick inside each lane at E + 2 and an 8-way pick in the merge at E + 3,
-and no stage sees 64 inputs.
+row. A row step reads N/8 words from each bank and takes N/8 + 4 cycles, which is 10
+cycles at N = 48 and 12 at N = 64. The potential of the next row reaches the lanes by
+E + 6, one cycle before its first compare. The 64-way lookup from the winning column to
+its row is split in two, an 8-way pick inside each lane at E + 2 and an 8-way pick in
+the merge at E + 3, and no stage sees 64 inputs.
 
 Lazy potentials and the phase end
 ---------------------------------
@@ -232,11 +258,18 @@ phase ends:
 
 The potential of a tree row was read from the row table when the row was scanned and is
 kept in the lane registers of its column. The write-back therefore needs no row-table
-read, and no column register needs a subtractor in each step. The augmenting walk then
-follows the predecessors from the free column back to the new row and assigns each
-column on the path to the row that reached it. With one row-table write per cycle, the
-phase that adds the k-th row ends within 2k + 8 cycles. A read-modify-write of the row
-table would cost three cycles per step and take the worst solve past the limit.
+read, and no column register needs a subtractor in each step.
+
+A phase of s row steps ends in three parts. The solver writes the potential of the new
+row and then grants the tree columns one per cycle, lowest lane first. Each granted lane
+lowers the potential of its column and hands the raised potential of the column's row to
+the row table, which is written three cycles after the grant. The augmenting walk then
+follows the predecessors from the free column back to the new row, with one row-table
+write per cycle, and assigns each column on the path to the row that reached it. The
+tree holds s - 1 assigned columns and the walk at most s columns, so the phase ends
+within 2s + 3 cycles. Since s is at most k for the phase that adds the k-th row, that is
+2k + 3 cycles, against 2k + 8 in the plan. A read-modify-write of the row table would
+cost three cycles per step and take the worst solve past the limit.
 
 Tie rules
 ---------
@@ -248,7 +281,7 @@ must produce the same pairs, not only the same total cost. Four rules fix every 
    row that reaches a distance stays the predecessor of the column.
 #. Among equal distances the lowest column index j wins. Inside a lane the lowest word
    k wins, and the merge compares the key {distance, k, b}, which orders equal distances
-   by j = 8k + b. Ordering by lane first would pick column 56 over column 1.
+   by j = 8k + b. Ordering by lane first would pick column 40 over column 1 at N = 48.
 #. Rows are added in list order, i = 0 to nr - 1.
 #. Compaction chooses the side that gives the rows as described above.
 
@@ -306,9 +339,9 @@ Solve time
 
 The phase that adds the k-th row takes at most k row steps, because the tree holds at
 most k - 1 assigned columns before it reaches a free one. A full N x N solve takes at
-most N(N + 1)/2 row steps of N/8 + 4 cycles. The phase ends add at most the sum of 2k +
-8 over k = 1 to N, which is N(N + 1) + 8N cycles. Compaction and emission take about 400
-cycles, an estimate that the model also uses.
+most N(N + 1)/2 row steps of N/8 + 4 cycles. The phase ends add at most the sum of
+2k + 3 over k = 1 to N, which is N(N + 1) + 3N cycles. Compaction and emission take
+about 400 cycles, an estimate that the model also uses.
 
 .. list-table:: Worst-case solve in core cycles
    :header-rows: 1
@@ -321,46 +354,47 @@ cycles, an estimate that the model also uses.
      - Phase ends
      - Compaction, emission
      - Total
-     - Margin to 36,000
+     - Margin to the limit
+   * - 48 (built)
+     - 1,176
+     - 11,760
+     - 288
+     - 2,496
+     - 400
+     - 14,944
+     - 21,056
    * - 64
      - 2,080
      - 24,960
      - 512
-     - 4,672
+     - 4,352
      - 400
-     - 30,544
-     - 5,456
-   * - 56
-     - 1,596
-     - 17,556
-     - 392
-     - 3,640
-     - 400
-     - 21,988
-     - 14,012
-   * - 48
-     - 1,176
-     - 11,760
-     - 288
-     - 2,736
-     - 400
-     - 15,184
-     - 20,816
+     - 30,224
+     - 5,776
 
-The limit is 36,000 core cycles from the ready map to ``seq_done``, and section
-Throughput figures describes how the bench measures it. The model counts the row steps
-of each solve, and each solve case carries that count for the bench to compare.
+Section Throughput figures gives the limit and what the bench measured. The model counts
+the row steps of each solve, and each solve case carries that count for the bench to
+compare.
 
 
 Move emission
 =============
 
-The emitter reads the assignment in row order, i = 0 to nr - 1, and writes one
-descriptor per pair into the move buffer, with ``last`` set on the final pair. The
-source fields always name the site of the atom and the destination fields the target,
-whichever side gave the rows. The move buffer holds the descriptors of four runs of 64
-pairs, and a run ends when its last descriptor is written into the buffer, not when it
-leaves.
+After the last phase the solver reads the row table in row order, i = 0 to nr - 1, and
+queues the assigned columns as pairs for the emitter. The emitter looks up the two sites
+of each pair, computes the cost from them and writes one descriptor into the move buffer
+four cycles after it accepts the pair, with ``last`` set on the final pair. The source
+fields always name the site of the atom and the destination fields the target, whichever
+side gave the rows.
+
+The move buffer is one 256-word macro with a single port. Writes take the port first,
+and the stream reads it in the cycles without a write. Up to four descriptors are read
+ahead of the stream, into the output register and a queue of three words. The emitter
+reserves a buffer word for each pair that it accepts and accepts no pair while 256 words
+are reserved and not yet read, so the solver waits behind a full buffer. *ora_top
+interface*, section Move stream, gives how many descriptors can wait. A run ends when
+its last descriptor is written into the buffer, not when it leaves, so the buffer can
+hold the descriptors of several runs (five runs of 48 pairs).
 
 
 Clocks and resets
@@ -374,7 +408,7 @@ Clocks and resets
      - Functional
      - Shift
      - Reset
-     - Clocks
+     - Reaches
    * - ``clk_core``
      - 110 MHz (9.0909 ns), 115 MHz (8.6957 ns) after the ECO
      - 25 MHz
@@ -391,13 +425,14 @@ Clocks and resets
      - ``rst_ring_n``
      - Ring node and the ring side of the register handshake
 
-The three clocks are asynchronous to each other. The pixel buffer passes its write pointer to the core and its read pointer to the camera
-side as Gray codes through two-stage synchronizers. The count of dropped beats is kept
-as a Gray code in ``clk_cam`` and synchronized into ``clk_core``. A register access
-crosses from the ring to the core as a toggle with held address and data, and its
-response returns as a toggle with held data. Reset levels and the ready flag of the
-camera side pass through two-stage synchronizers. The constraints bound each crossing to one
-core period, which keeps the skew between Gray bits below one read-side cycle.
+The three clocks are asynchronous to each other. The pixel buffer passes its write
+pointer to the core and its read pointer to the camera side as Gray codes through
+two-stage synchronizers. The count of dropped beats is kept as a Gray code in
+``clk_cam`` and synchronized into ``clk_core``. A register access crosses from the ring
+to the core as a toggle with held address and data, and its response returns as a
+toggle with held data. Reset levels and the ready flag of the camera side pass through
+two-stage synchronizers. The constraints bound each crossing to one core period, which
+keeps the skew between Gray bits below one read-side cycle.
 
 Reset structure
 ---------------
@@ -433,10 +468,17 @@ its port, which keeps shifting from pulsing a reset.
      - Core side of the handshake, after a started site-table access finishes
 
 Either pixel-side reset clears both pointers of the pixel buffer and both synchronized
-copies, and beats are dropped until both sides are released. A ring reset does not
-change a run, because the core works from the copy of the configuration that it takes at
-``seq_start``. When resets overlap, each domain stays cleared until the last reset that
-clears it has been released.
+copies, and beats are dropped until both sides are released. After a core reset,
+``seq_busy`` stays high until the camera side reports that it stores beats again, so the
+first run cannot start on a buffer that is still being flushed. A ring reset does not
+change a run, because the core works from the copy of the configuration that it
+takes at the start of the run. When resets overlap, each domain stays cleared until the
+last reset that clears it has been released.
+
+The ring node's copy of the core reset is not cleared by the ring reset. It samples
+``rst_core_n`` on every ``clk_ring`` edge, and the minimum ring reset fills both of its
+stages. The node therefore knows the state of the core when it leaves reset and accepts
+an access in its first cycle.
 
 A reset must stay low for four periods of the slowest clock that it clears, and each of
 those clocks must run meanwhile. A level of that length is sampled by at least three
@@ -594,11 +636,11 @@ the 50 ps hold uncertainty.
 
 One delay cell covers the slow-corner hold by about 40 ps before derate and uncertainty
 and fails after them. Most of the roughly 600 driven macro inputs therefore need two
-cells, about 1,200 in all. The
-widest data inputs (64x64 and 2P 512x32) keep 0.38 ns with two cells. The macro clock
-pins hang on the register tree, so the common clock path removes most of the derate
-between a macro and the registers that drive it. The count of hold cells after the
-first clock tree is to be filled in here from the run record of that run.
+cells, about 1,200 in all by the plan. The widest data inputs (64x64 and 2P 512x32) keep
+0.38 ns with two cells. The hold repair of the clock-tree stage, which works at the fast
+corner with a 0.1 ns margin, inserts about 1,300 to 1,600 hold buffers in the current
+flow, and the repair after routing adds a few hundred more. The final count comes from
+the first whole sign-off run.
 
 
 Floorplan
@@ -607,30 +649,31 @@ Floorplan
 The die is a 1.4:1 rectangle, and the core is inset 35 um on each side for the power
 ring. The core is sized for 56% starting utilization, counted as the area of all
 instances of the scan-inserted netlist, macros included, over the core area. The die
-height H then solves (1.4H - 70)(H - 70) = core area.
+height H then solves (1.4H - 70)(H - 70) = core area. The floorplan script takes the
+cell area from the synthesized netlist with scan flops counted in place of plain ones,
+solves for H and rounds the core up to whole rows and sites.
 
-.. list-table:: Outline at the planned size (N = 64)
+The figures below are those of the current flow at N = 48. They follow the netlist
+until the outline is fixed at RTL freeze.
+
+.. list-table:: Outline
    :header-rows: 1
    :widths: 50 50
 
    * - Quantity
      - Value
    * - Standard cells
-     - 850,000 um\ :sup:`2` (estimate)
+     - 987,224 um\ :sup:`2`
    * - Macros
-     - 923,200 um\ :sup:`2`
-   * - Core area at 56%
-     - 1,773,200 / 0.56 = 3,166,400 um\ :sup:`2`
+     - 923,192 um\ :sup:`2`
+   * - Core area
+     - 2,203.2 x 1,553.6 um = 3,422,847 um\ :sup:`2`
    * - Die
-     - 2,189.5 x 1,563.9 um
-   * - Core
-     - 2,119.5 x 1,493.9 um
+     - 2,273.2 x 1,623.6 um
+   * - Starting utilization
+     - 1,910,416 / 3,422,847 = 55.8%
    * - Cell density outside the macros
-     - 850,000 / 2,243,200 = 38%
-
-The floorplan script computes the outline from the synthesized netlist with scan flops
-counted in place of plain flops, snaps it to rows and sites, and reports the die ratio.
-The outline is fixed at RTL freeze.
+     - 987,224 / 2,499,655 = 39.5%
 
 .. list-table:: Macro placement
    :header-rows: 1
@@ -639,92 +682,124 @@ The outline is fixed at RTL freeze.
    * - Macros
      - Place
    * - Cost banks
-     - One row along the south edge, pins up, each lane directly above its bank and the
-       merge above the middle of the row
+     - One row along the south edge, pins up, at a pitch of 275.2 um with gaps of
+       38.4 um. Each lane sits directly above its bank and the merge above the middle
+       of the row.
    * - Pixel buffer
-     - West edge, pins facing a 100 um channel at the height of the pixel pins, 820 to
-       920 um above the south edge of the core
+     - West edge, the lower macro mirrored, with their pins facing a channel of 105.3 um
+       from 817 to 922 um above the south edge of the core
    * - Site tables
-     - North edge from the west corner, pins down
+     - North edge from the west corner, thresholds first, pins down
    * - Row table
      - North edge at the east corner, pins down
    * - Move buffer
-     - East edge above the move pins, at the height of the pixel channel
+     - East edge, its lower edge level with the top of the pixel channel, pins down
+       towards the move pins
 
 The bank row keeps the row-step loop out of every channel between macros, because
 nothing else crosses it, and no lane is more than about 1,000 um from the merge. The
-pixel pair sits high to leave 250 to 300 um above the bank row for lanes 0 to 2, since
-the west column has only about 490 um between the bank row and the site tables. Macros
-keep a 20 um halo and at least 40 um between facing pin edges, and the placer gets soft
-blockages at the channel mouths. The script places each macro from the queried core, and
-the placed congestion map and the paths of the loop decide the final positions.
+pixel pair leaves 406 um above the bank row for lanes 0 to 2 and 219 um below the site
+tables. Macros keep a 20 um halo and at least 40 um between facing pin edges. The placer
+gets 40 um soft blockages at the channel mouths: the pixel channel, the seven gaps of
+the bank row and the gap between the site tables. The script places each macro from the
+queried core, and the placed congestion map and the paths of the loop decide the final
+positions.
 
 Bank row fit
 ------------
 
 The eight banks need 8 x 236.80 = 1,894.4 um. With gaps of at least 20 um, in which
 neighbouring halos overlap, and a 20 um halo at each end, the row needs a core width of
-1,894.4 + 7 x 20 + 2 x 20 = 2,074.4 um. At the planned size the core is 2,119.5 um wide,
-which leaves 45 um. The row fits while the instance area is at least
-1,698,000 um\ :sup:`2`, that is about 775,000 um\ :sup:`2` of standard cells. At a smaller
-``ASSIGN_SIZE`` the core narrows (to about 2,060 um at N = 48), and the banks then go
-into two facing rows of four around one lane channel. The floorplan script checks the
-fit on the queried core and chooses the layout, and the fit must be confirmed at the
-chosen ``ASSIGN_SIZE`` before the outline is frozen.
+1,894.4 + 7 x 20 + 2 x 20 = 2,074.4 um. The row fits while the instance area is at least
+1,698,000 um\ :sup:`2`. The first synthesis came out larger than the plan, so the core
+is wider than the plan expected at N = 48 and the banks stand in one row. When the
+queried core is too narrow, the floorplan script puts the banks into two facing rows of
+four around one lane channel instead. The fit is confirmed again when the outline is
+frozen.
 
 Pins and power
 --------------
 
-The pixel pins enter the west edge at the height of the pixel channel, so that the
-write side of the buffer sits next to them. The move pins leave the east edge below the
-move buffer. The remaining pins share the north zone between the site tables and the
-row table, next to the ring node, the registers and the control. *ora_top integration
-notes*, section Pins, lists the pins by edge.
+The pixel pins enter the west edge in the band of the pixel channel, so that the write
+side of the buffer sits next to them. The move pins leave the east edge below the move
+buffer. The remaining pins share the north zone between the SUM table and the row table,
+next to the ring node, the registers and the control. *ora_top integration notes*,
+section Pins, gives the bands.
 
-The grid has Metal1 rails, Metal5 straps running east-west across the Metal4 supply pins
-of the macros, and TopMetal1 straps running north-south, with a ring on Metal5 and
-TopMetal1. Nothing is drawn on TopMetal2. The supply pins and the drop limit are given
-in *ora_top integration notes*, section Power.
+The grid has Metal1 rails under the cell rows and TopMetal1 straps running north-south
+over the whole core, 2.2 um wide at a pitch of 75.6 um, with a 5 um ring on Metal5 and
+TopMetal1. Metal5 straps run east-west only over the macros, 2.2 um wide at a pitch of
+12 um, across the Metal4 supply pins of the macros and up to TopMetal1. Over the cell
+rows a Metal5 strap would only cut the via stacks from the rails to TopMetal1. Nothing
+is drawn on TopMetal2. The supply pins and the drop limit are given in *ora_top
+integration notes*, section Power.
 
 
 Clocking
 ========
 
-``clk_core`` enters at the north pin zone and is balanced over about 10,000 flops and 14
-macro clock pins: the read ports of the pixel buffer, the two site tables, the eight
-banks, the row table and the move buffer. The macro clock pins hang on the register
-tree. ``clk_cam`` enters at the west edge and reaches only the write side of the pixel
-buffer and the two write-port clock pins. ``clk_ring`` reaches only the ring node and
-the ring side of the handshake. Each clock gate sits in an ``ora_clock_gate`` wrapper
-whose test enable is ``scan_en``, and shift opens them all.
+``clk_core`` enters at the north pin zone and is balanced over about 10,500 flops. Its
+14 macro clock pins (the read ports of the pixel buffer, the two site tables, the eight
+banks, the row table and the move buffer) are taken off the net before the tree is
+built. Each is then hung on a leaf of the register tree, chosen among the leaves near
+the pin as the one whose arrival is nearest the mean of the registers. The common clock
+path then removes most of the derate between a macro and the registers that drive it.
+``clk_cam`` enters at the west edge and reaches only the write side of the pixel buffer
+and the two write-port clock pins, which are hung on its leaves alike. ``clk_ring``
+reaches only the ring node and the ring side of the handshake. Each clock gate sits in
+an ``ora_clock_gate`` wrapper whose test enable is ``scan_en``, and shift opens them
+all.
 
 
 Size and ASSIGN_SIZE
 ====================
 
-The plan counts about 31,000 logic cells at N = 64, about 10,000 of them scan flops, in
+The plan counted about 31,000 logic cells at N = 64, about 10,000 of them scan flops, in
 about 850,000 um\ :sup:`2`. That count excludes buffers and ties, as sign-off's
 ``logic_cells`` does. Buffer trees on ``scan_en`` and the resets at the fanout limit of
-8 in the library (about 2,500 to 3,000), about 1,200 hold cells and the clock trees come
-on top, about 5,000 cells in all. The locked ceiling of 62,000 synthesized cells is
-twice the plan, because synthesis settings alone move the count by half.
+8 in the library (about 2,500 to 3,000), the hold cells and the clock trees come on top.
+The locked ceiling of 62,000 synthesized cells is twice the plan, because synthesis
+settings alone move the count by half.
 
-``ASSIGN_SIZE`` is 48, 56 or 64. It is a multiple of 8 so that each lane owns N/8
-columns. The first synthesis at N = 64 gives the real count, and ``ASSIGN_SIZE`` is then
-set to the value whose count comes nearest 31,000. The logic cell count of the first
-synthesis and the value of ``ASSIGN_SIZE`` chosen from it are to be filled in here from
-the run record of the first synthesis. The macros keep their full size at any N.
+``ASSIGN_SIZE`` may be 48, 56 or 64. It is a multiple of 8 so that each lane owns N/8
+columns. The first synthesis gave the counts below (run record *First synthesis and the
+assignment size*). Each size lies above the planned 31,000 logic cells, and
+``ASSIGN_SIZE`` is set to 48, which comes nearest. Most of the excess lies in the lanes,
+whose compare, minimum and fill logic does not shrink with N, and in the two maps with
+two row-read ports each. The size target stays open with this figure. The macros keep
+their full size at any N.
+
+.. list-table:: First synthesis
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - N
+     - Logic cells
+     - Registers
+     - Worst synthesis slack (ns)
+   * - 48 (chosen)
+     - 39,150
+     - 10,227
+     - -1.30
+   * - 56
+     - 42,363
+     - 11,259
+     - -1.06
+   * - 64
+     - 43,406
+     - 11,867
+     - -1.20
 
 
 Test
 ====
 
 Full scan uses mux-D scan flops in ten chains split by clock, and no chain crosses
-domains. The scan ports and the chain assignment are listed in *ora_top integration
-notes*, section Scan. No chain ends on the first stage of a synchronizer. Scan flops are
-swapped in after the floorplan and stitched by location after the first global
-placement. The scan ports stand in the RTL from the start, with ``scan_out`` tied low
-until the chains are stitched.
+domains. The scan ports and the chain lengths are listed in *ora_top integration notes*,
+section Scan. No chain ends on the first stage of a synchronizer. Scan flops are swapped
+in after the floorplan and stitched by location after the first global placement. The
+scan ports stand in the RTL from the start, with ``scan_out`` tied low in the RTL and
+driven by the chains in the stitched netlist.
 
 A scan shift simulation pushes a pattern through each chain at 25 MHz in ``shift`` and
 checks that it comes out unchanged.
@@ -737,24 +812,28 @@ The bench prints two figures that sign-off holds to the limits of this specifica
 
 .. list-table:: Figures
    :header-rows: 1
-   :widths: 30 45 25
+   :widths: 24 40 14 22
 
    * - Figure
      - Measured over
      - Limit
+     - Measured
    * - ``solve_cycles``
      - Core cycles from the last pixel beat of a frame to ``seq_done``, with
        ``mv_ready`` held high, largest over the run's solves
      - At most 36,000
+     - 13,605 (bench run ``worst_solve``)
    * - ``ingest_pixels_per_cycle``
      - Pixels of a 512 x 256 image-only frame over the core cycles from its first beat
        to ``seq_done``, with ``clk_cam`` at the core frequency
      - At least 3.99
+     - 3.9983 (bench run ``ingest``)
 
 In each frame that a figure run uses, the region of the last site row ends on the last
-line of the frame. The last beat then comes just before the map is ready, so the solve
-figure overstates the solve by the latency of the imager, and the ingest figure
-understates the rate.
+line of the frame, and the bench asserts this geometry. The last beat then comes just
+before the map is ready, so the solve figure overstates the solve by the latency of the
+imager, and the ingest figure understates the rate. The ``worst_solve`` run takes the
+model's case ``near_worst``, whose row steps reach the N(N + 1)/2 bound.
 
 The ingest frame holds 131,072 pixels in 32,768 beats. A rate of 3.99 allows at most
 32,850 cycles, which is 82 cycles over one beat per cycle, for the latency of the
