@@ -22,9 +22,9 @@ ci-model:
 	python3 model/check_optimal.py
 	python3 model/check_optimal.py --self-test
 
-# Lock, design, bench and mutants by the sign-off command
+# Lock, design, bench, mutants and coverage by the sign-off command
 ci-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci
 
 # Constraints and taps on the placed design of the CI flow
 ci-early: $(SCAN_DB)

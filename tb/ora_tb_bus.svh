@@ -42,31 +42,49 @@ interface ora_tb_bus;
   real camera_period;
   real ring_period;
   real camera_offset;
+  real camera_origin;
   real ring_offset;
+  real ring_origin;
   longint core_cycle;
+
+  // the core clock stops low while core_hold is set, so that the pixel buffer's reader stands still
+  bit core_hold = 1'b0;
 
   task automatic start_clocks();
     fork
       forever begin
         #(core_period / 2.0);
-        clk_core = ~clk_core;
+        if (!core_hold || clk_core) begin
+          clk_core = ~clk_core;
+        end
       end
       begin
         #(camera_offset);
         forever begin
-          #(camera_period / 2.0);
+          #(edge_wait(camera_period, camera_origin));
           clk_cam = ~clk_cam;
         end
       end
       begin
         #(ring_offset);
         forever begin
-          #(ring_period / 2.0);
+          #(edge_wait(ring_period, ring_origin));
           clk_ring = ~clk_ring;
         end
       end
     join_none
   endtask
+
+  // time to the next edge on a grid of half periods from an origin, so that a clock keeps its phase when its period
+  // changes, and one of whole core half periods from the origin 0 shares the core's time steps, which the simulator
+  // pays for one by one
+  function automatic real edge_wait(input real period, input real origin);
+    real half;
+    real elapsed;
+    half = period / 2.0;
+    elapsed = $realtime - origin;
+    return ($floor(elapsed / half + 0.001) + 1.0) * half - elapsed;
+  endfunction
 
   always @(posedge clk_core) begin
     core_cycle = core_cycle + 1;
@@ -545,8 +563,8 @@ interface ora_tb_bus;
   int frame_first_line;
   int frame_end_line;
   bit frame_with_sof;
-  int frame_short_line;
-  int frame_short_beat;
+  int frame_odd_line;
+  int frame_odd_beat;
   int frame_idle_percent;
 
   initial begin : camera_server
@@ -561,7 +579,7 @@ interface ora_tb_bus;
       camera_beats_total = (frame_end_line - frame_first_line) * beats_per_line;
       first = 1'b1;
       for (int line = frame_first_line; line < frame_end_line && !camera_abort; line++) begin
-        last_beat = line == frame_short_line ? frame_short_beat : beats_per_line - 1;
+        last_beat = line == frame_odd_line ? frame_odd_beat : beats_per_line - 1;
         for (int beat = 0; beat <= last_beat && !camera_abort; beat++) begin
           @(negedge clk_cam);
           while ((frame_idle_percent > 0 && planner.random_chance(frame_idle_percent)) || camera_pause) begin
@@ -609,6 +627,7 @@ interface ora_tb_bus;
     scan_mode = 1'b0;
     scan_in = '0;
     core_cycle = 0;
+    core_hold = 1'b0;
     core_judge = 1'b0;
     core_reset_edges = 0;
     busy_settled = 1'b0;

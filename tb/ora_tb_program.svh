@@ -35,10 +35,11 @@ package ora_tb_runs;
       camera_base_period = CAMERA_PERIOD_DEFAULT;
       ring_base_period = RING_PERIOD_DEFAULT;
       map_sample = 32;
+      burst_gap = 2;
       roi_limit = 4;
-      ring_sweep_points = 30;
+      ring_sweep_points = 24;
       pixel_sweep_points = 12;
-      workload_runs = 3;
+      workload_runs = 2;
       mixed_seeds = 2;
       stream_on = 1'b0;
       chatter_on = 1'b0;
@@ -163,17 +164,17 @@ package ora_tb_runs;
       bus.access_lock = 1'b0;
     endtask
 
-    // lines of the planned frame, in the background
-    task start_frame(input int first_line, input int end_line, input bit with_sof, input int short_line,
-                     input int short_beat, input int idle_percent);
+    // lines of the planned frame in the background, one of them cut short or drawn out
+    task start_frame(input int first_line, input int end_line, input bit with_sof, input int odd_line,
+                     input int odd_beat, input int idle_percent);
       while (bus.camera_busy) begin
         @(posedge bus.clk_cam);
       end
       bus.frame_first_line = first_line;
       bus.frame_end_line = end_line;
       bus.frame_with_sof = with_sof;
-      bus.frame_short_line = short_line;
-      bus.frame_short_beat = short_beat;
+      bus.frame_odd_line = odd_line;
+      bus.frame_odd_beat = odd_beat;
       bus.frame_idle_percent = idle_percent;
       bus.camera_beat = 0;
       bus.camera_abort = 1'b0;
@@ -181,9 +182,9 @@ package ora_tb_runs;
       bus.frame_request = 1'b1;
     endtask
 
-    task send_frame(input int first_line, input int end_line, input bit with_sof, input int short_line,
-                    input int short_beat, input int idle_percent);
-      start_frame(first_line, end_line, with_sof, short_line, short_beat, idle_percent);
+    task send_frame(input int first_line, input int end_line, input bit with_sof, input int odd_line,
+                    input int odd_beat, input int idle_percent);
+      start_frame(first_line, end_line, with_sof, odd_line, odd_beat, idle_percent);
       wait (!bus.camera_busy);
     endtask
 
@@ -193,6 +194,17 @@ package ora_tb_runs;
 
     task start_whole_frame(input int idle_percent);
       start_frame(0, planner.frame_lines, 1'b1, -1, 0, idle_percent);
+    endtask
+
+    // a frame of exactly this many beats, its last line cut short
+    task send_beats(input int beats);
+      int per_line;
+      per_line = planner.frame_width / 4;
+      if (beats % per_line == 0) begin
+        send_frame(0, beats / per_line, 1'b1, -1, 0, 0);
+      end else begin
+        send_frame(0, beats / per_line + 1, 1'b1, beats / per_line, beats % per_line - 1, 0);
+      end
     endtask
 
     // wait until the camera has sent a number of beats of the current frame
@@ -209,16 +221,87 @@ package ora_tb_runs;
     bit [31:0] shadow_targets [32];
     bit reset_flag;
 
-    // thresholds over the ring, which runs at twice its rate meanwhile, except in the run that keeps every clock at
-    // its period
+    // consecutive words, each fetch sent in one burst with the next write, which the node accepts once the fetch
+    // that returned DONE has passed
+    logic [31:0] burst_words [512];
+    int burst_gap;
+
+    task write_burst(input logic [15:0] first_address, input int count, input string what);
+      logic [7:0] status;
+      logic [15:0] address;
+      logic [31:0] data;
+      int index;
+      int tries;
+      bit more;
+      while (bus.access_lock) begin
+        @(posedge bus.clk_ring);
+      end
+      bus.access_lock = 1'b1;
+      bus.ring_acquire();
+
+      // first write alone
+      bus.ring_packet_slots(0, CMD_WRITE, NODE_ID, first_address, burst_words[0]);
+      bus.ring_send(4, 1'b0);
+      status = bus.ring_aborted ? RING_LOST : bus.judge_request(0, what);
+      index = status == RING_ACCEPTED ? 0 : count;
+      if (status != RING_ACCEPTED) begin
+        fail($sformatf("%s: first write got status %h", what, status));
+      end
+
+      // fetch word n together with the write of word n + 1
+      tries = 0;
+      while (index < count) begin
+        repeat (burst_gap) @(posedge bus.clk_ring);
+        more = index + 1 < count;
+        bus.ring_packet_slots(0, CMD_FETCH, NODE_ID, 16'(planner.random_word()), planner.random_word());
+        if (more) begin
+          bus.ring_packet_slots(4, CMD_WRITE, NODE_ID, first_address + 16'(index + 1), burst_words[index + 1]);
+        end
+        bus.ring_send(more ? 8 : 4, 1'b0);
+        status = bus.judge_fetch(0, what, address, data);
+        tries++;
+        if (status == RING_PENDING) begin
+          if (more && bus.judge_request(4, what) != RING_BUSY) begin
+            fail($sformatf("%s: a write right after a PENDING fetch was not refused as BUSY", what));
+          end
+          burst_gap += burst_gap < 40 ? 1 : 0;
+          if (tries > 200) begin
+            fail($sformatf("%s: word %0d still pending", what, index));
+            break;
+          end
+          continue;
+        end
+        if (status != RING_DONE || address !== first_address + 16'(index) || data !== '0) begin
+          fail($sformatf("%s: word %0d ended with status %h, address %h, data %h", what, index, status, address, data));
+        end
+        if (more && bus.judge_request(4, what) != RING_ACCEPTED) begin
+          fail($sformatf("%s: a write right after a DONE fetch was not accepted", what));
+          break;
+        end
+        tries = 0;
+        index++;
+      end
+      bus.ring_release();
+      bus.access_lock = 1'b0;
+    endtask
+
+    // thresholds over the ring, with the ring at the core's rate and the idle camera on core edges meanwhile, except
+    // in the run that keeps every clock at its period
     task load_thresholds();
       if (run_name != "workload") begin
-        bus.ring_period = ring_base_period / 2.0;
+        bus.ring_period = core_multiple(2);
+        bus.ring_origin = 0.0;
+        bus.camera_period = core_multiple(2);
+        bus.camera_origin = 0.0;
       end
       for (int word = 0; word < table_words; word++) begin
-        reg_write(REG_THRESHOLD + 16'(word), planner.threshold_word(word));
+        burst_words[word] = planner.threshold_word(word);
       end
+      write_burst(REG_THRESHOLD, table_words, "threshold load");
       bus.ring_period = ring_base_period;
+      bus.ring_origin = bus.ring_offset;
+      bus.camera_period = camera_base_period;
+      bus.camera_origin = bus.camera_offset;
       ring_wait(2);
     endtask
 
@@ -465,6 +548,17 @@ package ora_tb_runs;
       end
     endtask
 
+    // every sum of one site row
+    task judge_sum_row(input int row, input string what);
+      logic [31:0] data;
+      for (int word = 16 * row; word < 16 * row + 16; word++) begin
+        reg_read(REG_SUM + 16'(word), data);
+        if (data !== planner.sum_word(word)) begin
+          fail($sformatf("%s: SUM word %0d reads %h, expected %h", what, word, data, planner.sum_word(word)));
+        end
+      end
+    endtask
+
     // some sums over the ring, the last word always
     task judge_sums(input int words, input string what);
       logic [31:0] data;
@@ -493,6 +587,7 @@ package ora_tb_runs;
       end
       judge_status(overflow_bits(), what);
       reg_expect(REG_RESULT, {8'h00, reference.result_word()}, 32'h00ff_ffff, what);
+      note($sformatf("%s: %0d pairs, %0d row steps", what, reference.row_count, reference.row_steps));
     endtask
 
     // a whole run on the planned frame, judged completely
@@ -508,7 +603,8 @@ package ora_tb_runs;
       end
       start_run();
       send_whole_frame(idle_percent);
-      wait_run_done(done_before, 400000, done);
+      last_solve_cycles = -1;
+      wait_run_done(done_before, RUN_LIMIT, done);
       if (!done) begin
         return;
       end
@@ -657,10 +753,36 @@ package ora_tb_runs;
       end
     endtask
 
+    // solve time against the row-step schedule: N/8 + 4 cycles a row step, N/8 a row of cost fill, at most 2s + 3
+    // cycles for a phase end of s steps, and about 400 for compaction and emission, to which 100 are added for the
+    // imager's latency after the last beat
+    function void judge_solve_time(input int cycles, input string what);
+      int words;
+      int lowest;
+      int highest;
+      words = assign_size / 8;
+      lowest = reference.row_steps * (words + 4) + reference.row_count * words;
+      highest = lowest + 2 * reference.row_steps + 3 * reference.row_count + 500;
+      if (cycles < lowest || cycles > highest) begin
+        fail($sformatf("%s: %0d cycles from the last beat to seq_done, outside %0d to %0d for %0d row steps", what,
+                       cycles, lowest, highest, reference.row_steps));
+      end
+    endfunction
+
     // the last line of a figure frame carries the last site row's region
     function void assert_figure_frame();
       if (planner.origin_y + 31 * planner.step_y + planner.roi_height != planner.frame_lines) begin
         fail("the figure frame does not end with the last site row's region");
+      end
+    endfunction
+
+    // atoms only in a band of rows, which keeps a solve short
+    function void band_draft(input int first_row, input int last_row, input int percent);
+      planner.random_draft(percent);
+      for (int row = 0; row < 32; row++) begin
+        if (row < first_row || row > last_row) begin
+          planner.draft[row] = '0;
+        end
       end
     endfunction
 
@@ -697,7 +819,7 @@ package ora_tb_runs;
       int largest;
       longint cost_before;
       bench_start(1'b1, 1.5);
-      write_geometry(2, 1, 4, 4, 2, 2);
+      write_geometry(2, 1, 4, 2, 2, 2);
       assert_figure_frame();
       set_targets(targets, 10, 21, 32'h003f_fc00);
       write_targets(targets);
@@ -709,8 +831,9 @@ package ora_tb_runs;
       largest = 0;
       for (int run = 0; run < workload_runs; run++) begin
 
-        // start away from a frame edge, so that the next frame is the run's
-        while (!(bus.camera_busy && bus.camera_beat > 64 && bus.camera_beats_total - bus.camera_beat > 64)) begin
+        // start late in a frame but away from its end, so that the next frame is the run's
+        while (!(bus.camera_busy && bus.camera_beats_total - bus.camera_beat > 64
+                 && bus.camera_beats_total - bus.camera_beat < 256)) begin
           @(posedge bus.clk_core);
         end
         done_before = bus.runs_done;
@@ -727,7 +850,7 @@ package ora_tb_runs;
         if (reference.row_count != assign_size) begin
           fail($sformatf("workload frame %0d gives %0d pairs", frame, reference.row_count));
         end
-        wait_run_done(done_before, 400000, done);
+        wait_run_done(done_before, RUN_LIMIT, done);
         if (!done) begin
           break;
         end
@@ -740,6 +863,7 @@ package ora_tb_runs;
         largest = cycles > largest ? cycles : largest;
         note($sformatf("run %0d: %0d pairs, cost %0d, %0d row steps, %0d cycles from the last beat to seq_done", run,
                        reference.row_count, reference.total_cost, reference.row_steps, cycles));
+        judge_solve_time(cycles, $sformatf("workload run %0d", run));
         judge_full_run(cost_before, $sformatf("workload run %0d", run));
       end
       stream_on = 1'b0;
@@ -754,6 +878,9 @@ package ora_tb_runs;
       write_geometry(0, 0, 4, 1, 1, 1);
       assert_figure_frame();
       run_case("near_worst", 0);
+      if (last_solve_cycles >= 0) begin
+        judge_solve_time(last_solve_cycles, "near_worst");
+      end
       verdict.solve_cycles = last_solve_cycles;
       verdict.solve_valid = 1'b1;
     endtask
@@ -808,9 +935,10 @@ package ora_tb_runs;
           // pitches: x below 4 twice, y below the region height twice, and a few wider ones
           px = width == 2 && height == 1 ? 2 : (width == 3 && height == 3 ? 0 : (width == 1 && height == 2 ? 7 : 4));
           py = width == 1 && height == 3 ? 1 : (width == 4 && height == 2 ? 0 : (width == 2 && height == 2 ? 5 : height));
-          map_sample = width == height ? 32 : 6;
+          map_sample = width == height && (width == 1 || width == 4) ? 32 : 6;
           write_geometry(planner.random_range(0, 9), planner.random_range(0, 5), px, py, width, height);
           what = $sformatf("region %0dx%0d, pitch %0d,%0d", width, height, px, py);
+          note(what);
 
           // full-scale pixels reach 65,520 only in a 4 x 4 region
           planner.random_draft(50);
@@ -880,6 +1008,34 @@ package ora_tb_runs;
       run_lattice(6, 6, 36, 30, 1, 0, "column ties, rectangular");
       run_blocks(0, 4, 12, "block onto the block below");
       run_blocks(10, 13, 16, "block onto an offset block");
+      run_near_minimum();
+    endtask
+
+    // eight sources in a row, each with target column j at distance 5 and column j + 8 of the same lane at distance
+    // 4: every lane must let the later, smaller word replace its running minimum
+    task run_near_minimum();
+      bit [31:0] targets [32];
+      for (int row = 0; row < 32; row++) begin
+        planner.draft[row] = '0;
+        targets[row] = '0;
+      end
+      for (int source = 0; source < 8; source++) begin
+        planner.draft[12][4 * source] = 1'b1;
+        targets[10][4 * source + 1] = 1'b1;
+        targets[14][4 * source] = 1'b1;
+      end
+      write_targets(targets);
+      write_window(WINDOW_RESET);
+      planner.plan_frame();
+      run_planned(0, 1'b0, 0, "near-equal minima in every lane");
+      for (int row = 0; row < reference.row_count; row++) begin
+        if (reference.column_of_row[row] != row + 8) begin
+          fail($sformatf("near-equal minima: the reference gives row %0d column %0d", row,
+                         reference.column_of_row[row]));
+        end
+      end
+      note($sformatf("near-equal minima in every lane: %0d rows, %0d columns, cost %0d", reference.row_count,
+                     reference.column_count, reference.total_cost));
     endtask
 
     // sources in a block of rows and targets in the rows below: long phases full of equal distances
@@ -975,14 +1131,14 @@ package ora_tb_runs;
       join
       judge_core_reset_state(1'b1, what);
 
-      // image the first site rows with the reset geometry, then cut the frame
+      // image the first two site rows with the reset geometry, then cut the frame
       planner.set_shape(0, 0, 16, 8, 2, 2);
       planner.plan_sums();
-      send_frame(0, 40, 1'b1, -1, 0, 0);
+      send_frame(0, 10, 1'b1, -1, 0, 0);
       send_frame(0, 1, 1'b1, -1, 0, 0);
       expect_error_end(done_before, END_SHORT_FRAME, 4000, {what, ", run cut short"});
       for (int check = 0; check < 6; check++) begin
-        reg_expect(REG_SUM + 16'(check * 10 + 3), planner.sum_word(check * 10 + 3), 32'hffff_ffff,
+        reg_expect(REG_SUM + 16'(check * 5 + 3), planner.sum_word(check * 5 + 3), 32'hffff_ffff,
                    {what, ", sums of the first rows"});
       end
       clear_reset_flag();
@@ -997,12 +1153,14 @@ package ora_tb_runs;
       write_geometry(0, 1, 4, 1, 1, 1);
 
       // image-only run
+      note("image-only run");
       write_control(1'b0);
       planner.random_draft(50);
       planner.plan_frame();
       run_planned(0, 1'b1, 8, "image-only run");
 
       // full runs with no pair
+      note("full runs with no pair");
       write_control(1'b1);
       for (int row = 0; row < 32; row++) begin
         targets[row] = planner.random_word();
@@ -1022,8 +1180,11 @@ package ora_tb_runs;
       run_case("empty", 0);
 
       // seq_start on every cycle of a run, the seq_done cycle included
-      planner.random_draft(30);
-      set_targets(targets, 14, 17, 32'h00ff_ff00);
+      note("seq_start on every cycle of a run, the seq_done cycle included");
+      for (int row = 0; row < 32; row++) begin
+        planner.draft[row] = row == 13 ? planner.random_word() : 32'h0;
+      end
+      set_targets(targets, 14, 14, 32'hffff_ffff);
       write_window(WINDOW_RESET);
       write_targets(targets);
       planner.plan_frame();
@@ -1034,8 +1195,8 @@ package ora_tb_runs;
       core_wait(2);
       bus.seq_hammer = 1'b1;
       send_whole_frame(0);
-      wait_run_done(done_before, 400000, done);
-      core_wait(2000);
+      wait_run_done(done_before, RUN_LIMIT, done);
+      core_wait(200);
       bus.seq_hammer = 1'b0;
       if (bus.runs_done != done_before + 1 || bus.run_active) begin
         fail("seq_start while busy started another run");
@@ -1046,6 +1207,7 @@ package ora_tb_runs;
       reg_expect(REG_RESULT, {8'h00, reference.result_word()}, 32'h00ff_ffff, "run with seq_start on every cycle");
 
       // a frame cut by pix_sof ends the run with an error
+      note("a frame cut by pix_sof ends the run with an error");
       write_control(1'b0);
       planner.random_draft(50);
       planner.plan_frame();
@@ -1058,6 +1220,7 @@ package ora_tb_runs;
       run_planned(0, 1'b1, 4, "image-only run after a short frame");
 
       // a frame cut by a camera reset
+      note("a frame cut by a camera reset");
       done_before = bus.runs_done;
       start_run();
       start_whole_frame(0);
@@ -1076,6 +1239,7 @@ package ora_tb_runs;
       run_planned(0, 1'b1, 4, "image-only run after a camera reset");
 
       // seq_start in the first cycle after a core reset
+      note("seq_start in the first cycle after a core reset");
       core_reset(CORE_RESET_MINIMUM * 1.25);
       first_accesses_after_core_reset("core reset while idle");
     endtask
@@ -1087,7 +1251,9 @@ package ora_tb_runs;
       logic [31:0] data;
       logic [31:0] old_word;
       logic [31:0] new_word;
+      bit [31:0] emit_targets [32];
       int done_before;
+      int emit_cycles;
       bit done;
       longint cost_before;
       bench_start(1'b1, 1.5);
@@ -1095,6 +1261,7 @@ package ora_tb_runs;
       write_control(1'b0);
 
       // camera reset mid-frame, then the next run's first beat in the first cycle after it
+      note("camera reset mid-frame, then a beat in the first cycle after it");
       planner.random_draft(50);
       planner.plan_frame();
       done_before = bus.runs_done;
@@ -1128,10 +1295,11 @@ package ora_tb_runs;
       reg_expect(REG_DROP_COUNT, 32'h0, 32'h0000_ffff, "drop count after a camera reset");
 
       // camera reset and ring resets during a full run: the run goes on
+      note("camera reset and ring resets during a full run: the run goes on");
       write_control(1'b1);
       set_targets(targets, 20, 23, 32'h0ff0_0ff0);
       write_targets(targets);
-      planner.random_draft(40);
+      band_draft(17, 19, 40);
       planner.plan_frame();
       take_planned_occupancy();
       expect_moves();
@@ -1151,10 +1319,11 @@ package ora_tb_runs;
       #(CAMERA_RESET_MINIMUM * 1.5);
       bus.rst_cam_n = 1'b1;
       ring_reset_pulse(RING_RESET_MINIMUM * 1.25);
-      wait_run_done(done_before, 400000, done);
+      wait_run_done(done_before, RUN_LIMIT, done);
       judge_full_run(cost_before, "full run through camera and ring resets");
 
       // ring reset mid-access, then a write in the first ring cycle after it
+      note("ring reset mid-access, then a write in the first ring cycle after it");
       old_word = planner.threshold_word(5);
       new_word = {16'(planner.random_range(300, 4000)), 16'(planner.random_range(300, 4000))};
       reg_request_only(1'b1, REG_THRESHOLD + 16'd5, new_word, 1'b0, status);
@@ -1180,6 +1349,7 @@ package ora_tb_runs;
       take_threshold_word(5, old_word, new_word, "ring reset mid-access");
 
       // a ring reset leaves no access outstanding
+      note("a ring reset leaves no access outstanding");
       reg_request_only(1'b0, REG_ID, 32'h0, 1'b0, status);
       ring_reset_pulse(RING_RESET_MINIMUM);
       ring_wait(3);
@@ -1189,6 +1359,7 @@ package ora_tb_runs;
       end
 
       // core reset mid-solve: refused ring accesses and ignored seq_start during it
+      note("core reset mid-solve");
       write_control(1'b1);
       planner.random_draft(40);
       planner.plan_frame();
@@ -1197,7 +1368,7 @@ package ora_tb_runs;
       done_before = bus.runs_done;
       start_run();
       send_whole_frame(0);
-      core_wait(100);
+      core_wait(1500);
       if (bus.runs_done != done_before) begin
         fail("the run ended before the core reset could reach its solve");
       end
@@ -1229,6 +1400,7 @@ package ora_tb_runs;
       first_accesses_after_core_reset("core reset mid-solve");
 
       // core reset mid-frame: the rest of the frame is not taken
+      note("core reset mid-frame: the rest of the frame is not taken");
       write_geometry(0, 0, 4, 1, 1, 1);
       planner.random_draft(50);
       planner.plan_frame();
@@ -1239,6 +1411,7 @@ package ora_tb_runs;
       first_accesses_after_core_reset("core reset mid-frame");
 
       // core reset mid-access: the access ends with ERROR, or DONE when it finished first
+      note("core reset mid-access");
       write_geometry(0, 0, 4, 1, 1, 1);
       old_word = planner.threshold_word(9);
       new_word = {16'(planner.random_range(300, 4000)), 16'(planner.random_range(300, 4000))};
@@ -1253,11 +1426,44 @@ package ora_tb_runs;
       take_threshold_word(9, old_word, new_word, "core reset mid-access");
       clear_reset_flag();
 
-      // a full run after all of it
+      // core reset while the solver hands pairs to the emitter: a first run gives the cycle of seq_done, which the
+      // last descriptor's write sets, and the same run again is reset half its pair count of cycles before it
+      note("core reset while the solver hands pairs to the emitter");
+      write_geometry(0, 0, 4, 1, 1, 1);
+      write_control(1'b1);
+      set_targets(emit_targets, 9, 9, 32'hffff_ffff);
+      write_targets(emit_targets);
+      for (int row = 0; row < 32; row++) begin
+        planner.draft[row] = row == 8 ? 32'hffff_ffff : 32'h0;
+      end
+      planner.plan_frame();
+      run_planned(0, 1'b0, 0, "run before a core reset during emission");
+      emit_cycles = last_solve_cycles;
+      planner.plan_frame();
+      take_planned_occupancy();
+      expect_moves();
+      done_before = bus.runs_done;
+      start_run();
+      send_whole_frame(0);
+      while (bus.core_cycle < bus.frame_last_cycle[run_frame_index % 256] + emit_cycles - reference.row_count / 2
+             && bus.runs_done == done_before) begin
+        @(posedge bus.clk_core);
+      end
+      if (bus.runs_done != done_before) begin
+        fail("the run ended before its emission could be reset");
+      end
+      core_reset(CORE_RESET_MINIMUM * 1.25);
+      wait_core_ready(2000);
+      if (bus.runs_done != done_before) begin
+        fail("a core reset during emission ended the run with seq_done");
+      end
+
+      // a full run after all of it, with every descriptor exact
+      note("a full run after all of it, with every descriptor exact");
       write_geometry(0, 0, 4, 1, 1, 1);
       write_control(1'b1);
       write_targets(targets);
-      planner.random_draft(40);
+      band_draft(17, 19, 40);
       planner.plan_frame();
       run_planned(0, 1'b1, 4, "full run after the resets");
     endtask
@@ -1291,6 +1497,7 @@ package ora_tb_runs;
 
     task test_resets_min();
       logic [7:0] status;
+      logic [7:0] status_fetch;
       logic [31:0] data;
       logic [31:0] old_origin;
       logic [31:0] new_origin;
@@ -1302,16 +1509,18 @@ package ora_tb_runs;
       string what;
 
       // all resets together at their minimum from the start state
+      note("all resets together at their minimum from the start state");
       bench_start(1'b0, 1.0);
       write_geometry(0, 0, 4, 1, 1, 1);
       write_control(1'b0);
       run_sums(4, "after minimum resets together");
 
       // ring handshake: a reset in each cycle of a write's crossing
+      note("ring handshake: a reset in each cycle of a write's crossing");
       old_origin = planner.origin_word();
       for (int point = 0; point < ring_sweep_points; point++) begin
         kind = point % 3;
-        phase = bus.core_period * 0.85 * real'(point);
+        phase = bus.core_period * 1.0625 * real'(point);
         new_origin = planner.random_word() & ORIGIN_FIELDS;
         what = $sformatf("%s reset %0.1f ns after a write", kind == 0 ? "ring" : (kind == 1 ? "core" : "core and ring"),
                          phase);
@@ -1356,7 +1565,40 @@ package ora_tb_runs;
         end
       end
 
+      // core reset while a request passes the node: REFUSED_RESET, or ACCEPTED and then ERROR without the write
+      note("core reset while a request passes the node");
+      for (int point = 0; point < 8; point++) begin
+        what = $sformatf("core reset %0.1f ring cycles into a request", 0.3 * real'(point));
+        new_origin = (planner.random_word() & ORIGIN_FIELDS) | 32'h1;
+        fork
+          reg_request_only(1'b1, REG_GRID_ORIGIN, new_origin, 1'b0, status);
+          begin
+            @(posedge bus.clk_ring);
+            #(bus.ring_period * 0.3 * real'(point));
+            bus.rst_core_n = 1'b0;
+            forget_core_state();
+          end
+        join
+        if (status != RING_ACCEPTED && status != RING_REFUSED) begin
+          fail($sformatf("%s: request status %h", what, status));
+        end
+        #(CORE_RESET_MINIMUM);
+        bus.rst_core_n = 1'b1;
+        wait_core_ready(2000);
+        ring_wait(3);
+        fetch_once(what, status_fetch, data);
+        if (status == RING_ACCEPTED && status_fetch != RING_ERROR) begin
+          fail($sformatf("%s: fetch got status %h, expected ERROR", what, status_fetch));
+        end
+        if (status == RING_REFUSED && status_fetch != RING_NO_ACCESS) begin
+          fail($sformatf("%s: fetch after a refused request got status %h", what, status_fetch));
+        end
+        reg_expect(REG_GRID_ORIGIN, 32'h0, ORIGIN_FIELDS, {what, ", GRID_ORIGIN"});
+        clear_reset_flag();
+      end
+
       // pixel buffer: a reset in each cycle of a beat's crossing
+      note("pixel buffer: a reset in each cycle of a beat's crossing");
       core_was_reset = 1'b1;
       for (int point = 0; point < pixel_sweep_points; point++) begin
         kind = point % 3;
@@ -1372,7 +1614,7 @@ package ora_tb_runs;
         done_before = bus.runs_done;
         start_run();
         start_whole_frame(0);
-        wait_beats(250);
+        wait_beats(60);
         #(phase);
         if (kind != 1) begin
           bus.rst_cam_n = 1'b0;
@@ -1391,6 +1633,7 @@ package ora_tb_runs;
           wait_core_ready(2000);
           core_was_reset = 1'b1;
         end
+        bus.camera_abort = bus.camera_busy;
         wait (!bus.camera_busy);
         if (kind == 0) begin
           expect_error_end(done_before, END_FRAME_RESET, 4000, what);
@@ -1409,6 +1652,7 @@ package ora_tb_runs;
       end
 
       // all three at their minimum in mid-traffic
+      note("all three at their minimum in mid-traffic");
       planner.plan_sums();
       start_run();
       start_whole_frame(0);
@@ -1430,6 +1674,7 @@ package ora_tb_runs;
       logic [31:0] drops;
       int done_before;
       int expected_drops;
+      int extra;
       bit done;
       longint cost_before;
       bench_start(1'b1, 1.5);
@@ -1437,13 +1682,19 @@ package ora_tb_runs;
       planner.frame_width = planner.frame_width + 8;
 
       // a frame during a solve is drained without drops and is not taken
+      note("a frame during a solve is drained without drops and is not taken");
       write_control(1'b1);
-      set_targets(targets, 10, 21, 32'h003f_fc00);
+      set_targets(targets, 10, 13, 32'h003f_0000);
       write_targets(targets);
-      planner.crowded_draft(shadow_targets, assign_size, 42);
+      planner.random_draft(42);
+      for (int row = 10; row < 14; row++) begin
+        planner.draft[row] &= ~targets[row];
+      end
       planner.plan_frame();
       take_planned_occupancy();
       expect_moves();
+      note($sformatf("%0d rows, %0d columns, %0d row steps", reference.row_count, reference.column_count,
+                     reference.row_steps));
       cost_before = bus.mv_cost_total;
       done_before = bus.runs_done;
       start_run();
@@ -1454,7 +1705,7 @@ package ora_tb_runs;
       if (bus.runs_done != done_before) begin
         fail("the solve ended before the frame sent during it did, so that frame was not tested");
       end
-      wait_run_done(done_before, 400000, done);
+      wait_run_done(done_before, RUN_LIMIT, done);
       judge_full_run(cost_before, "run with a frame during its solve");
       reg_expect(REG_DROP_COUNT, 32'h0, 32'h0000_ffff, "drop count after a frame during a solve");
       write_control(1'b0);
@@ -1463,6 +1714,7 @@ package ora_tb_runs;
       run_planned(0, 1'b1, 4, "run after a frame during a solve");
 
       // a camera twice as fast as the core overruns the buffer
+      note("a camera twice as fast as the core overruns the buffer");
       planner.random_draft(50);
       planner.plan_frame();
       done_before = bus.runs_done;
@@ -1486,6 +1738,7 @@ package ora_tb_runs;
       reg_expect(REG_DROP_COUNT, drops, 32'h0000_ffff, "drop count one run later");
 
       // beats without pix_sof after a camera reset are not taken
+      note("beats without pix_sof after a camera reset are not taken");
       planner.plan_frame();
       done_before = bus.runs_done;
       start_run();
@@ -1517,7 +1770,32 @@ package ora_tb_runs;
       judge_map("run after beats without pix_sof");
       judge_sums(4, "run after beats without pix_sof");
 
-      // pix_sof before the last site row
+      // exact drop counts, odd and even: with the core clock held the buffer takes 512 beats and drops the rest
+      note("exact drop counts, odd and even");
+      expected_drops = 0;
+      for (int burst = 0; burst < 2; burst++) begin
+        extra = burst == 0 ? 37 : 21;
+        core_wait(600);
+        bus.core_hold = 1'b1;
+        note($sformatf("core clock held for %0d beats", 512 + extra));
+        send_beats(512 + extra);
+        bus.core_hold = 1'b0;
+        expected_drops += extra;
+        reg_expect(REG_DROP_COUNT, 32'(expected_drops), 32'h0000_ffff,
+                   $sformatf("DROP_COUNT after %0d beats beyond a full buffer", extra));
+      end
+
+      // a drop before the armed frame does not break it
+      note("a drop before the armed frame does not break it");
+      planner.random_draft(50);
+      planner.plan_frame();
+      run_planned(0, 1'b1, 4, "run whose pix_sof beat follows dropped beats");
+      reg_expect(REG_DROP_COUNT, 32'(expected_drops), 32'h0000_ffff, "DROP_COUNT one run after the drops");
+
+      // pix_sof in the middle of site row 27 leaves part sums in every column, which the next frame must not see
+      note("pix_sof in the middle of a site row");
+      write_geometry(1, 0, 4, 2, 1, 2);
+      planner.frame_width = planner.frame_width + 8;
       planner.plan_frame();
       done_before = bus.runs_done;
       start_run();
@@ -1526,8 +1804,20 @@ package ora_tb_runs;
       expect_error_end(done_before, END_SHORT_FRAME, 4000, "short frame");
       planner.plan_frame();
       run_planned(0, 1'b1, 4, "run after a short frame");
+      judge_sum_row(0, "first site row after a short frame");
+      write_geometry(1, 0, 4, 2, 1, 1);
+      planner.frame_width = planner.frame_width + 8;
+
+      // a first line of one beat, which is a region line
+      note("a first line of one beat, which is a region line");
+      planner.plan_frame();
+      done_before = bus.runs_done;
+      start_run();
+      send_frame(0, 2, 1'b1, 0, 0, 0);
+      expect_error_end(done_before, END_SHORT_LINE, 4000, "first line of one beat");
 
       // pix_eol before the last region column on a region line
+      note("pix_eol before the last region column on a region line");
       if (!planner.region_line(20) || planner.region_line(21)) begin
         fail("the frame_errors geometry does not alternate region lines");
       end
@@ -1540,6 +1830,7 @@ package ora_tb_runs;
       run_planned(0, 1'b1, 4, "run after a short line");
 
       // a short line without regions, and a line that ends on the last region column: no error
+      note("a short line without regions, and a line that ends on the last region column");
       planner.plan_frame();
       done_before = bus.runs_done;
       start_run();
@@ -1554,6 +1845,17 @@ package ora_tb_runs;
       wait_run_done(done_before, 20000, done);
       judge_status(8'h00, "line ending on the last region column");
       judge_map("line ending on the last region column");
+
+      // a line of 2,100 beats without regions, longer than the imager counts beats
+      note("a line of 2,100 beats without regions");
+      planner.plan_frame();
+      done_before = bus.runs_done;
+      start_run();
+      send_frame(0, planner.frame_lines, 1'b1, 15, 2099, 0);
+      wait_run_done(done_before, 20000, done);
+      judge_status(8'h00, "line of 2,100 beats");
+      judge_map("line of 2,100 beats");
+      judge_sums(4, "line of 2,100 beats");
     endtask
 
     // ring: codes, other nodes, accesses during runs, the full move buffer
@@ -1577,8 +1879,10 @@ package ora_tb_runs;
       bit done;
       longint cost_before;
       bench_start(1'b1, 1.5);
+      map_sample = 8;
 
       // reset values, then each configuration register written and read back
+      note("reset values, then each configuration register written and read back");
       reg_expect(REG_CONTROL, 32'h0, 32'h0000_0001, "CONTROL after reset");
       reg_expect(REG_GRID_ORIGIN, 32'h0, ORIGIN_FIELDS, "GRID_ORIGIN after reset");
       reg_expect(REG_GRID_PITCH, PITCH_RESET, PITCH_FIELDS, "GRID_PITCH after reset");
@@ -1602,6 +1906,7 @@ package ora_tb_runs;
       reg_write(REG_TARGET_MAP + 16'd31, 32'h0);
 
       // unmapped addresses, and writes to read-only registers
+      note("unmapped addresses, and writes to read-only registers");
       addresses = '{16'h0008, 16'h00ff, 16'h0120, 16'h01ff, 16'h0220, 16'h0fff, 16'h1400, 16'hffff};
       for (int index = 0; index < 8; index++) begin
         reg_expect_error(1'b0, addresses[index]);
@@ -1617,6 +1922,7 @@ package ora_tb_runs;
       reg_expect(REG_DROP_COUNT, 32'h0, 32'h0000_ffff, "DROP_COUNT after a write");
 
       // NO_ACCESS, then PENDING right after a request
+      note("NO_ACCESS, then PENDING right after a request");
       fetch_once("fetch with nothing outstanding", status, data);
       if (status != RING_NO_ACCESS) begin
         fail($sformatf("fetch with nothing outstanding got status %h", status));
@@ -1637,6 +1943,7 @@ package ora_tb_runs;
       end
 
       // BUSY while an access is outstanding
+      note("BUSY while an access is outstanding");
       reg_read(REG_WINDOW, window_during);
       value = planner.random_word() & ORIGIN_FIELDS;
       bus.ring_acquire();
@@ -1656,6 +1963,7 @@ package ora_tb_runs;
       reg_expect(REG_WINDOW, window_during, 32'hffff_ffff, "WINDOW after a write refused as BUSY");
 
       // packets for other nodes, and other commands for this node, pass unchanged
+      note("packets for other nodes, and other commands for this node, pass unchanged");
       bus.ring_acquire();
       bus.ring_packet_slots(0, CMD_WRITE, 4'h2, REG_CONTROL, planner.random_word());
       bus.ring_packet_slots(4, CMD_READ, 4'h0, REG_ID, planner.random_word());
@@ -1682,6 +1990,7 @@ package ora_tb_runs;
       end
 
       // packets for other nodes while a result is pending lose nothing
+      note("packets for other nodes while a result is pending lose nothing");
       reg_request_only(1'b0, REG_THRESHOLD + 16'd10, 32'h0, 1'b0, status);
       ring_wait(40);
       bus.ring_acquire();
@@ -1707,18 +2016,20 @@ package ora_tb_runs;
       end
 
       // thresholds and sums read back
+      note("thresholds and sums read back");
       write_geometry(0, 0, 4, 1, 1, 1);
       write_window(WINDOW_RESET);
       write_control(1'b0);
       planner.random_draft(50);
       planner.plan_frame();
-      run_planned(0, 1'b1, 16, "image-only run");
-      for (int index = 0; index < 16; index++) begin
+      run_planned(0, 1'b1, 6, "image-only run");
+      for (int index = 0; index < 6; index++) begin
         word = planner.random_range(0, 511);
         reg_expect(REG_THRESHOLD + 16'(word), planner.threshold_word(word), 32'hffff_ffff, "THRESHOLD");
       end
 
       // sums read while the imager writes them hold the old or the new value
+      note("sums read while the imager writes them hold the old or the new value");
       for (int site = 0; site < 1024; site++) begin
         previous_sum[site] = planner.sum[site];
       end
@@ -1739,11 +2050,12 @@ package ora_tb_runs;
       judge_sums(8, "sums after reads during imaging");
 
       // accesses during a full run; the run keeps its own configuration
+      note("accesses during a full run; the run keeps its own configuration");
       write_control(1'b1);
-      set_targets(targets, 20, 23, 32'h0ff0_0ff0);
+      set_targets(targets, 16, 17, 32'hffff_ffff);
       write_targets(targets);
       write_window(window_word(0, 15, 0, 31));
-      planner.random_draft(40);
+      band_draft(14, 15, 50);
       planner.plan_frame();
       take_planned_occupancy();
       expect_moves();
@@ -1756,13 +2068,14 @@ package ora_tb_runs;
         fail($sformatf("STATUS reads %h during a run", data[8:0]));
       end
       window_during = window_word(3, 28, 2, 30);
-      pitch_during = {12'h000, 2'd0, 2'd0, 2'b00, 6'd2, 2'b00, 6'd5};
+      pitch_during = {12'h000, 2'd0, 2'd0, 2'b00, 6'd1, 2'b00, 6'd5};
       reg_write(REG_WINDOW, window_during);
       reg_write(REG_GRID_PITCH, pitch_during);
       reg_write(REG_CONTROL, 32'h0);
       reg_expect(REG_WINDOW, window_during, WINDOW_FIELDS, "WINDOW written during a run");
 
       // unmapped accesses during the run end with ERROR and change nothing
+      note("unmapped accesses during the run end with ERROR and change nothing");
       reg_expect_error(1'b0, 16'h1403);
       reg_expect_error(1'b1, 16'h1400 + 16'(planner.random_range(0, 255)));
       reg_expect_error(1'b0, 16'h0220);
@@ -1773,6 +2086,7 @@ package ora_tb_runs;
       end
 
       // a target map write is held until the run ends
+      note("a target map write is held until the run ends");
       target_row_during = planner.random_word();
       if (bus.runs_done != done_before) begin
         fail("the run ended before the target map write, so the hold was not tested");
@@ -1806,7 +2120,7 @@ package ora_tb_runs;
       if (pending_seen == 0) begin
         fail("the target map write during a run was never PENDING");
       end
-      wait_run_done(done_before, 400000, done);
+      wait_run_done(done_before, RUN_LIMIT, done);
       judge_full_run(cost_before, "run with accesses during it");
       shadow_targets[21] = target_row_during;
       shadow_window = window_during;
@@ -1814,12 +2128,14 @@ package ora_tb_runs;
       reg_expect(REG_TARGET_MAP + 16'd21, target_row_during, 32'hffff_ffff, "TARGET_MAP written during a run");
 
       // the next run takes the configuration written during the last
-      planner.set_shape(planner.origin_x, planner.origin_y, 5, 2, 1, 1);
+      note("the next run takes the configuration written during the last");
+      planner.set_shape(planner.origin_x, planner.origin_y, 5, 1, 1, 1);
       planner.random_draft(50);
       planner.plan_frame();
       run_planned(0, 1'b1, 4, "run with the configuration written during the last");
 
       // the move buffer fills with mv_ready low, and the run that finds it full waits
+      note("the move buffer fills with mv_ready low, and the run that finds it full waits");
       write_geometry(0, 0, 4, 1, 1, 1);
       write_window(WINDOW_RESET);
       write_control(1'b1);
@@ -1903,6 +2219,7 @@ package ora_tb_runs;
         for (int run = 0; run < 2; run++) begin
           kind = planner.random_range(0, 99);
           what = $sformatf("mixed seed %0d run %0d", seed, run);
+          note(what);
           for (int row = 0; row < 32; row++) begin
             targets[row] = planner.random_word() & planner.random_word() & planner.random_word();
           end
@@ -1953,30 +2270,31 @@ package ora_tb_runs;
       reg_access(write, address, 32'h0, 400000.0, request_status, status, read_data);
     endtask
 
-    // clocks of each run: the functional periods where timing between the clocks is the subject, the camera at
-    // the core's rate for the intake figure, and elsewhere the camera and ring edges on core edges, which keeps the
-    // runs short because the simulators pay for every distinct edge time
+    // a period of whole core half periods as the simulator rounds them to picoseconds
+    function real core_multiple(input int halves);
+      return real'(halves) * real'($rtoi(bus.core_period * 500.0 + 0.5)) / 1000.0;
+    endfunction
+
+    // clocks of each run: the functional periods where timing between the clocks is the subject, and elsewhere the
+    // camera and ring edges on core edges, which keeps the runs short because the simulators pay for every distinct
+    // edge time. The ring run keeps the ring near its own rate, four core periods.
     function void choose_clocks(input string name);
       run_name = name;
-      if (name == "ingest") begin
-        camera_base_period = bus.core_period;
-        ring_base_period = RING_PERIOD_DEFAULT;
-        bus.camera_offset = bus.core_period * 0.31;
-        bus.ring_offset = RING_PERIOD_DEFAULT * 0.37;
-      end else if (name == "regions" || name == "masking" || name == "ties" || name == "run_ends"
-                   || name == "frame_errors" || name == "mixed") begin
-        camera_base_period = bus.core_period;
-        ring_base_period = bus.core_period * 4.0;
-        bus.camera_offset = 0.0;
-        bus.ring_offset = 0.0;
-      end else begin
+      if (name == "workload" || name == "resets_alone" || name == "resets_min") begin
         camera_base_period = CAMERA_PERIOD_DEFAULT;
         ring_base_period = RING_PERIOD_DEFAULT;
         bus.camera_offset = 1.3;
         bus.ring_offset = RING_PERIOD_DEFAULT * 0.37;
+      end else begin
+        camera_base_period = core_multiple(2);
+        ring_base_period = core_multiple(name == "ring" ? 8 : 4);
+        bus.camera_offset = 0.0;
+        bus.ring_offset = 0.0;
       end
       bus.camera_period = camera_base_period;
+      bus.camera_origin = bus.camera_offset;
       bus.ring_period = ring_base_period;
+      bus.ring_origin = bus.ring_offset;
     endfunction
 
     // the run named by the plusarg

@@ -49,6 +49,10 @@ package ora_tb_support;
   localparam real CORE_RESET_MINIMUM = 160.0;
   localparam real RING_RESET_MINIMUM = 160.0;
 
+  // longest wait for seq_done after a full run's frame: the specification's 36,000 cycles of solve, with room for
+  // the frame, compaction and emission
+  localparam int RUN_LIMIT = 50000;
+
   // functional periods
   localparam real CORE_PERIOD_DEFAULT = 9.0909;
   localparam real CAMERA_PERIOD_DEFAULT = 11.7647;
