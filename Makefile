@@ -34,8 +34,8 @@ timed = start=$$(date +%s); $(2); echo "$(1) $$(( $$(date +%s) - start )) s" >> 
 
 include tools/tools.mk
 
-.PHONY: synth floorplan pdn global-place scan-stitch place clock-tree route gds picture check-floorplan check-floorplan-mutants \
-  ci-flow ci-checks ci clean-flow
+.PHONY: synth floorplan pdn global-place scan-stitch place clock-tree route gds handoff signoff signoff-base picture check-floorplan \
+  check-floorplan-mutants ci-flow ci-checks ci clean-flow
 
 # Synthesis and cell count
 synth: $(SYNTH_NETLIST)
@@ -87,25 +87,56 @@ $(CTS_DB): $(PLACED_DB) flow/clock_tree.tcl flow/timing_report.tcl $(FLOW_COMMON
 	mkdir -p $(dir $@)
 	$(call run_router,flow/clock_tree.tcl,$(dir $@)clock_tree.log)
 
-# Routing
+# Routing, antenna repair and fill, with the final database and DEF for sign-off
 ROUTED_DB := $(BUILD)/route/$(TOP).odb
+FINAL_DB := $(BUILD)/final/$(TOP).odb
+FINAL_DEF := $(BUILD)/final/$(TOP).def
+FINAL_NETLIST := $(BUILD)/final/$(TOP).v
+FINAL_GDS := $(BUILD)/final/$(TOP).gds
 
 route: $(ROUTED_DB)
 
-$(ROUTED_DB): $(CTS_DB) flow/route.tcl flow/timing_report.tcl $(FLOW_COMMON)
-	mkdir -p $(dir $@)
-	$(call run_router,flow/route.tcl,$(dir $@)route.log)
+$(ROUTED_DB) $(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) &: $(CTS_DB) flow/route.tcl flow/timing_report.tcl $(FLOW_COMMON)
+	mkdir -p $(dir $(ROUTED_DB)) $(dir $(FINAL_DB))
+	$(call run_router,flow/route.tcl,$(dir $(ROUTED_DB))route.log)
 
-# Final views for sign-off
-FINAL_DEF := $(BUILD)/final/$(TOP).def
-FINAL_GDS := $(BUILD)/final/$(TOP).gds
-
+# GDS of the final DEF with the cells' and macros' layouts
 gds: $(FINAL_GDS)
 
-$(FINAL_GDS) $(FINAL_DEF) &: $(ROUTED_DB) flow/gds.py
-	mkdir -p $(dir $@)
-	cp $(BUILD)/route/$(TOP).def $(FINAL_DEF)
+$(FINAL_GDS): $(FINAL_DEF) flow/gds.py
 	$(call timed,gds,python3 flow/gds.py $(FINAL_DEF) $(FINAL_GDS) --macros $(MACROS) 2>&1 | tee $(dir $@)gds.log)
+
+# Hand-off views: GDS, LEF abstract, netlist, parasitics, constraints and one Liberty view per corner
+HANDOFF := build/handoff
+HANDOFF_VIEWS := abstract slow typ fast
+
+handoff: $(HANDOFF)/$(TOP).gds
+
+$(HANDOFF)/$(TOP).gds: $(FINAL_GDS) $(FINAL_DB) flow/handoff.tcl $(FLOW_COMMON)
+	mkdir -p $(HANDOFF)
+	for view in $(HANDOFF_VIEWS); do \
+	  export HANDOFF_DIR=$(abspath $(HANDOFF)) HANDOFF_VIEW=$$view; \
+	  $(call run_router,flow/handoff.tcl,$(HANDOFF)/$$view.log); \
+	done
+	cp $(FINAL_GDS) $@
+
+# Whole sign-off from a clean build, then the project's own checks
+SIGNOFF_TOML := signoff/ora_top.toml
+SIGNOFF_JOBS ?= 4
+
+signoff: signoff-base
+	$(MAKE) clean-eco
+	$(MAKE) eco
+	$(MAKE) eco-signoff
+
+signoff-base:
+	$(MAKE) clean-flow
+	$(MAKE) gds
+	status=0; \
+	taskset -c $(CPUS) signoff run $(SIGNOFF_TOML) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	if [ -f checks/checks.mk ]; then $(MAKE) checks || status=1; \
+	else echo "signoff: checks/checks.mk is missing, so the own checks did not run"; status=1; fi; \
+	exit $$status
 
 # Layout picture and congestion map
 picture: $(BUILD)/picture/$(TOP).png
@@ -133,8 +164,19 @@ ci-checks: $(SCAN_DB) flow/ci_checks.tcl flow/ci_verdict.py
 	$(call run_router,flow/ci_checks.tcl,$(BUILD)/scan/ci_checks.log)
 	python3 flow/ci_verdict.py $(BUILD)/scan/ci_checks.log
 
+# Own sign-off checks and netlist simulation, where written
+-include checks/checks.mk
+ifeq ($(filter tools/netlist_sim.mk,$(MAKEFILE_LIST)),)
+-include tools/netlist_sim.mk
+endif
+
 # Layout part of continuous integration
-ci: ci-flow ci-equivalence check-floorplan check-floorplan-mutants
+include tb/bench.mk tools/poppy.mk
+include ci.mk
+
+# Stage results; trial folders and notes in the build folder stay
+FLOW_STAGES := synth floorplan pdn global_place scan detail_place clock_tree route final picture equivalence
 
 clean-flow:
-	rm -rf $(BUILD)
+	rm -rf $(addprefix $(BUILD)/,$(FLOW_STAGES)) $(BUILD)/times.txt
+include eco/eco.mk

@@ -10,18 +10,140 @@ read_sdc $sdc_file
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers
+set_placement_padding -masters $padded_masters -left 1 -right 1
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
-# Build the trees within the fanout limit of the cells
+# Take the macros' clock pins off the clock nets
+# The tree builder would give the macros a tree of their own, clocked apart from the registers that talk to them.
+set clock_of_port {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    dict set clock_of_port [get_full_name $source] [get_name $clock]
+  }
+}
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getBTermCount] == 0} {
+      continue
+    }
+    set port [[lindex [$net getBTerms] 0] getName]
+    if {[dict exists $clock_of_port $port]} {
+      lappend macro_clock_pins [list $iterm $net [dict get $clock_of_port $port]]
+      $iterm disconnect
+    }
+  }
+}
+puts "clock tree: [llength $macro_clock_pins] macro clock pins taken off the tree"
+
+# Build the register trees within the fanout limit of the cells
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
   -max_skew $clock_max_skew
 
-# Read the constraints again behind the tree, so port delays follow its latency
+# Collect the leaf nets of a tree, through its buffers but not through clock gates
+proc leaf_nets {net} {
+  set leaves {}
+  set feeds_sink 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend leaves {*}[leaf_nets [$output getNet]]
+        }
+      }
+    } else {
+      set feeds_sink 1
+    }
+  }
+  if {$feeds_sink} {
+    lappend leaves $net
+  }
+  return $leaves
+}
+
+proc sink_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Rising clock arrival at a pin, midway between early and late, at the slow corner
+proc clock_arrival {pin_name} {
+  with_output_to_variable text [list report_arrival -scene slow -digits 4 [get_pins $pin_name]]
+  if {[regexp {\(\S+ \^\) r (\S+):(\S+)} $text -> early late]} {
+    return [expr {($early + $late) / 2}]
+  }
+  return ""
+}
+
+# Hang each macro clock pin on a register leaf with room under the fanout limit
+# Of the leaves near the pin, the one whose arrival lies nearest the registers' mean is taken.
 set ::clock_tree_built 1
+set means {}
+foreach entry $macro_clock_pins {
+  lassign $entry iterm root clock
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  if {![dict exists $means $clock]} {
+    dict set means $clock [mean_clock_arrival $clock slow]
+  }
+  set mean [dict get $means $clock]
+  set candidates {}
+  foreach leaf [leaf_nets $root] {
+    set driver [$leaf getFirstOutput]
+    if {$driver eq "NULL" || [sink_count $leaf] >= $clock_cluster_size} {
+      continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    lappend candidates [list [expr {double(abs($driver_x - $pin_x) + abs($driver_y - $pin_y)) / $dbu}] $leaf $driver]
+  }
+  if {![llength $candidates]} {
+    error "clock tree: no leaf of [$root getName] has room for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  set candidates [lsort -real -index 0 $candidates]
+  set reach [expr {max(1.5 * [lindex $candidates 0 0], [lindex $candidates 0 0] + $clock_cluster_diameter / 2.0)}]
+  set best ""
+  foreach candidate $candidates {
+    lassign $candidate distance leaf driver
+    if {$distance > $reach} {
+      break
+    }
+    set arrival [clock_arrival [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+    if {$arrival eq ""} {
+      continue
+    }
+    set gap [expr {abs($arrival - $mean)}]
+    if {$best eq "" || $gap < $best_gap} {
+      lassign [list $leaf $gap $distance] best best_gap best_distance
+    }
+  }
+  if {$best eq ""} {
+    lassign [lindex $candidates 0] best_distance best
+    set best_gap 0.0
+  }
+  $iterm connect $best
+  puts [format "clock tree: %s/%s on %s, %.1f um from its driver, which is %.0f ps off the mean" \
+    [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName] $best_distance [expr {1000 * $best_gap}]]
+}
+
+# Read the constraints again behind the tree, so port delays follow its mean arrival
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
-# Repair setup and hold, with room for the macros' input hold
+# Repair setup, then hold at both corners with room for the macros' input hold
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
@@ -35,5 +157,3 @@ write_verilog $stage_dir/ora_top.v
 
 estimate_parasitics -placement
 source $flow_dir/timing_report.tcl
-report_clock_skew -digits 3 >> $stage_dir/timing.rpt
-report_worst_slack -min -digits 3 >> $stage_dir/timing.rpt

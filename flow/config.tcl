@@ -11,15 +11,35 @@ set sdc_file $::env(FLOW_SDC)
 # Kit views, slow corner
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-set cell_lib $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# Take the platform's technology and cell LEF, as sign-off does, so that via rule names agree
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+
+# Timing corners: slow for setup, fast for hold, by Liberty file suffix
+set corners {slow fast}
+set cell_corner(slow) slow_1p08V_125C
+set cell_corner(fast) fast_1p32V_m40C
+set macro_corner(slow) slow_1p08V_125C
+set macro_corner(fast) fast_1p32V_m55C
+set cell_corner(typ) typ_1p20V_25C
+set macro_corner(typ) typ_1p20V_25C
+set view_corners {slow typ fast}
+set cell_lib $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner(slow).lib
 set macro_masters {
   RM_IHPSG13_1P_512x16_c2_bm_bist
   RM_IHPSG13_1P_512x32_c2_bm_bist
   RM_IHPSG13_2P_512x32_c2_bm_bist
   RM_IHPSG13_1P_64x64_c2_bm_bist
   RM_IHPSG13_1P_256x32_c2_bm_bist
+}
+# Take a macro's LEF from the platform where it has one, else from the kit
+proc macro_lef {master} {
+  global platform_dir kit
+  set local $platform_dir/lef/$master.lef
+  if {[file exists $local]} {
+    return $local
+  }
+  return $kit/sg13g2_sram/lef/$master.lef
 }
 set site CoreSite
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
@@ -34,6 +54,11 @@ set dont_use_cells {
 set die_aspect 1.4
 set core_inset 35.0
 set utilization 0.56
+
+# Outline fixed at RTL freeze: 411 rows of 4,590 sites give a 2,273.2 x 1,623.58 um die (1.4001:1)
+# whose core holds the frozen scan-inserted netlist at 55.8% starting utilization
+set core_rows 411
+set core_sites 4590
 set macro_halo 20.0
 set min_bank_gap 20.0
 set min_pin_edge_gap 40.0
@@ -64,12 +89,18 @@ set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set clock_root_buffer sg13g2_buf_16
 set clock_cluster_size 8
-set clock_cluster_diameter 60
+set clock_cluster_diameter 120
 set clock_max_skew 0.3
 set hold_margin 0.1
+set routed_hold_margin 0.03
 
 # Fill cells
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Antenna repair: margin below the ratios in percent, and rounds on detailed routes
+set antenna_cell sg13g2_antennanp
+set antenna_margin 30
+set antenna_rounds 4
 
 # Global routing capacity kept back by layer
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
@@ -90,3 +121,8 @@ set scan_chains {clk_core 8 clk_cam 1 clk_ring 1}
 # Placement
 set place_density 0.60
 set place_seed 1
+
+# Cells that keep one free site on each side
+# The router reaches the output pin of a turned sg13g2_or2_1 with Metal1 that ends 0.1 um past the cell edge, too
+# close to the next cell's Metal1.
+set padded_masters {sg13g2_or2_1}

@@ -10,6 +10,7 @@ read_sdc $sdc_file
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers
+set_placement_padding -masters $padded_masters -left 1 -right 1
 
 # Buffer ports and repair limits, scan enable and resets included
 estimate_parasitics -placement

@@ -64,10 +64,14 @@ proc write_facts {path extra} {
   close $facts
 }
 
-# Size die and core for the starting utilization
+# Size die and core: the frozen outline, else for the starting utilization
 write_facts $stage_dir/facts.json ""
-puts [exec python3 $flow_dir/floorplan.py size $stage_dir/facts.json $stage_dir/size.tcl]
-source $stage_dir/size.tcl
+if {[info exists core_rows]} {
+  initialize_floorplan -site $site -rows $core_rows -sites $core_sites -core_space $core_inset
+} else {
+  puts [exec python3 $flow_dir/floorplan.py size $stage_dir/facts.json $stage_dir/size.tcl]
+  source $stage_dir/size.tcl
+}
 align_tracks
 
 # Keep the outline with whole rows, before macros cut them

@@ -8,6 +8,12 @@ import sys
 import klayout.db as db
 
 
+def macro_lef(kit, platform, macro):
+    # Take a macro's LEF from the platform where it has one, as the flow does
+    local = os.path.join(platform, "lef", f"{macro}.lef")
+    return local if os.path.exists(local) else os.path.join(kit, "sg13g2_sram", "lef", f"{macro}.lef")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
@@ -21,9 +27,9 @@ def main():
     options = db.LoadLayoutOptions()
     config = options.lefdef_config
     config.map_file = os.path.join(platform, "sg13g2.map")
-    config.lef_files = [os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_tech.lef"),
-                        os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef")] + \
-                       [os.path.join(kit, "sg13g2_sram", "lef", f"{macro}.lef") for macro in args.macros]
+    config.lef_files = [os.path.join(platform, "lef", "sg13g2_tech.lef"),
+                        os.path.join(platform, "lef", "sg13g2_stdcell.lef")] + \
+                       [macro_lef(kit, platform, macro) for macro in args.macros]
     config.macro_layout_files = [os.path.join(kit, "sg13g2_stdcell", "gds", "sg13g2_stdcell.gds")] + \
                                 [os.path.join(kit, "sg13g2_sram", "gds", f"{macro}.gds") for macro in args.macros]
     config.macro_resolution_mode = 0

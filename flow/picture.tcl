@@ -4,12 +4,13 @@ source [file join [file dirname [info script]] config.tcl]
 read_lef $tech_lef
 read_lef $cell_lef
 foreach master $macro_masters {
-  read_lef $kit/sg13g2_sram/lef/$master.lef
+  read_lef [macro_lef $master]
 }
 read_def $::env(PICTURE_DEF)
 
 set block [ord::get_db_block]
-set resolution [expr {double([[$block getDieArea] dx]) / [$block getDbUnitsPerMicron] / 1600.0}]
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1600}]
+set resolution [expr {double([[$block getDieArea] dx]) / [$block getDbUnitsPerMicron] / double($width)}]
 set picture $::env(PICTURE_PNG)
 set stem [file rootname $picture]
 

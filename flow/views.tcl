@@ -2,13 +2,18 @@
 
 read_lef $tech_lef
 read_lef $cell_lef
+# Macro LEF as sign-off reads it: the platform's copy where there is one
 foreach master $macro_masters {
-  read_lef $kit/sg13g2_sram/lef/$master.lef
+  read_lef [macro_lef $master]
 }
 
-read_liberty $cell_lib
-foreach master $macro_masters {
-  read_liberty $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+# Slow corner for setup, fast corner for hold, macros in both
+define_corners {*}$corners
+foreach corner $corners {
+  read_liberty -corner $corner $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner($corner).lib
+  foreach master $macro_masters {
+    read_liberty -corner $corner $kit/sg13g2_sram/lib/${master}_$macro_corner($corner).lib
+  }
 }
 
 set_thread_count $threads
