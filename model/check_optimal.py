@@ -7,6 +7,7 @@ import os
 import random
 import sys
 
+from make_cases import DESIGN_SIZE
 from ora_model import GRID, compact, read_case, solve, survey_instances
 
 CASE_FOLDER = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
@@ -228,7 +229,7 @@ def main():
     print(f"dual certificate on {len(paths)} solve cases")
     for path in paths:
         case = read_case(path)
-        compaction = compact(case["occupancy"], case["target_map"], case["window"])
+        compaction = compact(case["occupancy"], case["target_map"], case["window"], size=DESIGN_SIZE)
         cost = costs_of(compaction.row_sites, compaction.col_sites)
         faults = check_large(cost) if cost else []
         total = total_of(cost, solve(cost).col_of_row) if cost else 0
