@@ -171,7 +171,7 @@ ifeq ($(filter tools/netlist_sim.mk,$(MAKEFILE_LIST)),)
 endif
 
 # Layout part of continuous integration
-include tb/bench.mk tools/poppy.mk
+include tb/bench.mk tools/four_state.mk
 include ci.mk
 
 # Stage results; trial folders and notes in the build folder stay
