@@ -63,7 +63,7 @@ eco-equivalence: $(ECO_LAYOUT)/$(TOP).v
 
 # Sign-off of the ECO database at 115 MHz
 eco-signoff: $(ECO_LAYOUT)/$(TOP).def $(ECO_LAYOUT)/$(TOP).gds
-	signoff run $(ECO_SIGNOFF_CONFIG) -D layout=$(ECO_LAYOUT)
+	signoff run $(ECO_SIGNOFF_CONFIG) -D layout=$(ECO_LAYOUT) $(SIGNOFF_FLAGS)
 
 clean-eco:
 	rm -rf $(ECO_BUILD)
