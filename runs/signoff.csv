@@ -1,0 +1,16 @@
+name,figure,value
+ora_top,bench_ingest_pixels_per_cycle,3.9983
+ora_top,bench_solve_cycles,10108
+ora_top,cell_area_um2,1.10123e+06
+ora_top,core_area_um2,2.95647e+06
+ora_top,die_area_um2,3.69072e+06
+ora_top,excepted_endpoints,1082
+ora_top,exceptions,22
+ora_top,hold_slack_ns,0.073258
+ora_top,max_delays_ns,49.0909
+ora_top,period_ns,9.0909
+ora_top,power_mw,31.4411
+ora_top,setup_slack_ns,1.46339
+ora_top,synth_cells,42331
+ora_top,timed_endpoints,64872
+ora_top,wire_length_um,3.41096e+06
