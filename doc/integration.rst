@@ -132,8 +132,7 @@ Pins
 
 The pin placement of the flow keeps each group in a band and orders the pins within it,
 and the hand-off LEF holds the exact order and coordinates. The bands below are those of
-the current flow, measured from the south-west corner of the die. They move with the
-outline until it is fixed at RTL freeze.
+the frozen outline, measured from the south-west corner of the die.
 
 .. list-table:: Pin bands
    :header-rows: 1
@@ -162,8 +161,9 @@ belongs to the chip, so the chip can connect its TopMetal2 grid to those straps 
 along them. Where TopMetal2 lines of the chip run over the block, the chip keeps to the
 kit's spacing rules there. Static drop inside the block must stay within 3% of each
 rail, measured from its TopMetal1 pins. The drop of the chip grid down to those pins
-adds to it, and the chip grid must keep to its share of the total budget. The drop of
-the block is measured in the first whole sign-off run.
+adds to it, and the chip grid must keep to its share of the total budget. The whole
+sign-off run of the 110 MHz base measured 0.064% (0.76 mV) inside the block, fed at every
+TopMetal1 pin, so nearly all of the 3% is left to the chip grid.
 
 
 Site-table map

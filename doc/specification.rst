@@ -653,8 +653,8 @@ height H then solves (1.4H - 70)(H - 70) = core area. The floorplan script takes
 cell area from the synthesized netlist with scan flops counted in place of plain ones,
 solves for H and rounds the core up to whole rows and sites.
 
-The figures below are those of the current flow at N = 48. They follow the netlist
-until the outline is fixed at RTL freeze.
+The outline was fixed at RTL freeze from the frozen netlist at N = 48, as 411 rows of
+4,590 sites. The layout flow now takes these numbers as given.
 
 .. list-table:: Outline
    :header-rows: 1
@@ -714,8 +714,7 @@ neighbouring halos overlap, and a 20 um halo at each end, the row needs a core w
 1,698,000 um\ :sup:`2`. The first synthesis came out larger than the plan, so the core
 is wider than the plan expected at N = 48 and the banks stand in one row. When the
 queried core is too narrow, the floorplan script puts the banks into two facing rows of
-four around one lane channel instead. The fit is confirmed again when the outline is
-frozen.
+four around one lane channel instead. The frozen outline keeps the banks in one row.
 
 Pins and power
 --------------
