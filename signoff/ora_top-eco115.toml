@@ -1,6 +1,6 @@
 # Occupancy imager and rearrangement assigner, sign-off configuration of the 115 MHz timing ECO
 
-include = "signoff/ora_top.limits.toml"
+include = ["signoff/ora_top.limits.toml", "signoff/ora_top.common.toml"]
 design = "design.json"
 patience = 3
 
@@ -34,28 +34,3 @@ vars = { core_period = "8.6957" }
 [[mode]]
 name = "shift"
 sdc = ["constraints/ora_top.shift.sdc"]
-
-[[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-[[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops and chains are inserted after the floorplan and stitched by location after global placement"
-
-[power]
-mode = "func"
-workload = "test=workload"
