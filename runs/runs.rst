@@ -15,6 +15,7 @@ route trial 3          none     GDS               +1.434    0        +0.076     
 route trial 6          none     GDS               +1.376    0        +0.080     0         0      n/a           first_route.rst
 first whole run        fb8f6ae  sign-off          +1.463    0        +0.073     0         0      1,101,232     signoff_110.rst
 recorded sign-off      fb8f6ae  sign-off          +1.463    0        +0.073     0         0      1,101,232     signoff_110.rst
+ECO round 1, 115 MHz   fb8f6ae  sign-off          +1.068    0        +0.073     0         0      1,101,232     eco115.rst
 =====================  =======  ================  ========  =======  =========  ========  =====  ============  ===============================
 
 The synthesis figure of the first run is synthesis's own estimate before placement. The

@@ -34,3 +34,8 @@ vars = { core_period = "8.6957" }
 [[mode]]
 name = "shift"
 sdc = ["constraints/ora_top.shift.sdc"]
+
+# Workload at the ECO's core period
+[power]
+mode = "func"
+workload = "test=workload +period_ns=8.6957"

@@ -80,7 +80,3 @@ reason = "the control starts the solver only when compaction has listed at least
 module = "ora_solver"
 text = ["default: begin"]
 reason = "the state register is written only with the nine values of its enumeration, so the default item is never taken"
-
-[power]
-mode = "func"
-workload = "test=workload"

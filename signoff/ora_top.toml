@@ -20,3 +20,7 @@ sdc = ["constraints/ora_top.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/ora_top.shift.sdc"]
+
+[power]
+mode = "func"
+workload = "test=workload"

@@ -28,7 +28,7 @@ another source.
 | Camera clock and ring clock | 85 MHz and 25 MHz | in the setup slack above | met |
 | Scan shift, all clocks at 25 MHz | 40 ns | +15.571 ns setup slack | met |
 | Port budgets (pixels 40%, moves 50%, sequencer and ring 45%) | as specified | sign-off's sdc check | met |
-| Core clock after the timing ECO | 115 MHz (8.6957 ns) | not yet signed off; a trial ECO round at 115 MHz needed no change (+0.988 ns on the flow's own extraction) | open |
+| Core clock after the timing ECO | 115 MHz (8.6957 ns) | +1.068 ns setup and +0.073 ns hold in the ECO's sign-off; the round touched no instance | open (see below) |
 | Solve of a full N x N assignment | at most 36,000 cycles | 13,605 cycles (bench run worst_solve, 1,176 row steps) | met |
 | Pixel intake with the camera at the core rate | at least 3.99 pixels a cycle | 3.9983 (bench run ingest) | met |
 | Static IR drop per rail | at most 3% | 0.064% | met |
@@ -54,9 +54,12 @@ Closed:
   4,590 sites.
 
 Open:
-- The 115 MHz timing ECO: its stage (`eco/`) and sign-off configuration
-  (`signoff/ora_top-eco115.toml`) are in place and a trial round has run, but the ECO
-  database has not been through a whole sign-off yet, so it is not signed off.
+- The 115 MHz timing ECO is not signed off. The base meets 115 MHz with about 1 ns to
+  spare, so the one ECO round touched no instance. Its whole sign-off passed 27 checks;
+  power and IR failed on a workload run at the 110 MHz period and passed when run again
+  alone at 8.6957 ns; the frozen check cannot judge a round whose database equals its
+  start and stands in `signoff/pending` as a fault of the command, with the round's own
+  cell-by-cell record standing in (`runs/eco115.rst`).
 - The logic cell count is above the planned 31,000 at every allowed assignment size
   (39,150 at 48, 42,363 at 56 and 43,406 at 64 in the first synthesis), so `ASSIGN_SIZE`
   is 48, the size nearest the plan. The solver's per-column registers and lane
