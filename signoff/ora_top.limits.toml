@@ -90,3 +90,8 @@ max = 36000
 [[goal]]
 figure = "bench_min_ingest_pixels_per_cycle"
 min = 3.99
+
+# Outline fixed at RTL freeze: 2,273.2 x 1,623.58 um die, 1.4:1, for 56% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 3690723
