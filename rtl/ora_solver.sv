@@ -65,6 +65,8 @@ module ora_solver #(
   logic        fill_valid;
   logic [2:0]  fill_index;
   logic [9:0]  fill_row_site;
+  // Row sites over every value of the 6-bit row index; rows past the solve size read zero
+  logic [64*10-1:0] row_sites_all;
 
   // Row steps
   logic [5:0]  phase_row;
@@ -293,6 +295,8 @@ module ora_solver #(
   assign queue_slot = queue_count - 3'(pair_taken);
 
   // Sequence the solve
+  assign row_sites_all = (64*10)'(row_coord);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= STATE_IDLE;
@@ -379,7 +383,7 @@ module ora_solver #(
         STATE_FILL: begin
           fill_valid <= 1'b1;
           fill_index <= fill_word;
-          fill_row_site <= row_coord[fill_row*10 +: 10];
+          fill_row_site <= row_sites_all[fill_row*10 +: 10];
           if (fill_word == 3'd0) begin
             next_row <= fill_row;
             table_access <= 1'b1;

@@ -59,6 +59,10 @@ module ora_solver_lane #(
   localparam int          SUM_WIDTH = 15;
   localparam int          LOW_BITS = 8;
   localparam int          HIGH_BITS = SUM_WIDTH - LOW_BITS;
+  // Every value of a 3-bit column index has an entry: those past the lane's columns
+  // read as zero, so that no read of the arrays below is undefined when the lane holds
+  // fewer than eight columns
+  localparam int          SLOTS = 8;
 
   // Broadcast of the row being scanned
   logic [12:0] scan_distance;
@@ -73,15 +77,15 @@ module ora_solver_lane #(
 
   // Column registers, read side. Column potentials never rise above zero, so
   // they are kept negated as magnitudes.
-  logic [12:0]        distance_of [COLUMNS];
-  logic [5:0]         way_row_of [COLUMNS];
-  logic [5:0]         way_column_of [COLUMNS];
-  logic [COLUMNS-1:0] way_root_of;
-  logic [10:0]        column_potential_of [COLUMNS];
-  logic [10:0]        tree_potential_of [COLUMNS];
-  logic [5:0]         row_of [COLUMNS];
-  logic [COLUMNS-1:0] assigned;
-  logic [COLUMNS-1:0] used;
+  logic [12:0]        distance_of [SLOTS];
+  logic [5:0]         way_row_of [SLOTS];
+  logic [5:0]         way_column_of [SLOTS];
+  logic [SLOTS-1:0]   way_root_of;
+  logic [10:0]        column_potential_of [SLOTS];
+  logic [10:0]        tree_potential_of [SLOTS];
+  logic [5:0]         row_of [SLOTS];
+  logic [SLOTS-1:0]   assigned;
+  logic [SLOTS-1:0]   used;
 
   // Column read ahead of the bank
   logic        row_begin;
@@ -101,7 +105,7 @@ module ora_solver_lane #(
   // Tree pick
   logic [2:0]         first_index;
   logic [2:0]         second_index;
-  logic [COLUMNS-1:0] later_used;
+  logic [SLOTS-1:0]   later_used;
   logic               fixup_read;
   logic               fixup_write;
 
@@ -117,7 +121,7 @@ module ora_solver_lane #(
   logic [9:0]        column_site;
   logic signed [5:0] row_offset;
   logic signed [5:0] column_offset;
-  logic [9:0]        column_site_of [COLUMNS];
+  logic [9:0]        column_site_of [SLOTS];
 
   // Row potential subtracted in two halves
   logic [LOW_BITS:0]    potential_low;
@@ -204,8 +208,12 @@ module ora_solver_lane #(
   end
 
   // Compute the cost of one column a cycle
-  for (genvar index = 0; index < COLUMNS; index++) begin : g_site
-    assign column_site_of[index] = column_sites[index*10 +: 10];
+  for (genvar index = 0; index < SLOTS; index++) begin : g_site
+    if (index < COLUMNS) begin : g_column_site
+      assign column_site_of[index] = column_sites[index*10 +: 10];
+    end else begin : g_no_site
+      assign column_site_of[index] = 10'd0;
+    end
   end
 
   assign fill_busy = fill_valid | offset_valid | fill_write;
@@ -606,6 +614,19 @@ module ora_solver_lane #(
     assign row_of[index] = column_row;
     assign assigned[index] = column_assigned;
     assign used[index] = column_used;
+  end
+
+  // Entries past the lane's columns
+  for (genvar index = COLUMNS; index < SLOTS; index++) begin : g_no_column
+    assign distance_of[index] = 13'd0;
+    assign way_row_of[index] = 6'd0;
+    assign way_column_of[index] = 6'd0;
+    assign way_root_of[index] = 1'b0;
+    assign column_potential_of[index] = 11'd0;
+    assign tree_potential_of[index] = 11'd0;
+    assign row_of[index] = 6'd0;
+    assign assigned[index] = 1'b0;
+    assign used[index] = 1'b0;
   end
 
 endmodule
