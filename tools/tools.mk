@@ -19,7 +19,7 @@ define run_router
 endef
 
 # Equivalence of a netlist of the flow against the RTL: $(1) netlist, $(2) folder
-# An x that the RTL leaves (a read past an array's end) may take any value only where the reference names one.
+# Every x of the reference must agree for each of its values (golden_x free), so the proof is exact.
 define run_equivalence
 	rm -rf $(2)
 	mkdir -p $(2)/inputs
@@ -31,7 +31,7 @@ define run_equivalence
 	cp -r $(BUILD)/synth/stages $(2)/inputs/stages
 	sed -e 's|@TOP@|$(TOP)|g' -e 's|@CELL_LIB@|$(CELL_LIB)|g' \
 	  -e "s|@MACRO_LIBS@|$(subst $(space),$(comma) ,$(foreach macro,$(MACROS),'$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib'))|" \
-	  -e 's|@THREADS@|$(THREADS)|g' -e "s|@GOLDEN_X@|$$(grep -q '^x ' $(2)/inputs/ref.findings && echo dont_care || echo free)|" \
+	  -e 's|@THREADS@|$(THREADS)|g' \
 	  tools/eqcheck.job > $(2)/job.yaml
 	cd "$$(realpath $(2))" && $(call timed,equivalence,taskset -c $(CPUS) eqcheck --config job.yaml 2>&1 | tee equivalence.log)
 endef
@@ -46,3 +46,21 @@ ci-equivalence: $(CI_NETLIST)
 eqcheck: equivalence
 
 ci-eqcheck: ci-equivalence
+
+# The equivalence job must fail on the CI netlist with one gate changed
+.PHONY: equivalence-selftest
+equivalence-selftest: $(CI_NETLIST)
+	rm -rf $(BUILD)/equivalence/changed_gate
+	mkdir -p $(BUILD)/equivalence/changed_gate
+	python3 tools/change_gate.py $(CI_NETLIST) $(BUILD)/equivalence/changed_gate/$(TOP).v \
+	  --cell sg13g2_and2_1 --to sg13g2_or2_1 --index 0
+	status=0; \
+	$(MAKE) --no-print-directory run-equivalence-changed || status=$$?; \
+	if [ $$status -eq 0 ]; then echo "equivalence self-test: the changed netlist passed, so the job cannot fail"; exit 1; fi; \
+	grep -q "Verdict: NOT-EQUIVALENT (exit 1)" $(BUILD)/equivalence/changed_gate/check/equivalence.log || \
+	  { echo "equivalence self-test: the job stopped without a verdict of difference"; exit 1; }; \
+	echo "equivalence self-test: the changed netlist failed, as it must"
+
+.PHONY: run-equivalence-changed
+run-equivalence-changed:
+	$(call run_equivalence,$(BUILD)/equivalence/changed_gate/$(TOP).v,$(BUILD)/equivalence/changed_gate/check)
