@@ -15,8 +15,8 @@ COST_BITS = 11
 INFINITE = None
 
 # Row-step schedule in core cycles
-ROW_STEP_CYCLES = 12
-PHASE_END_BASE = 8
+STEP_EXTRA_CYCLES = 4
+PHASE_END_BASE = 3
 COMPACT_EMIT_ESTIMATE = 400
 
 CASE_TAG = 0x0CA5E001
@@ -400,12 +400,19 @@ def solve(cost, nc=None, size=64):
 
 # Cycle estimate
 
-# Cost fill writes only the rows in use, and a phase whose tree holds s rows ends in
-# 2s + 8 cycles. Compaction and emission are a flat estimate, not a schedule.
+# A row step reads N/8 words from each bank, and the next row's first read comes five
+# cycles after the last one.
+def row_step_cycles(size=64):
+    return size // LANES + STEP_EXTRA_CYCLES
+
+
+# Cost fill writes only the rows in use, and a phase of s row steps ends in at most
+# 2s + 3 cycles: its launch, the root write, s - 1 fix-up grants with two cycles to drain
+# them, and a walk of at most s columns. Compaction and emission are a flat estimate.
 def solve_cycles(nr, phase_steps, size=64):
     fill = nr * size // LANES
-    scans = ROW_STEP_CYCLES * sum(phase_steps)
-    phase_ends = sum(2 * tree_rows + PHASE_END_BASE for tree_rows in phase_steps)
+    scans = row_step_cycles(size) * sum(phase_steps)
+    phase_ends = sum(2 * steps + PHASE_END_BASE for steps in phase_steps)
     return fill + scans + phase_ends + COMPACT_EMIT_ESTIMATE
 
 
@@ -601,7 +608,8 @@ def main():
     for line in bounds.lines():
         print("  " + line)
     print(f"most row steps seen {worst_steps} of the bound {64 * 65 // 2}")
-    print(f"worst-case cycles by the schedule {worst_cycles()}")
+    for size in (48, 56, 64):
+        print(f"worst-case cycles at N = {size}: {worst_cycles(size)}, row step {row_step_cycles(size)} cycles")
 
     # Print the analytic bounds
     print("analytic:")

@@ -9,8 +9,8 @@ import traceback
 
 from ora_model import (CASE_WORDS, GRID, PIXEL_MAX, SITES, ImagerConfig, Solver, Window, analytic_lines, bank_location,
                        case_words, compact, cost_matrix, descriptor, fill_banks, frame_from_map, image, map_bit,
-                       map_from_sites, read_case, run, site_cost, solve, solve_cycles, survey_instances,
-                       unpack_descriptor, worst_cycles)
+                       map_from_sites, read_case, row_step_cycles, run, site_cost, solve, solve_cycles,
+                       survey_instances, unpack_descriptor, worst_cycles)
 import make_cases
 
 CASE_FOLDER = make_cases.CASE_FOLDER
@@ -253,9 +253,26 @@ def test_row_step_bound():
 
 
 def test_cycle_schedule():
-    assert worst_cycles() == 512 + 12 * 2080 + 2 * 2080 + 8 * 64 + 400 == 30544
+    assert worst_cycles() == 512 + 12 * 2080 + 2 * 2080 + 3 * 64 + 400 == 30224
     assert worst_cycles() <= 36000
-    assert solve_cycles(2, [1, 2]) == 16 + 36 + 10 + 12 + 400
+    assert solve_cycles(2, [1, 2]) == 16 + 36 + 5 + 7 + 400
+
+
+def test_cycle_estimate_follows_size():
+    assert [row_step_cycles(size) for size in (48, 56, 64)] == [10, 11, 12]
+    assert worst_cycles(48) == 288 + 10 * 1176 + 2 * 1176 + 3 * 48 + 400 == 14944
+    assert worst_cycles(56) == 392 + 11 * 1596 + 2 * 1596 + 3 * 56 + 400 == 21708
+
+    # Compare the same phases at both sizes
+    phase_steps = [1, 3, 2, 5]
+    difference = solve_cycles(4, phase_steps, size=64) - solve_cycles(4, phase_steps, size=48)
+    assert difference == 4 * (8 - 6) + 2 * sum(phase_steps)
+
+    # Bound the bench's worst solve of the near-worst case at N = 48
+    occupancy, target_map, window = make_cases.near_worst(48)
+    result = run(occupancy, target_map, window, size=48)
+    assert result.cycles == worst_cycles(48)
+    assert 13605 <= result.cycles <= 36000
 
 
 def test_potential_bounds():
