@@ -64,3 +64,6 @@ equivalence-selftest: $(CI_NETLIST)
 .PHONY: run-equivalence-changed
 run-equivalence-changed:
 	$(call run_equivalence,$(BUILD)/equivalence/changed_gate/$(TOP).v,$(BUILD)/equivalence/changed_gate/check)
+
+# Router settings that the timing ECO's repair sources
+ROUTER_REPAIR_SETTINGS := $(abspath tools/repair_reachable.tcl)
