@@ -1,7 +1,7 @@
 # Continuous integration
 
 SIGNOFF_CONFIG := signoff/ora_top.toml
-CI_STEPS := ci-model ci-signoff ci-flow ci-equivalence ci-early check-floorplan check-floorplan-mutants
+CI_STEPS := ci-model ci-signoff ci-flow ci-equivalence equivalence-selftest ci-early check-floorplan check-floorplan-mutants
 
 .PHONY: ci ci-model ci-signoff ci-early
 

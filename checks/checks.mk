@@ -7,7 +7,7 @@ BUILD ?= build/flow
 KIT ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
 MACROS ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
 PYTHON_EXE ?= python3
-CHECKS_BUILD := build/checks
+CHECKS_BUILD ?= build/checks
 CHECK_THREADS := 4
 
 # Inputs: the most finished netlist of the flow, and the final layout

@@ -20,7 +20,8 @@ ECO_ROUND_DIR := $(ECO_BUILD)/round$(ECO_ROUND)
 ECO_PREVIOUS := $(if $(filter 1,$(ECO_ROUND)),$(ECO_START),$(ECO_BUILD)/round$(shell echo $$(($(ECO_ROUND) - 1)))/$(TOP).odb)
 # Sign-off's parasitics of the base serve the first round, those of the ECO's own sign-off the later ones
 ECO_PARASITICS := build/signoff/$(if $(filter 1,$(ECO_ROUND)),$(TOP),$(basename $(notdir $(ECO_SIGNOFF_CONFIG))))/parasitics
-ECO_SCRIPTS := eco/round.tcl eco/record.py flow/gds.py $(ECO_SDC) $(FLOW_COMMON) flow/timing_report.tcl
+ECO_SCRIPTS := eco/round.tcl eco/record.py flow/gds.py $(ECO_SDC) $(FLOW_COMMON) flow/timing_report.tcl \
+  $(ROUTER_REPAIR_SETTINGS)
 
 .PHONY: eco eco-round eco-equivalence eco-signoff clean-eco
 
@@ -34,7 +35,7 @@ eco-round: $(ECO_PREVIOUS) $(ECO_SCRIPTS)
 	mkdir -p $(ECO_ROUND_DIR)
 	began=$$(date +%s); \
 	export ECO_START=$(ECO_PREVIOUS) ECO_DIR=$(ECO_ROUND_DIR) ECO_SDC=$(ECO_SDC) ECO_PERIOD=$(ECO_PERIOD) \
-	  ECO_PARASITICS=$(ECO_PARASITICS); \
+	  ECO_PARASITICS=$(ECO_PARASITICS) ECO_REPAIR_SETTINGS=$(ROUTER_REPAIR_SETTINGS); \
 	$(call run_router,eco/round.tcl,$(ECO_ROUND_DIR)/round.log); \
 	$(call timed,eco gds,python3 flow/gds.py $(ECO_ROUND_DIR)/$(TOP).def $(ECO_ROUND_DIR)/$(TOP).gds --macros $(MACROS) \
 	  2>&1 | tee $(ECO_ROUND_DIR)/gds.log); \

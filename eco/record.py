@@ -24,6 +24,16 @@ def read_figures(path):
     return figures
 
 
+def failing_ends(path):
+    """Setup ends that miss, as counts and worst slack for ends behind a macro and behind logic."""
+    classes = {"macro": [], "logic": []}
+    with open(path, newline="") as file:
+        for row in csv.DictReader(file, delimiter="\t"):
+            kind = "macro" if "u_macro/" in row["start"] else "logic"
+            classes[kind].append(float(row["slack"]))
+    return {kind: (len(slacks), min(slacks) if slacks else None) for kind, slacks in classes.items()}
+
+
 def changes(before, after):
     """Cells added, removed, resized and moved between two tables; a resized cell that also moved counts as resized."""
     found = {"added": [], "removed": [], "resized": [], "moved": []}
@@ -74,6 +84,16 @@ def round_record(args):
     for label, key in (("setup WNS", "setup_wns"), ("setup TNS", "setup_tns"),
                        ("hold WNS", "hold_wns"), ("hold TNS", "hold_tns")):
         lines.append(f"{label:<20}{figures['start_' + key]:>9}{figures['repaired_' + key]:>10}{figures['end_' + key]:>9}")
+    # Failing ends by what starts their worst path: a macro's read, which no ECO shortens, or logic
+    before_ends = failing_ends(os.path.join(folder, "failing_start.tsv"))
+    after_ends = failing_ends(os.path.join(folder, "failing_end.tsv"))
+    lines += ["", f"{'setup ends missing':<20}{'start':>17}{'routed':>17}"]
+    for kind, label in (("macro", "after a macro"), ("logic", "after logic")):
+        cells = []
+        for ends in (before_ends, after_ends):
+            count, worst = ends[kind]
+            cells.append(f"{count} ({worst:.3f})" if count else "0")
+        lines.append(f"{label:<20}{cells[0]:>17}{cells[1]:>17}")
     lines += ["", f"{'instances':<20}{'this round':>11}{'since base':>12}"]
     for key in ("added", "removed", "resized", "moved"):
         lines.append(f"{key:<20}{len(this_round[key]):>11}{len(since_base[key]):>12}")

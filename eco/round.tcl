@@ -22,6 +22,18 @@ proc measure {stage} {
   dict set figures ${stage}_hold_tns [format %.3f [sta::total_negative_slack -min]]
 }
 
+# List the setup ends that miss, each with its worst path's start
+proc write_failing {path} {
+  set file [open $path w]
+  puts $file "slack\tstart\tend"
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    set start [get_full_name [get_property $path_end startpoint]]
+    set end [get_full_name [get_property $path_end endpoint]]
+    puts $file "[format %.3f [get_property $path_end slack]]\t$start\t$end"
+  }
+  close $file
+}
+
 # Extract the routed wires and time with them
 proc extract_wires {spef} {
   global platform_dir
@@ -119,6 +131,7 @@ if {[dict size $signoff_spef] == [llength $corners]} {
   dict set figures parasitics "extracted from the start"
 }
 measure start
+write_failing $eco_dir/failing_start.tsv
 step_done read
 
 # Hold the clock network and the registers as they are
@@ -151,11 +164,24 @@ write_cells $eco_dir/start_cells.tsv $start_cells $roles
 remove_fillers
 global_route -start_incremental
 
+# Repair on wires estimated from the global routes
+# On the parasitics read from a file the repair made no change at all in a trial at 7.0 ns, where 20 ends within its
+# reach missed by up to 0.256 ns, because it cannot estimate the wires of the cells that it would change.
+estimate_parasitics -global_routing
+measure estimated
+
 # Repair setup by sizes, buffers and moves
 # Pin swaps and gate copies would change the logic, and the last gasp may touch the clock tree. Buffer removal is off
-# so that the base's hold cells stay. The margin covers the spread between this extraction and sign-off's corners.
+# so that the base's hold cells stay. Sizing down is off because it spends the instance budget on cells beside the
+# failing paths (1,479 of them in one trial at 5.9 ns). The margin covers the spread between this extraction and
+# sign-off's corners.
 set setup_margin 0.05
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_last_gasp
+# Take the router's own repair settings
+if {[info exists ::env(ECO_REPAIR_SETTINGS)] && $::env(ECO_REPAIR_SETTINGS) ne ""} {
+  source $::env(ECO_REPAIR_SETTINGS)
+}
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_last_gasp \
+  -skip_size_down
 
 # Repair hold where it is under the margin that the route stage keeps on extracted wires
 # The repair otherwise pads ends that already meet that margin.
@@ -235,6 +261,7 @@ write_cells $eco_dir/end_cells.tsv [cell_states $block] $roles
 # Time the routed round on its own extraction
 extract_wires $eco_dir/ora_top.spef
 measure end
+write_failing $eco_dir/failing_end.tsv
 set stage_dir $eco_dir
 source $flow_dir/timing_report.tcl
 step_done timing
