@@ -34,7 +34,8 @@ timed = start=$$(date +%s); $(2); echo "$(1) $$(( $$(date +%s) - start )) s" >> 
 
 include tools/tools.mk
 
-.PHONY: synth floorplan pdn global-place scan-stitch place clock-tree route gds handoff signoff signoff-base picture check-floorplan \
+.PHONY: synth floorplan pdn global-place scan-stitch place clock-tree route gds handoff signoff signoff-base signoff-eco picture \
+  check-floorplan \
   check-floorplan-mutants ci-flow ci-checks ci clean-flow
 
 # Synthesis and cell count
@@ -106,28 +107,58 @@ gds: $(FINAL_GDS)
 $(FINAL_GDS): $(FINAL_DEF) flow/gds.py
 	$(call timed,gds,python3 flow/gds.py $(FINAL_DEF) $(FINAL_GDS) --macros $(MACROS) 2>&1 | tee $(dir $@)gds.log)
 
-# Hand-off views: GDS, LEF abstract, netlist, parasitics, constraints and one Liberty view per corner
-HANDOFF := build/handoff
+# Hand-off views of the base and the 115 MHz revision, each from the layout that its sign-off run judged
+# The revision's folders come from eco/eco.mk, which is included further down, so they are expanded in recipes only.
+HANDOFF ?= build/handoff
 HANDOFF_VIEWS := abstract slow typ fast
+HANDOFF_BASE_LAYOUT ?= $(BUILD)/final
+HANDOFF_BASE_SIGNOFF ?= build/signoff/$(TOP)
+HANDOFF_ECO_LAYOUT ?= $(ECO_FINAL)
+HANDOFF_ECO_SIGNOFF ?= build/signoff/$(basename $(notdir $(ECO_SIGNOFF_CONFIG)))
 
-handoff: $(HANDOFF)/$(TOP).gds
+.PHONY: handoff-base handoff-eco115
 
-$(HANDOFF)/$(TOP).gds: $(FINAL_GDS) $(FINAL_DB) flow/handoff.tcl $(FLOW_COMMON)
-	mkdir -p $(HANDOFF)
+# Check that both revisions have the pins that the integration notes list
+handoff: handoff-base handoff-eco115
+	python3 flow/pin_order.py compare $(HANDOFF)/base/pin_order.csv $(HANDOFF)/eco115/pin_order.csv
+	python3 flow/pin_order.py document doc/integration.rst $(HANDOFF)/base/pin_order.rst
+
+handoff-base:
+	$(call handoff_views,base,$(HANDOFF_BASE_LAYOUT),$(HANDOFF_BASE_SIGNOFF),)
+
+handoff-eco115:
+	$(call handoff_views,eco115,$(HANDOFF_ECO_LAYOUT),$(HANDOFF_ECO_SIGNOFF),$(ECO_PERIOD))
+
+# Stage times of the hand-off go beside its folders
+handoff-base handoff-eco115: private timed = start=$$(date +%s); $(2); \
+  echo "$(1) $$(( $$(date +%s) - start )) s" >> $(abspath $(HANDOFF))/times.txt
+
+# Views of one revision: $(1) name, $(2) final layout folder, $(3) its sign-off folder, $(4) core period or empty
+define handoff_views
+	rm -rf $(HANDOFF)/$(1) $(HANDOFF)/logs/$(1)
+	mkdir -p $(HANDOFF)/$(1) $(HANDOFF)/logs/$(1)
+	python3 flow/handoff_inputs.py --revision $(1) --layout $(2) --signoff $(3) --period "$(4)" --out $(HANDOFF)/$(1)
 	for view in $(HANDOFF_VIEWS); do \
-	  export HANDOFF_DIR=$(abspath $(HANDOFF)) HANDOFF_VIEW=$$view; \
-	  $(call run_router,flow/handoff.tcl,$(HANDOFF)/$$view.log); \
+	  export HANDOFF_DIR=$(abspath $(HANDOFF)/$(1)) HANDOFF_DEF=$(abspath $(2)/$(TOP).def) HANDOFF_VIEW=$$view \
+	    HANDOFF_REVISION=$(1) HANDOFF_PERIOD=$(4); \
+	  $(call run_router,flow/handoff.tcl,$(HANDOFF)/logs/$(1)/$$view.log); \
 	done
-	cp $(FINAL_GDS) $@
+	python3 flow/pin_order.py write $(2)/$(TOP).def --csv $(HANDOFF)/$(1)/pin_order.csv --rst $(HANDOFF)/$(1)/pin_order.rst \
+	  --source "the final DEF of the $(1) revision"
+	python3 flow/site_map.py --csv $(HANDOFF)/$(1)/site_map.csv
+	cd $(HANDOFF)/$(1) && sha256sum * > SHA256SUMS
+endef
 
 # Whole sign-off from a clean build, then the project's own checks
 SIGNOFF_TOML := signoff/ora_top.toml
 SIGNOFF_JOBS ?= 4
 
-signoff: signoff-base
-	$(MAKE) clean-eco
-	$(MAKE) eco
-	$(MAKE) eco-signoff
+# Both revisions run to the end, so that one build gives a verdict for each
+signoff:
+	status=0; \
+	$(MAKE) signoff-base || status=1; \
+	$(MAKE) signoff-eco || status=1; \
+	exit $$status
 
 signoff-base:
 	$(MAKE) clean-flow
@@ -136,6 +167,19 @@ signoff-base:
 	taskset -c $(CPUS) signoff run $(SIGNOFF_TOML) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	if [ -f checks/checks.mk ]; then $(MAKE) checks || status=1; \
 	else echo "signoff: checks/checks.mk is missing, so the own checks did not run"; status=1; fi; \
+	exit $$status
+
+# ECO rounds from the routed base, then the 115 MHz revision's whole sign-off and the own checks on its database
+ECO_CHECKS = CHECK_NETLIST=$(ECO_FINAL)/$(TOP).v CHECK_DEF=$(ECO_FINAL)/$(TOP).def CHECK_GDS=$(ECO_FINAL)/$(TOP).gds \
+  CHECKS_BUILD=build/checks/eco115
+
+signoff-eco:
+	$(MAKE) clean-eco
+	$(MAKE) eco
+	status=0; \
+	taskset -c $(CPUS) signoff run $(ECO_SIGNOFF_CONFIG) -D layout=$(ECO_FINAL) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	  || status=1; \
+	$(MAKE) checks $(ECO_CHECKS) || status=1; \
 	exit $$status
 
 # Layout picture and congestion map

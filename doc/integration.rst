@@ -3,39 +3,102 @@ ora_top integration notes
 =========================
 
 ``ora_top`` is delivered as one hard block with 14 SRAM macros placed flat inside it. It
-is delivered twice, as the 110 MHz base database and as the 115 MHz database that timing
-ECO rounds derive from it, with the same pins, outline and scan chains. The ports and
+comes in two revisions, the 110 MHz base and the 115 MHz revision that a timing ECO
+derives from the routed base, with the same pins, outline and scan chains. The ports and
 registers are specified in *ora_top interface*, and the design in *Occupancy imager and
 rearrangement assigner*.
+
+
+Revisions
+=========
+
+.. list-table:: Revisions
+   :header-rows: 1
+   :widths: 16 22 18 44
+
+   * - Revision
+     - ``clk_core``
+     - Hand-off folder
+     - Sign-off
+   * - Base
+     - 110 MHz (9.0909 ns)
+     - ``base``
+     - SIGNOFF PASS, run record *Whole sign-off of the 110 MHz base*
+   * - 115 MHz
+     - 115 MHz (8.6957 ns)
+     - ``eco115``
+     - Setup and hold met, not signed off as a whole, run record *Timing ECO to 115 MHz*
+
+Use each database with its own core clock only. The views of the 115 MHz revision are
+timed at 8.6957 ns, and its functional constraints set that period. The other clocks,
+the port budgets as shares of the period, the uncertainties and the modes are the same
+in both. The recorded ECO round touched no instance, because the base already meets
+115 MHz with about 1 ns of slack, so the two layouts are equal and differ only in the
+core period of their constraints and timing views. The base ships as the default, and
+the 115 MHz revision serves the camera's faster readout mode once it is qualified.
 
 
 Clocks
 ======
 
-.. list-table:: Clock sources
+.. list-table:: Clocks
    :header-rows: 1
-   :widths: 16 44 40
+   :widths: 14 24 14 48
 
    * - Clock
      - Source
+     - Pin edge
      - Reaches
    * - ``clk_core``
      - Chip core clock
+     - North
      - Core logic and 14 macro clock pins
    * - ``clk_cam``
      - Camera receiver, the clock that launches the pixel beats
+     - West
      - Write side of the pixel buffer and its two macro write ports
    * - ``clk_ring``
      - Register ring controller
-     - Ring node
+     - North
+     - Ring node and the ring side of the register handshake
 
-The frequencies are given in *Occupancy imager and rearrangement assigner*, section
-Clocks and resets.
+.. list-table:: Clock periods and uncertainty as signed off
+   :header-rows: 1
+   :widths: 14 30 20 18 18
 
-The three clocks are asynchronous to each other, and the block synchronizes each
-crossing itself. In shift each clock comes from a separate tester pin with no fixed
-phase to the others. The insertion delay of each clock tree is given in the Liberty
-views.
+   * - Clock
+     - Functional
+     - Shift
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``clk_core``
+     - 9.0909 ns (base), 8.6957 ns (115 MHz)
+     - 40 ns
+     - 0.2727 ns
+     - 50 ps
+   * - ``clk_cam``
+     - 11.7647 ns
+     - 40 ns
+     - 0.3529 ns
+     - 50 ps
+   * - ``clk_ring``
+     - 40 ns
+     - 40 ns
+     - 1.2 ns
+     - 50 ps
+
+The three clocks are asynchronous to each other, and the block synchronizes every
+crossing itself, so the chip needs no phase or frequency relation between them and
+must not balance one against another. The setup uncertainty is 3% of each functional
+period, and the core keeps the 110 MHz figure at 115 MHz, which is 3.14% there. The
+jitter of each chip clock must fit within these figures. In shift each clock runs at
+25 MHz from its own tester pin, with no fixed phase to the others, and no scan chain
+crosses between clocks. Each clock tree is built inside the block, and its insertion
+delay at each corner is part of the clock-to-output and setup arcs of the Liberty views.
+
+
+Port timing
+===========
 
 .. list-table:: Port budgets, as a share of the clock period of the port
    :header-rows: 1
@@ -67,8 +130,41 @@ views.
      - 3.636 ns (3.478 ns) on core chains, 4.706 ns on the camera chain, 16.0 ns on
        the ring chain
 
-In shift each port has a budget of 40% of the 40 ns period. Each input is driven by
-``sg13g2_buf_4``, and each output drives 20 fF.
+The external delay is the time that the chip may spend outside the block, counted from
+the mean clock arrival at the block's registers. In shift each port has 40% of the
+40 ns period, 16.0 ns. Each input is timed as driven by ``sg13g2_buf_4``, and each
+output as driving 20 fF. A stronger load needs a buffer next to the pin. The resets
+are asynchronous and have no budget, and ``scan_en`` and ``scan_mode`` are timed
+against ``clk_core``.
+
+.. list-table:: Timing as signed off
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Base, 110 MHz
+     - 115 MHz revision
+   * - Setup slack, ``func``, slow corner
+     - +1.463 ns
+     - +1.068 ns
+   * - Hold slack, ``func``, fast corner
+     - +0.073 ns
+     - +0.073 ns
+   * - Setup slack, ``shift``, slow corner
+     - +15.571 ns
+     - not recorded
+   * - Registers on port paths, largest distance from their clock's mean arrival
+     - 0.137 ns
+     - not recorded
+   * - Clock skew
+     - 0.266 ns
+     - not recorded
+
+The base figures come from the run record *Whole sign-off of the 110 MHz base* and the
+115 MHz ones from *Timing ECO to 115 MHz*. Sign-off checked every port budget above in
+both modes at the slow, typical and fast corners with 5% OCV and found none missed. The
+registers behind the ports of a clock sit within 0.137 ns of that clock's mean arrival,
+so the mean arrival that the budgets count from stands for every port register.
 
 
 Resets
@@ -76,14 +172,36 @@ Resets
 
 Each of ``rst_core_n``, ``rst_cam_n`` and ``rst_ring_n`` may come from the reset
 controller of the chip at any time and in any order. The block synchronizes the release
-of each reset, and the assertion of each reset into the other domains that it clears.
-The chip therefore needs no reset sequencing. A reset must be free of glitches and must
-stay low for its minimum length with the clocks running. *ora_top interface*, section
-Resets, gives the lengths and the power-up sequence.
+of each reset, and the assertion of each reset into the other domains that it clears,
+so the chip needs no reset sequencing. A reset must be free of glitches and must stay
+low for its minimum length with every clock that it clears running.
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Reset
+     - Clocks that must run while it is low
+     - Minimum low time
+   * - ``rst_cam_n``
+     - ``clk_cam``, ``clk_core``
+     - 48 ns
+   * - ``rst_core_n``
+     - ``clk_core``, ``clk_cam``, ``clk_ring``
+     - 160 ns
+   * - ``rst_ring_n``
+     - ``clk_ring``, ``clk_core``
+     - 160 ns
+
+At power-up, hold all three resets low together for at least 160 ns with all clocks
+running, then release them in any order. The block is ready for a run when ``seq_busy``
+is 0, and for register accesses when a write or read returns ACCEPTED. *ora_top
+interface*, section Resets, derives the lengths and gives what each port does during
+and after each reset.
 
 A core reset ends a run without ``seq_done``, and the sequencer must treat it as an
 abort. Reset and scan interact through ``scan_mode``, which replaces each synchronized
-reset by its port. Hold ``scan_mode`` at 0 in functional operation.
+reset by its port. Hold ``scan_mode`` and ``scan_en`` at 0 in functional operation.
 
 
 Parameters
@@ -129,41 +247,245 @@ Pins
      - ``clk_core``, ``rst_core_n``, ``clk_ring``, ``rst_ring_n``, ``seq_*``,
        ``ring_*``, ``scan_*``
      - Metal2
+   * - Over the core
+     - ``VDD``, ``VSS``
+     - TopMetal1
 
-The pin placement of the flow keeps each group in a band and orders the pins within it,
-and the hand-off LEF holds the exact order and coordinates. The bands below are those of
-the frozen outline, measured from the south-west corner of the die.
+Coordinates are in the block's own frame, which the LEF abstract and the GDS share. The
+die spans (0.04, 2.8) to (2,273.24, 1,626.38) um in it, so the LEF's size of
+2,273.24 x 1,626.38 um, counted from the origin, includes a strip of 0.04 um at the west
+and 2.8 um at the south that holds nothing. The floorplan keeps each group of pins in a
+band, and the pin placer orders the pins within it by the placement. A new layout of the
+block can therefore change the order, and the table below is that of the delivered
+layout.
 
 .. list-table:: Pin bands
    :header-rows: 1
    :widths: 14 40 46
 
    * - Edge
-     - Band
+     - Band (um)
      - Place
    * - West
-     - 859.8 to 955.8 um up the edge
+     - y from 859.8 to 955.8
      - Pixel buffer channel
    * - East
-     - 760.1 to 940.1 um up the edge
+     - y from 760.1 to 940.1
      - The 200 um below the move buffer, less its halo
    * - North
-     - 928.5 to 1,413.4 um along the edge
+     - x from 928.5 to 1,413.4
      - Between the SUM table and the row table, 40 um clear of each
+
+Pin order
+---------
+
+The table lists every signal pin with its edge, its place along the edge, its layer and
+the centre of its shape. Places count from the south on the west and east edges and from
+the west on the north edge. Each signal pin shape is 0.72 um long across the edge and
+0.2 um wide, and the supply nets have one pin each with a shape on every TopMetal1
+strap. The tables are generated by ``flow/pin_order.py`` from the final DEF of the base.
+``make handoff`` fails unless both revisions have these pins and this document holds the
+tables as generated. The hand-off file ``pin_order.csv`` also lists every supply strap.
+
+.. Generated by flow/pin_order.py from the final DEF of the base revision
+
+=====  =====  =====================  =========  ======  =============  =============
+Edge   Order  Pin                    Direction  Layer   Centre x (um)  Centre y (um)
+=====  =====  =====================  =========  ======  =============  =============
+West   1      ``pix_data[11]``       input      Metal3  0.400          860.440
+West   2      ``pix_data[13]``       input      Metal3  0.400          861.280
+West   3      ``pix_data[16]``       input      Metal3  0.400          862.120
+West   4      ``pix_data[12]``       input      Metal3  0.400          862.960
+West   5      ``pix_data[29]``       input      Metal3  0.400          863.800
+West   6      ``pix_data[21]``       input      Metal3  0.400          864.640
+West   7      ``pix_data[14]``       input      Metal3  0.400          865.480
+West   8      ``pix_data[1]``        input      Metal3  0.400          866.320
+West   9      ``pix_data[5]``        input      Metal3  0.400          867.160
+West   10     ``pix_data[22]``       input      Metal3  0.400          868.000
+West   11     ``pix_data[31]``       input      Metal3  0.400          868.840
+West   12     ``pix_data[30]``       input      Metal3  0.400          869.680
+West   13     ``pix_data[19]``       input      Metal3  0.400          873.880
+West   14     ``pix_data[23]``       input      Metal3  0.400          874.720
+West   15     ``pix_data[28]``       input      Metal3  0.400          875.560
+West   16     ``pix_data[4]``        input      Metal3  0.400          876.400
+West   17     ``pix_data[6]``        input      Metal3  0.400          877.240
+West   18     ``pix_data[17]``       input      Metal3  0.400          878.080
+West   19     ``pix_data[2]``        input      Metal3  0.400          878.920
+West   20     ``pix_data[20]``       input      Metal3  0.400          879.760
+West   21     ``pix_data[15]``       input      Metal3  0.400          880.600
+West   22     ``pix_data[8]``        input      Metal3  0.400          881.440
+West   23     ``pix_data[7]``        input      Metal3  0.400          882.280
+West   24     ``pix_data[3]``        input      Metal3  0.400          883.120
+West   25     ``pix_data[27]``       input      Metal3  0.400          883.960
+West   26     ``pix_data[24]``       input      Metal3  0.400          884.800
+West   27     ``pix_data[18]``       input      Metal3  0.400          885.640
+West   28     ``pix_data[9]``        input      Metal3  0.400          886.480
+West   29     ``pix_data[0]``        input      Metal3  0.400          887.320
+West   30     ``pix_data[10]``       input      Metal3  0.400          888.160
+West   31     ``pix_data[25]``       input      Metal3  0.400          889.000
+West   32     ``pix_data[26]``       input      Metal3  0.400          889.840
+West   33     ``pix_data[32]``       input      Metal3  0.400          933.520
+West   34     ``pix_data[35]``       input      Metal3  0.400          934.360
+West   35     ``pix_data[37]``       input      Metal3  0.400          935.200
+West   36     ``pix_data[47]``       input      Metal3  0.400          936.040
+West   37     ``pix_data[41]``       input      Metal3  0.400          936.880
+West   38     ``pix_data[39]``       input      Metal3  0.400          937.720
+West   39     ``pix_data[34]``       input      Metal3  0.400          938.560
+West   40     ``clk_cam``            input      Metal3  0.400          939.400
+West   41     ``pix_valid``          input      Metal3  0.400          940.240
+West   42     ``pix_sof``            input      Metal3  0.400          942.760
+West   43     ``pix_data[42]``       input      Metal3  0.400          945.280
+West   44     ``pix_data[38]``       input      Metal3  0.400          946.120
+West   45     ``pix_data[36]``       input      Metal3  0.400          948.640
+West   46     ``pix_data[44]``       input      Metal3  0.400          949.480
+West   47     ``pix_data[45]``       input      Metal3  0.400          950.320
+West   48     ``pix_eol``            input      Metal3  0.400          951.160
+West   49     ``pix_data[46]``       input      Metal3  0.400          952.000
+West   50     ``pix_data[33]``       input      Metal3  0.400          952.840
+West   51     ``pix_data[40]``       input      Metal3  0.400          953.680
+West   52     ``pix_data[43]``       input      Metal3  0.400          954.520
+West   53     ``rst_cam_n``          input      Metal3  0.400          955.360
+North  1      ``scan_mode``          input      Metal2  929.320        1626.020
+North  2      ``rst_core_n``         input      Metal2  930.280        1626.020
+North  3      ``ring_in_data[6]``    input      Metal2  931.240        1626.020
+North  4      ``ring_in_data[5]``    input      Metal2  932.200        1626.020
+North  5      ``ring_in_data[7]``    input      Metal2  933.160        1626.020
+North  6      ``ring_in_data[15]``   input      Metal2  934.120        1626.020
+North  7      ``ring_in_data[4]``    input      Metal2  935.080        1626.020
+North  8      ``ring_in_data[8]``    input      Metal2  936.040        1626.020
+North  9      ``ring_in_data[10]``   input      Metal2  937.000        1626.020
+North  10     ``ring_in_data[3]``    input      Metal2  937.960        1626.020
+North  11     ``ring_in_data[2]``    input      Metal2  938.920        1626.020
+North  12     ``ring_in_data[11]``   input      Metal2  939.880        1626.020
+North  13     ``ring_in_data[12]``   input      Metal2  940.840        1626.020
+North  14     ``ring_in_data[9]``    input      Metal2  941.800        1626.020
+North  15     ``ring_in_data[14]``   input      Metal2  942.760        1626.020
+North  16     ``ring_in_data[13]``   input      Metal2  943.720        1626.020
+North  17     ``ring_in_data[0]``    input      Metal2  944.680        1626.020
+North  18     ``clk_ring``           input      Metal2  945.640        1626.020
+North  19     ``ring_in_data[1]``    input      Metal2  946.600        1626.020
+North  20     ``rst_ring_n``         input      Metal2  947.560        1626.020
+North  21     ``ring_in_valid``      input      Metal2  948.520        1626.020
+North  22     ``ring_in_sop``        input      Metal2  949.480        1626.020
+North  23     ``seq_busy``           output     Metal2  950.440        1626.020
+North  24     ``ring_out_data[14]``  output     Metal2  951.400        1626.020
+North  25     ``ring_out_data[13]``  output     Metal2  952.360        1626.020
+North  26     ``ring_out_data[11]``  output     Metal2  953.320        1626.020
+North  27     ``ring_out_data[12]``  output     Metal2  954.280        1626.020
+North  28     ``ring_out_data[3]``   output     Metal2  955.240        1626.020
+North  29     ``ring_out_data[15]``  output     Metal2  956.200        1626.020
+North  30     ``ring_out_data[10]``  output     Metal2  957.160        1626.020
+North  31     ``ring_out_data[0]``   output     Metal2  958.120        1626.020
+North  32     ``ring_out_data[1]``   output     Metal2  959.080        1626.020
+North  33     ``ring_out_data[2]``   output     Metal2  960.040        1626.020
+North  34     ``ring_out_data[4]``   output     Metal2  961.000        1626.020
+North  35     ``ring_out_data[8]``   output     Metal2  961.960        1626.020
+North  36     ``ring_out_data[6]``   output     Metal2  962.920        1626.020
+North  37     ``ring_out_data[5]``   output     Metal2  963.880        1626.020
+North  38     ``ring_out_data[9]``   output     Metal2  964.840        1626.020
+North  39     ``ring_out_data[7]``   output     Metal2  965.800        1626.020
+North  40     ``seq_done``           output     Metal2  966.760        1626.020
+North  41     ``ring_out_sop``       output     Metal2  967.720        1626.020
+North  42     ``ring_out_valid``     output     Metal2  968.680        1626.020
+North  43     ``seq_start``          input      Metal2  969.640        1626.020
+North  44     ``clk_core``           input      Metal2  1163.560       1626.020
+North  45     ``scan_out[5]``        output     Metal2  1171.240       1626.020
+North  46     ``scan_out[4]``        output     Metal2  1172.200       1626.020
+North  47     ``scan_out[2]``        output     Metal2  1186.600       1626.020
+North  48     ``scan_out[6]``        output     Metal2  1188.520       1626.020
+North  49     ``scan_out[1]``        output     Metal2  1189.480       1626.020
+North  50     ``scan_out[7]``        output     Metal2  1190.440       1626.020
+North  51     ``scan_out[0]``        output     Metal2  1194.280       1626.020
+North  52     ``scan_out[8]``        output     Metal2  1195.240       1626.020
+North  53     ``scan_out[9]``        output     Metal2  1197.160       1626.020
+North  54     ``scan_out[3]``        output     Metal2  1199.080       1626.020
+North  55     ``scan_en``            input      Metal2  1354.600       1626.020
+North  56     ``scan_in[9]``         input      Metal2  1396.840       1626.020
+North  57     ``scan_in[8]``         input      Metal2  1397.800       1626.020
+North  58     ``scan_in[7]``         input      Metal2  1398.760       1626.020
+North  59     ``scan_in[6]``         input      Metal2  1399.720       1626.020
+North  60     ``scan_in[5]``         input      Metal2  1400.680       1626.020
+North  61     ``scan_in[4]``         input      Metal2  1401.640       1626.020
+North  62     ``scan_in[3]``         input      Metal2  1402.600       1626.020
+North  63     ``scan_in[2]``         input      Metal2  1403.560       1626.020
+North  64     ``scan_in[1]``         input      Metal2  1404.520       1626.020
+North  65     ``scan_in[0]``         input      Metal2  1412.200       1626.020
+East   1      ``mv_data[0]``         output     Metal3  2272.880       833.560
+East   2      ``mv_data[4]``         output     Metal3  2272.880       834.400
+East   3      ``mv_data[22]``        output     Metal3  2272.880       835.240
+East   4      ``mv_data[2]``         output     Metal3  2272.880       836.080
+East   5      ``mv_data[25]``        output     Metal3  2272.880       839.440
+East   6      ``mv_data[28]``        output     Metal3  2272.880       852.880
+East   7      ``mv_valid``           output     Metal3  2272.880       853.720
+East   8      ``mv_ready``           input      Metal3  2272.880       856.240
+East   9      ``mv_data[27]``        output     Metal3  2272.880       860.440
+East   10     ``mv_data[3]``         output     Metal3  2272.880       862.120
+East   11     ``mv_data[8]``         output     Metal3  2272.880       865.480
+East   12     ``mv_data[19]``        output     Metal3  2272.880       868.840
+East   13     ``mv_data[16]``        output     Metal3  2272.880       871.360
+East   14     ``mv_data[1]``         output     Metal3  2272.880       872.200
+East   15     ``mv_data[29]``        output     Metal3  2272.880       873.040
+East   16     ``mv_data[23]``        output     Metal3  2272.880       873.880
+East   17     ``mv_data[26]``        output     Metal3  2272.880       874.720
+East   18     ``mv_data[5]``         output     Metal3  2272.880       879.760
+East   19     ``mv_data[12]``        output     Metal3  2272.880       883.120
+East   20     ``mv_data[9]``         output     Metal3  2272.880       886.480
+East   21     ``mv_data[6]``         output     Metal3  2272.880       892.360
+East   22     ``mv_data[15]``        output     Metal3  2272.880       894.040
+East   23     ``mv_data[30]``        output     Metal3  2272.880       897.400
+East   24     ``mv_data[17]``        output     Metal3  2272.880       900.760
+East   25     ``mv_data[10]``        output     Metal3  2272.880       903.280
+East   26     ``mv_data[13]``        output     Metal3  2272.880       904.120
+East   27     ``mv_data[7]``         output     Metal3  2272.880       904.960
+East   28     ``mv_data[24]``        output     Metal3  2272.880       911.680
+East   29     ``mv_data[21]``        output     Metal3  2272.880       912.520
+East   30     ``mv_data[18]``        output     Metal3  2272.880       913.360
+East   31     ``mv_data[14]``        output     Metal3  2272.880       914.200
+East   32     ``mv_data[11]``        output     Metal3  2272.880       915.040
+East   33     ``mv_data[20]``        output     Metal3  2272.880       915.880
+East   34     ``mv_data[31]``        output     Metal3  2272.880       918.400
+=====  =====  =====================  =========  ======  =============  =============
+
+=======  ======  =========  ===========  ==================  ==================
+Net      Straps  Layer      Widths (um)  Centres x (um)      Span y (um)
+=======  ======  =========  ===========  ==================  ==================
+``VDD``  31      TopMetal1  2.2, 5       21.040 to 2252.240  21.300 to 1607.880
+``VSS``  31      TopMetal1  2.2, 5       28.040 to 2245.240  21.300 to 1607.880
+=======  ======  =========  ===========  ==================  ==================
 
 
 Power
 =====
 
-The block has two supply nets, ``VDD`` and ``VSS``, with pins on its TopMetal1 straps,
-which run north-south over the whole core. The block draws nothing on TopMetal2, which
-belongs to the chip, so the chip can connect its TopMetal2 grid to those straps anywhere
-along them. Where TopMetal2 lines of the chip run over the block, the chip keeps to the
-kit's spacing rules there. Static drop inside the block must stay within 3% of each
-rail, measured from its TopMetal1 pins. The drop of the chip grid down to those pins
-adds to it, and the chip grid must keep to its share of the total budget. The whole
-sign-off run of the 110 MHz base measured 0.064% (0.76 mV) inside the block, fed at every
-TopMetal1 pin, so nearly all of the 3% is left to the chip grid.
+The block has two supply nets, ``VDD`` and ``VSS``, each with one pin whose 31 shapes
+lie on TopMetal1 and run north-south over the whole core: 29 straps 2.2 um wide at a
+pitch of 75.6 um, with the straps of the two nets alternating, and the 5 um west and
+east sides of the block's ring. Connect the chip's TopMetal2 grid to every strap of both
+nets, with vias along its length. The block draws nothing on TopMetal2, which belongs to
+the chip.
+
+Static drop is limited to 3% of each rail from the chip's supply to any cell of the
+block, and the drops of the two levels add. The block takes 0.5% of it, from its
+TopMetal1 pins to its cells, and leaves 2.5% to the chip, from its supplies down to the
+block's TopMetal1 pins. Sign-off measured 0.064% (0.76 mV) inside the block with the
+supply applied along every TopMetal1 pin shape (run record *Whole sign-off of the 110 MHz
+base*), so the block keeps most of its share in reserve. That figure does not include
+the drop along a TopMetal1 strap between the chip's vias, so count it in the chip's
+share, or feed each strap at short intervals.
+
+Where the chip runs TopMetal2 over the block, including its own straps and rings, it
+must keep 5 um between two TopMetal2 lines where one of them is wider than 5 um and they
+run side by side for more than 50 um (the kit's rule TM2.bR). The block adds no
+TopMetal2 shape to any such pair, and its own check found none in its layout.
+
+
+Fill and density
+================
+
+The block carries no metal fill on any layer. Its rows hold filler cells, but no fill
+shapes, so the metal and active density over the block is left to the chip. Run the
+chip's fill over the block's area together with the rest of the die, on the merged GDS.
+Sign-off did not check density (run record *Whole sign-off of the 110 MHz base*).
 
 
 Site-table map
@@ -173,7 +495,9 @@ Software reaches the site table and the maps through the ring. Site (r, c) has i
 s = 32r + c. Its threshold is in THRESHOLD word 0x1000 + 16r + c/2 (c/2 rounded down),
 in bits 15:0 when c is even and bits 31:16 when c is odd. Its last sum is at the same
 offset from 0x1200 in SUM. The target map and the occupancy map hold row r in one word,
-with bit c for column c.
+with bit c for column c. The hand-off file ``site_map.csv`` lists all 1,024 sites with
+these words and bits, written from the reference model's site numbering and map rule
+and the register addresses of the RTL.
 
 .. list-table:: Site-table examples
    :header-rows: 1
@@ -222,45 +546,33 @@ with bit c for column c.
      - 0x0200 + r
      - Read only
 
+.. list-table:: Columns of site_map.csv
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Column
+     - Content
+   * - ``site``, ``row``, ``column``
+     - Site index s = 32r + c, and r and c
+   * - ``threshold_word``, ``sum_word``
+     - Word addresses in THRESHOLD and SUM
+   * - ``bits``
+     - Half of both words that holds the site
+   * - ``target_map_word``, ``occ_map_word``, ``occ_bit``
+     - Words of the site's row in TARGET_MAP and OCC_MAP, and the site's bit in them
+
 Thresholds and sums live in SRAM and are not cleared by any reset. Load all
 thresholds after power-up, before the first run.
-
-
-Hand-off views
-==============
-
-``make handoff`` builds each view of the base database from a clean checkout. The views
-of the 115 MHz database are not built yet.
-
-.. list-table:: Views
-   :header-rows: 1
-   :widths: 18 82
-
-   * - View
-     - Content
-   * - GDS
-     - Layout with the macros merged
-   * - LEF
-     - Abstract with the outline, pins, and obstructions on Metal1 to Metal5 and
-       TopMetal1
-   * - Liberty
-     - Timing model of the block at the slow (1.08 V, 125 C), typical (1.20 V, 25 C)
-       and fast (1.32 V, -40 C) corners, one file per corner
-   * - Netlist
-     - Verilog of the routed block with scan stitched
-   * - SPEF
-     - Parasitics of the routed block
-   * - SDC
-     - Constraints of the ``func`` and ``shift`` modes
 
 
 Scan
 ====
 
 The block has full scan with mux-D flops in ten chains split by clock, and no chain
-crosses clock domains. The shift mode is described in *Occupancy imager and
-rearrangement assigner*, section Modes. ``scan_en`` and ``scan_mode`` are timed against
-``clk_core``.
+crosses clock domains. In the ``shift`` mode ``scan_en`` and ``scan_mode`` are 1, every
+clock runs at 25 MHz from its own port, every clock gate is open, and each reset acts
+directly from its port. *Occupancy imager and rearrangement assigner*, section Modes,
+describes the modes.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -287,7 +599,114 @@ rearrangement assigner*, section Modes. ``scan_en`` and ``scan_mode`` are timed 
      - ``scan_out[9]``
      - 115 flops
 
-The lengths are those of the current flow, which stitches the chains by location after
-global placement. The scan shift simulation of the routed netlist passes a pattern
-through every chain unchanged. The BIST pins of the macros are tied off inside the
-block, and the SRAMs cannot be tested through the ports of the block.
+The chains are stitched by location after global placement, so a new layout can change
+their order but not their lengths. The hand-off netlist holds them as stitched. In the
+shift constraints every port has 16 ns of the 40 ns period outside the block, and sign-off
+met shift setup with +15.571 ns (run record *Whole sign-off of the 110 MHz base*). The
+project's scan shift simulation of the routed netlist passed a pattern through all ten
+chains unchanged. No test patterns are delivered, and there is no capture mode in
+sign-off, so generate and time the patterns from the hand-off netlist.
+
+
+Memories and their test
+=======================
+
+The 14 SRAM macros have no built-in self-test here. Their BIST and delay pins are tied
+inside the block as the table gives, so no port of the block reaches them, and scan
+covers only the logic around the macros. Test the memories functionally: THRESHOLD and
+SUM can be written and read over the ring, and the other macros are exercised only by
+runs.
+
+.. list-table:: Tied macro pins
+   :header-rows: 1
+   :widths: 36 14 50
+
+   * - Pins
+     - Tied to
+     - Macros
+   * - ``*_BIST_EN``, ``*_BIST_CLK``, ``*_BIST_MEN``, ``*_BIST_WEN``, ``*_BIST_REN``,
+       ``*_BIST_ADDR``, ``*_BIST_DIN``, ``*_BIST_BM``
+     - 0
+     - All, on every port
+   * - ``A_DLY``, ``B_DLY``
+     - 1
+     - All, on every port, as the datasheet asks
+   * - ``A_BM``
+     - All 1
+     - Cost banks, move buffer, THRESHOLD table, pixel buffer write port
+   * - ``B_BM``
+     - All 1
+     - Pixel buffer read port
+   * - ``A_REN``, ``B_WEN``, ``B_DIN``
+     - 0
+     - Pixel buffer, whose port A only writes and port B only reads
+
+The SUM table and the row table take their byte masks from the logic, because they
+write half words and single fields.
+
+
+Hand-off views
+==============
+
+``make handoff`` builds the views of both revisions, each from the final layout that its
+own sign-off run judged. It fails if a layout is not the one in the sign-off record, if
+sign-off's parasitics are missing, if the two revisions do not have the same pins, or if
+section Pin order does not hold the pins of the base. It writes the views under
+``build/handoff/``, and nothing there is kept in the repository.
+
+.. list-table:: Folders
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Folder
+     - Content
+   * - ``base/``
+     - Views of the 110 MHz base
+   * - ``eco115/``
+     - Views of the 115 MHz revision
+   * - ``logs/``
+     - Logs of the router sessions that wrote the LEF, the netlist and the Liberty views
+
+.. list-table:: Files of each revision
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File
+     - Content
+   * - ``ora_top.gds``
+     - Layout with the cell and macro layouts merged, the GDS that sign-off checked
+   * - ``ora_top.lef``
+     - Abstract with the outline, the pins, and obstructions over the whole block on
+       Metal1 to Metal5 and TopMetal1
+   * - ``ora_top_slow_1p08V_125C.lib``, ``ora_top_typ_1p20V_25C.lib``,
+       ``ora_top_fast_1p32V_m40C.lib``
+     - Timing models at the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
+       (1.32 V, -40 C) corners
+   * - ``ora_top.v``
+     - Verilog of the routed block with the scan chains stitched, without filler cells
+   * - ``ora_top_slow_1p08V_125C.spef``, ``ora_top_typ_1p20V_25C.spef``,
+       ``ora_top_fast_1p32V_m40C.spef``
+     - Parasitics that sign-off extracted at each corner and timed with
+   * - ``ora_top.func.sdc``, ``ora_top.shift.sdc``
+     - Constraints of the ``func`` and ``shift`` modes. The 115 MHz one sets the core
+       period to 8.6957 ns ahead of the default.
+   * - ``pin_order.csv``, ``pin_order.rst``
+     - Every pin shape with its edge, place, layer, centre and size, and the table of
+       section Pin order
+   * - ``site_map.csv``
+     - The site-table map of section Site-table map
+   * - ``source.txt``
+     - Layout, sign-off run and verdict, and the checksums of the DEF and GDS that the
+       views come from
+   * - ``SHA256SUMS``
+     - Checksums of the files above
+
+Each Liberty view is written in a router session of its own with only its corner
+loaded, on sign-off's parasitics at that corner, from the revision's functional
+constraints without their driving cells. A session with several corners would give
+the fast view the slow clock-to-output, and a driving cell would count into every arc.
+The models leave out path exceptions that name ``-to`` or ``-through``, which makes them
+tighter than the block. The constraint files source the port-budget helper of the
+sign-off installation, whose ``at_mean_arrival`` refers each port delay to the register
+nearest its clock's mean arrival. Outside that installation, time the block's ports from
+the Liberty views.
