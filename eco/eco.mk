@@ -68,3 +68,23 @@ eco-signoff: $(ECO_LAYOUT)/$(TOP).def $(ECO_LAYOUT)/$(TOP).gds
 
 clean-eco:
 	rm -rf $(ECO_BUILD)
+
+# Trial of the stage: one round at a period where the base misses setup on logic within the repair's reach, in its
+# own folder, then the budget check on a copy of its record with a budget below the round's count
+ECO_TRIAL_BUILD := build/eco_trial
+ECO_TRIAL_PERIOD ?= 7.0
+ECO_TRIAL_BUDGET_PCT ?= 0.5
+
+.PHONY: eco-trial
+eco-trial: $(ECO_START) $(ECO_SCRIPTS)
+	rm -rf $(ECO_TRIAL_BUILD)
+	$(ECO_MAKE) eco ECO_BUILD=$(ECO_TRIAL_BUILD) ECO_PERIOD=$(ECO_TRIAL_PERIOD) ECO_ROUNDS=1
+	test -f $(ECO_TRIAL_BUILD)/round1/summary.tsv
+	cp -r $(ECO_TRIAL_BUILD)/round1 $(ECO_TRIAL_BUILD)/budget_check
+	rm -f $(ECO_TRIAL_BUILD)/budget_check/summary.tsv
+	if python3 eco/record.py round $(ECO_TRIAL_BUILD)/budget_check --base $(ECO_TRIAL_BUILD)/round1/start_cells.tsv \
+	  --budget-pct $(ECO_TRIAL_BUDGET_PCT) > $(ECO_TRIAL_BUILD)/budget_check.log; then \
+	  echo "eco trial: the budget check passed a budget of $(ECO_TRIAL_BUDGET_PCT)%, below the round's count"; exit 1; \
+	fi
+	grep "^FAIL: .* over the budget" $(ECO_TRIAL_BUILD)/budget_check.log
+	echo "eco trial: the budget check failed on a budget of $(ECO_TRIAL_BUDGET_PCT)%, as it must"
