@@ -1,9 +1,9 @@
 # Continuous integration
 
 SIGNOFF_CONFIG := signoff/ora_top.toml
-CI_STEPS := ci-model ci-signoff ci-flow ci-equivalence equivalence-selftest ci-early check-floorplan check-floorplan-mutants
+CI_STEPS := ci-model ci-signoff ci-unit ci-flow ci-equivalence equivalence-selftest ci-early check-floorplan check-floorplan-mutants
 
-.PHONY: ci ci-model ci-signoff ci-early
+.PHONY: ci ci-model ci-signoff ci-unit ci-early
 
 # Run every step, then count them
 ci:
@@ -21,6 +21,11 @@ ci-model:
 	python3 model/test_model.py
 	python3 model/check_optimal.py
 	python3 model/check_optimal.py --self-test
+
+# Unit benches of the solver, front end, control plane and move emitter
+include tests/unit/unit.mk
+
+ci-unit: unit-benches
 
 # Lock, design, bench, mutants and coverage by the sign-off command
 ci-signoff:

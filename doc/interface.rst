@@ -727,6 +727,12 @@ while the logic behind it is in reset, except for the ring node in the few cycle
 ``rst_core_n`` falls (section Where requests meet). In ``shift`` the resets act directly
 from their ports.
 
+With ``scan_mode`` at 1, each reset clears and releases the registers of its own domain
+directly from its port, with no clock edge needed, and the clock of that domain may be
+stopped while the reset is low. The copies of a reset that clear other domains still pass
+through their synchronizers and need those clocks running. With ``rst_core_n`` low in
+``scan_mode``, ``seq_busy`` is 1, ``seq_done`` is 0 and ``mv_valid`` is 0 at once.
+
 .. list-table:: Camera reset alone
    :header-rows: 1
    :widths: 20 40 40

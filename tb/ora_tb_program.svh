@@ -1439,6 +1439,46 @@ package ora_tb_runs;
       planner.plan_frame();
       run_planned(0, 1'b0, 0, "run before a core reset during emission");
       emit_cycles = last_solve_cycles;
+      run_into_emission(emit_cycles, done_before);
+      core_reset(CORE_RESET_MINIMUM * 1.25);
+      wait_core_ready(2000);
+      if (bus.runs_done != done_before) begin
+        fail("a core reset during emission ended the run with seq_done");
+      end
+
+      // the same run reset at the same point in scan mode, with the core clock stopped from before the reset until
+      // after it, so that only the port can clear the core; mv_ready stays low from the run before, whose
+      // descriptors wait with mv_valid high
+      note("core reset in scan mode during emission, with the core clock stopped");
+      write_geometry(0, 0, 4, 1, 1, 1);
+      write_control(1'b1);
+      write_targets(emit_targets);
+      bus.mv_policy = 2;
+      planner.plan_frame();
+      run_planned(0, 1'b0, 0, "run with mv_ready low before a core reset in scan mode");
+      run_into_emission(emit_cycles, done_before);
+      if (bus.mv_valid !== 1'b1) begin
+        fail("mv_valid is not 1 with descriptors waiting, so the reset's clear of it was not tested");
+      end
+      scan_mode_core_reset(CORE_RESET_MINIMUM * 1.25, "core reset in scan mode");
+      bus.mv_policy = 0;
+      if (bus.runs_done != done_before) begin
+        fail("a core reset in scan mode during emission ended the run with seq_done");
+      end
+      first_accesses_after_core_reset("core reset in scan mode during emission");
+
+      // a full run after all of it, with every descriptor exact
+      note("a full run after all of it, with every descriptor exact");
+      write_geometry(0, 0, 4, 1, 1, 1);
+      write_control(1'b1);
+      write_targets(targets);
+      band_draft(17, 19, 40);
+      planner.plan_frame();
+      run_planned(0, 1'b1, 4, "full run after the resets");
+    endtask
+
+    // the planned full run again, up to half its pair count of cycles before the seq_done that a first run of it gave
+    task run_into_emission(input int emit_cycles, output int done_before);
       planner.plan_frame();
       take_planned_occupancy();
       expect_moves();
@@ -1452,20 +1492,52 @@ package ora_tb_runs;
       if (bus.runs_done != done_before) begin
         fail("the run ended before its emission could be reset");
       end
-      core_reset(CORE_RESET_MINIMUM * 1.25);
-      wait_core_ready(2000);
-      if (bus.runs_done != done_before) begin
-        fail("a core reset during emission ended the run with seq_done");
-      end
+    endtask
 
-      // a full run after all of it, with every descriptor exact
-      note("a full run after all of it, with every descriptor exact");
-      write_geometry(0, 0, 4, 1, 1, 1);
-      write_control(1'b1);
-      write_targets(targets);
-      band_draft(17, 19, 40);
-      planner.plan_frame();
-      run_planned(0, 1'b1, 4, "full run after the resets");
+    // outputs that a core reset sets
+    function void judge_core_reset_outputs(input string what);
+      if (bus.seq_busy !== 1'b1 || bus.seq_done !== 1'b0 || bus.mv_valid !== 1'b0) begin
+        fail($sformatf("%s: seq_busy %b, seq_done %b, mv_valid %b, expected 1, 0, 0", what, bus.seq_busy,
+                       bus.seq_done, bus.mv_valid));
+      end
+    endfunction
+
+    // A core reset in scan mode, with scan_en low. The reset synchronizers are bypassed, so the port clears the core
+    // with no clock edge. The core clock stops low before the reset and starts again after its release; the camera
+    // and ring clocks keep running for the copies of the reset in their domains.
+    task scan_mode_core_reset(input real length, input string what);
+      longint stopped_cycle;
+      @(posedge bus.clk_core);
+      bus.core_hold = 1'b1;
+      #(bus.core_period);
+      stopped_cycle = bus.core_cycle;
+      bus.scan_en = 1'b0;
+      bus.scan_mode = 1'b1;
+      #(bus.core_period * 0.5);
+      bus.rst_core_n = 1'b0;
+      forget_core_state();
+
+      // the bench's view of the sequencer and the stream, which its monitor updates only on core edges
+      bus.run_active = 1'b0;
+      bus.busy_settled = 1'b0;
+      bus.mv_stall_prev = 1'b0;
+      bus.seq_start_prev = 1'b0;
+      bus.seq_done_prev = 1'b0;
+      #(bus.core_period * 0.5);
+      judge_core_reset_outputs({what, ", at once with the core clock stopped"});
+      #(length);
+      judge_core_reset_outputs({what, ", at its end"});
+      bus.rst_core_n = 1'b1;
+      #(bus.core_period * 0.5);
+      judge_core_reset_outputs({what, ", after its release"});
+      if (bus.core_cycle != stopped_cycle || bus.clk_core !== 1'b0) begin
+        fail($sformatf("%s: the core clock did not stay stopped", what));
+      end
+      bus.core_hold = 1'b0;
+
+      // leave scan mode once every synchronizer has taken the release
+      ring_wait(8);
+      bus.scan_mode = 1'b0;
     endtask
 
     // a ring reset, asserted between edges

@@ -3,11 +3,14 @@
 set -e
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-out="$root/build/control/unit"
+out="${UNIT_OUT:-$root/build/control/unit}"
 mkdir -p "$out"
 
+# Compile the model with little optimization: the runs are short and the build is most of the time
+opt="${UNIT_OPT:--O0}"
+
 echo "building the control unit bench in $out"
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary --timing -j 4 -MAKEFLAGS "OPT_FAST=$opt" -MAKEFLAGS "OPT_GLOBAL=$opt" -Wno-fatal -Wno-lint -Wno-style \
   --x-assign unique --x-initial unique \
   --top-module control_tb -Mdir "$out/obj" -o control_tb \
   "$root/rtl/ora_pkg.sv" \

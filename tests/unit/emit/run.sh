@@ -2,11 +2,14 @@
 # Build and run the emit unit testbench at each list size
 set -euo pipefail
 root="$(cd "$(dirname "$0")/../../.." && pwd)"
-build="$root/build/emit"
+build="${UNIT_OUT:-$root/build/emit}"
 sram="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
 sizes="${SIZES:-64 48}"
 seed="${SEED:-1}"
 mkdir -p "$build"
+
+# Compile the model with little optimization: the runs are short and the builds are most of the time
+opt="${UNIT_OPT:--O0}"
 
 rtl_files=("$root/rtl/ora_clock_gate.sv" "$root/rtl/ora_sram_1p_256x32.sv"
            "$root/rtl/ora_compactor.sv" "$root/rtl/ora_move_emitter.sv")
@@ -26,7 +29,8 @@ for size in $sizes; do
     python3 "$root/tests/unit/emit/make_vectors.py" --size "$size" --seed "$seed" --cases 150 \
         --out "$build/vectors_$size.hex"
     echo "building the testbench"
-    verilator --binary --timing -j 4 --timescale 1ns/1ps +define+FUNCTIONAL \
+    verilator --binary --timing -j 4 -MAKEFLAGS "OPT_FAST=$opt" -MAKEFLAGS "OPT_GLOBAL=$opt" \
+        --timescale 1ns/1ps +define+FUNCTIONAL \
         -Wno-fatal -Wno-WIDTH \
         --top-module emit_tb -GASSIGN_SIZE="$size" --Mdir "$build/obj_$size" \
         "$root/tests/unit/emit/kit_models.vlt" "${kit_files[@]}" "${rtl_files[@]}" \

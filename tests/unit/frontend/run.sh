@@ -3,9 +3,12 @@
 set -e
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-out="$root/build/frontend/unit"
+out="${UNIT_OUT:-$root/build/frontend/unit}"
 kit="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
 mkdir -p "$out"
+
+# Compile the model at a low optimization, which builds fast and still runs the long cases fast
+opt="${UNIT_OPT:--O1}"
 
 echo "writing the reference model cases into $out/model"
 python3 "$root/tests/unit/frontend/make_cases.py" "$out/model"
@@ -15,7 +18,8 @@ build() {
   name=$1
   sync_dir=$2
   echo "building the front end unit bench ($name) in $out/$name"
-  verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  verilator --binary --timing -j 4 -MAKEFLAGS "OPT_FAST=$opt" -MAKEFLAGS "OPT_GLOBAL=$opt" \
+    --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     --x-assign unique --x-initial unique +define+FUNCTIONAL \
     --top-module frontend_tb -Mdir "$out/$name" -o frontend_tb \
     "$kit/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
@@ -39,24 +43,44 @@ build() {
 build block "$root/rtl"
 build random "$root/tests/unit/frontend/models"
 
+# Judge one run by its log
+judge() {
+  log=$1
+  if grep "^BENCH " "$log" | tail -n 1 | grep -q "PASS"; then
+    echo "  $(basename "$log" .log): $(grep " checks, " "$log" | tail -n 1): pass"
+    grep "^ingest:" "$log" || true
+  else
+    echo "  $(basename "$log" .log): failed, see $log"
+    grep FAIL "$log" | head -n 5
+    failed=1
+  fi
+}
+
+# Start the runs a few at a time, and judge each group when it ends
+jobs="${UNIT_JOBS:-4}"
 failed=0
+group=""
 for name in block random; do
   for test in stream overflow resets frame_resets regions errors table ingest model; do
     for seed in 1 2 3; do
       log="$out/$name.$test.$seed.log"
       echo "running $test with seed $seed ($name synchronizers)"
       "$out/$name/frontend_tb" +test=$test +seed=$seed +model_dir="$out/model" \
-        +verilator+rand+reset+2 +verilator+seed+$seed > "$log" 2>&1 || true
-      if grep "^BENCH " "$log" | tail -n 1 | grep -q "PASS"; then
-        echo "  $(grep " checks, " "$log" | tail -n 1): pass"
-        grep "^ingest:" "$log" || true
-      else
-        echo "  failed, see $log"
-        grep FAIL "$log" | head -n 5
-        failed=1
+        +verilator+rand+reset+2 +verilator+seed+$seed > "$log" 2>&1 &
+      group="$group $log"
+      if [ "$(echo $group | wc -w)" -ge "$jobs" ]; then
+        wait
+        for done_log in $group; do
+          judge "$done_log"
+        done
+        group=""
       fi
     done
   done
+done
+wait
+for done_log in $group; do
+  judge "$done_log"
 done
 
 if [ "$failed" -ne 0 ]; then

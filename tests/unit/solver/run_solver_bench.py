@@ -6,6 +6,8 @@ import os
 import random
 import subprocess
 import sys
+import threading
+from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 HERE = Path(__file__).resolve().parent
@@ -143,6 +145,15 @@ def case_record(generator, rows, cols, size, flags, reset_cycle):
 
 # Build and run
 
+PRINT_LOCK = threading.Lock()
+
+
+def say(line):
+    # Print whole lines, since the sizes run in threads
+    with PRINT_LOCK:
+        print(line, flush=True)
+
+
 def kit_folder():
     folder = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
     missing = [name for name in KIT_MEMORIES if not (folder / name).exists()]
@@ -178,18 +189,19 @@ def clock_gate_sources(folder):
     return [stand_in]
 
 
-def build(build_folder, size, threads):
+def build(build_folder, size, threads, optimize):
     folder = build_folder / f"obj_{size}"
     gates = clock_gate_sources(build_folder)
     kit = kit_folder()
-    command = ["verilator", "--binary", "--timing", "-j", str(threads), "--top-module", "ora_solver_tb",
+    command = ["verilator", "--binary", "--timing", "-j", str(threads), "-MAKEFLAGS", f"OPT_FAST={optimize}",
+               "-MAKEFLAGS", f"OPT_GLOBAL={optimize}", "--top-module", "ora_solver_tb",
                f"-GASSIGN_SIZE={size}", "+define+FUNCTIONAL", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "--timescale", "1ns/1ps", "-Mdir", str(folder), "-o", "solver_bench"]
     command += [str(path) for path in gates]
     command += [str(ROOT / name) for name in SOURCES]
     command += [str(kit / name) for name in KIT_MEMORIES]
     command += [str(HERE / "ora_solver_tb.sv")]
-    print(f"building the bench for size {size} ({', '.join(path.name for path in gates)})", flush=True)
+    say(f"building the bench for size {size} ({', '.join(path.name for path in gates)})")
     result = subprocess.run(command, cwd=build_folder, capture_output=True, text=True)
     if result.returncode != 0:
         print(result.stdout[-4000:])
@@ -316,19 +328,20 @@ def main():
     parser.add_argument("--sizes", default="64,56,48")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--optimize", default="-O1", help="compiler optimization of the simulation model")
+    parser.add_argument("--jobs", type=int, default=3, help="sizes built and run at once")
     parser.add_argument("--build", default=str(ROOT / "build" / "solver"), help="folder for the bench's outputs")
     arguments = parser.parse_args()
     build_folder = Path(arguments.build).resolve()
     build_folder.mkdir(parents=True, exist_ok=True)
     generator = random.Random(arguments.seed)
 
-    passed = 0
-    failed = 0
-    worst_square = None
-    for size in [int(value) for value in arguments.sizes.split(",")]:
-        binary = build(build_folder, size, arguments.threads)
+    sizes = [int(value) for value in arguments.sizes.split(",")]
 
-        # Write the instances of this size
+    # Write the instances of every size, in the order that the seed gives them
+    size_records = {}
+    case_paths = {}
+    for size in sizes:
         records = []
         words = []
         for number in range(arguments.count):
@@ -341,12 +354,26 @@ def main():
                 reset_cycle = generator.randint(1, 3000)
             records.append((rows, cols, flags))
             words += case_record(generator, rows, cols, size, flags, reset_cycle)
-        case_path = build_folder / f"cases_{size}.hex"
-        case_path.write_text("".join(f"{word:08x}\n" for word in words))
+        size_records[size] = records
+        case_paths[size] = build_folder / f"cases_{size}.hex"
+        case_paths[size].write_text("".join(f"{word:08x}\n" for word in words))
 
-        # Run them and check every case
-        print(f"running {arguments.count} instances of size {size}", flush=True)
-        code, output = run_bench(binary, case_path, arguments.count, arguments.seed)
+    # Build and run the sizes side by side
+    def build_and_run(size):
+        binary = build(build_folder, size, arguments.threads, arguments.optimize)
+        say(f"running {arguments.count} instances of size {size}")
+        return run_bench(binary, case_paths[size], arguments.count, arguments.seed)
+
+    with ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
+        outcomes = {size: pool.submit(build_and_run, size) for size in sizes}
+
+    # Check every case
+    passed = 0
+    failed = 0
+    worst_square = None
+    for size in sizes:
+        records = size_records[size]
+        code, output = outcomes[size].result()
         (build_folder / f"bench_{size}.log").write_text(output)
         results, bench_errors = parse(output)
         if code != 0 or bench_errors:
