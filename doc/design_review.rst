@@ -145,7 +145,8 @@ rearrangement assigner* and *ora_top integration notes*, in the sections named.
      - The 2P 512x32 read takes 6.56 to 6.86 ns and leaves about 1.0 ns at 115 MHz.
      - Minor
      - Each read port is captured by a register at its pins, with no logic between.
-     - Setup at 115 MHz in the ECO sign-off, not yet run
+     - Setup at 115 MHz in the sign-off of the 115 MHz revision (run records *Worst paths
+       of both revisions* and *Release 1.0*)
    * - m4
      - Buffer trees on ``scan_en`` and the resets at fanout 8 add about 2,500 to 3,000
        cells.
@@ -159,14 +160,14 @@ rearrangement assigner* and *ora_top integration notes*, in the sections named.
      - Minor
      - None needed, because it is stricter than 3%. The ECO configuration adds the
        115 MHz period.
-     - ECO sign-off, not yet run
+     - Sign-off of the 115 MHz revision (run record *Release 1.0*)
    * - n1
      - The locked ceiling of 62,000 cells is twice the planned 31,000.
      - Not changed
-     - Synthesis settings alone move the count by half. ``ASSIGN_SIZE`` holds the design
-       to 31,000.
-     - Cell count of the first synthesis (section Size and ASSIGN_SIZE). Each allowed
-       size lies above 31,000, so the size target stays open at N = 48.
+     - Synthesis settings alone move the count by half. The estimate of 31,000 was
+       corrected after the first synthesis to about 40,000 logic cells at
+       ``ASSIGN_SIZE`` 48 (finding L7).
+     - Cell count of the first synthesis (section Size and ASSIGN_SIZE)
 
 Reading the plan against its hazards found four more cases.
 
@@ -211,3 +212,88 @@ Reading the plan against its hazards found four more cases.
      - A core reset ends a run without ``seq_done``, and the sequencer treats it as an
        abort. STATUS.reset_occurred resets to 1 and is cleared over the ring.
      - ``resets_alone`` (no ``seq_done`` after a core reset mid-solve), ``run_ends``
+
+A later review read the landed design, its scripts and its run records, and found seven
+more cases. L1 changed the RTL after freeze.
+
+.. list-table:: Findings on the landed design
+   :header-rows: 1
+   :widths: 6 30 9 27 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - L1
+     - At N = 48 a lane holds six columns behind 3-bit indices, and the solver reads
+       48 row sites with a 6-bit row, so reads past the arrays' ends were undefined.
+       The equivalence proof had to let every x of the reference take any value, and a
+       netlist that differed in such a read would still have passed.
+     - Serious
+     - The lane's read-side arrays have an entry for each of the eight index values,
+       those past the lane's columns tied to zero, and the row sites are zero-extended
+       to 64 rows. The equivalence job requires agreement for every value of an x. The
+       reference still holds 24 constant x, each the default of a parallel multiplexer
+       that the reference writes for a register that no branch of its if or case chain
+       assigns (state-machine registers of the solver, the imager's ``end_status``,
+       ``line_offset`` and ``site_row``, the ring node's ``next_flit``, the compactor's
+       ``phase``, the pixel buffer's ``drop_pending`` and five more). A hold multiplexer
+       selects the register's own value whenever that default would be taken, so no x
+       reaches a register or an output, and the proof covers each of their values. They
+       come from the form of the reference, not from a read of the design, and were not
+       removed.
+     - CI steps ``ci-equivalence`` (proof of the placed netlist) and
+       ``equivalence-selftest`` (the proof fails on a netlist with one gate changed),
+       the proof of each ECO round, and the whole sign-off of the rebuilt base (run
+       record *Release 1.0*)
+   * - L2
+     - The ECO stage had never changed a database, so its repair, locking, incremental
+       route, record and budget check had never run on a change.
+     - Serious
+     - A trial round at 7.0 ns, where 20 ends behind logic missed by up to 0.256 ns,
+       first changed nothing. The round now repairs on estimated wires and closes the
+       ends within reach although an SRAM capture is the worst end, and it sizes no
+       cell down.
+     - ``make eco-trial`` (run record *Trial of the ECO stage at 7.0 ns*: 20 ends met,
+       361 instances touched, budget check failing at 0.5%)
+   * - L3
+     - The 115 MHz revision had no single sign-off verdict. Its whole run failed power
+       and drop on a workload at the base's period, and only a partial run passed them.
+     - Serious
+     - ``make signoff`` runs the revision's whole sign-off and the own checks on its
+       database after the base's, in one build.
+     - Run record *Release 1.0*
+   * - L4
+     - The final layouts' worst paths were not on record, nor what limits the core
+       clock.
+     - Moderate
+     - The five worst setup paths at the slow corner and the five worst hold paths at
+       the fast corner of each revision are recorded from sign-off's reports.
+     - Run record *Worst paths of both revisions*
+   * - L5
+     - Mutant 26 survived because no bench run drives ``scan_mode``. Mutant 99 was
+       called equivalent at N = 48 without the reason on record.
+     - Moderate
+     - ``resets_alone`` resets its emission case a second time with ``scan_mode`` at 1
+       and the core clock stopped, and checks the outputs with no core edge. Mutant 99
+       inverts bit 1 of the step count, which still merges on the tenth cycle of each
+       row step at N = 48, so it is equivalent there.
+     - ``resets_alone`` (mutant 26 caught, 30 of 30 in all), run record *Bench,
+       mutants and coverage*, section Scan-mode reset and the step count
+   * - L6
+     - The unit benches under ``tests/unit`` never ran.
+     - Moderate
+     - ``make ci`` runs them as the step ``ci-unit``.
+     - ``make ci-unit``: the control, emit, front-end and solver benches, all passing,
+       in about 111 s
+   * - L7
+     - The planned 31,000 logic cells and the model's cycle count, which used the
+       12-cycle row step of N = 64 at every N.
+     - Minor
+     - The estimate is corrected to about 40,000 logic cells at ``ASSIGN_SIZE`` 48
+       (39,150 at the first synthesis, 39,820 at freeze). The model's row step is
+       N/8 + 4 cycles and its phase end 2s + 3, giving a worst case of 14,944 cycles
+       at N = 48 and 30,224 at N = 64.
+     - ``test_cycle_estimate_follows_size``, *Occupancy imager and rearrangement
+       assigner*, sections Solve time and Size and ASSIGN_SIZE

@@ -16,16 +16,16 @@ with the other. Fix: every stage reads the platform's technology, cell and macro
 
 The trials that followed, each judged with sign-off's layout and timing groups:
 
-======  ==========================================  ========  =========  =======  ========
-Trial   Change                                      WNS (ns)  Hold (ns)  Markers  Antennas
-======  ==========================================  ========  =========  =======  ========
-1       platform LEF, slow and fast corners loaded  +1.329    +0.015     8        129 nets
-2       SRAM clock pins on the nearest leaf         n/a       n/a        8        2 nets
-3       a free site beside each turned or2          +1.419    +0.079     0        0
-4       repair on extracted wires after the route   n/a       +0.083     0        0
-5       SRAM clock pin on the leaf nearest the mean +1.273    +0.087     0        0
-6       cluster diameter 120 um instead of 60       +1.376    +0.080     0        0
-======  ==========================================  ========  =========  =======  ========
+======  ===========================================  ========  =========  =======  ========
+Trial   Change                                       WNS (ns)  Hold (ns)  Markers  Antennas
+======  ===========================================  ========  =========  =======  ========
+1       platform LEF, slow and fast corners loaded   +1.329    +0.015     8        129 nets
+2       SRAM clock pins on the nearest leaf          n/a       n/a        8        2 nets
+3       a free site beside each turned or2           +1.419    +0.079     0        0
+4       repair on extracted wires after the route    n/a       +0.083     0        0
+5       SRAM clock pin on the leaf nearest the mean  +1.273    +0.087     0        0
+6       cluster diameter 120 um instead of 60        +1.376    +0.080     0        0
+======  ===========================================  ========  =========  =======  ========
 
 Causes found on the way:
 
