@@ -182,6 +182,26 @@ signoff-eco:
 	$(MAKE) checks $(ECO_CHECKS) || status=1; \
 	exit $$status
 
+# Worst paths and the core clock's limit by path class, of each revision from its sign-off run
+TIMING_SUMMARY := build/timing_summary
+SIGNOFF_CORNER_DIR = build/signoff/$(1)/timing/func
+
+.PHONY: timing-summary
+timing-summary:
+	mkdir -p $(TIMING_SUMMARY)
+	for revision in $(TOP):$(BUILD)/final: $(basename $(notdir $(ECO_SIGNOFF_CONFIG))):$(ECO_FINAL):$(ECO_PERIOD); do \
+	  IFS=: read name layout period <<< "$$revision"; \
+	  python3 flow/worst_paths.py $(call SIGNOFF_CORNER_DIR,$$name)/slow_1p08V_125C/setup.rpt \
+	    --title "Worst setup paths of $$name, func, slow corner" > $(TIMING_SUMMARY)/$$name.setup.rst; \
+	  python3 flow/worst_paths.py $(call SIGNOFF_CORNER_DIR,$$name)/fast_1p32V_m40C/hold.rpt \
+	    --title "Worst hold paths of $$name, func, fast corner" > $(TIMING_SUMMARY)/$$name.hold.rst; \
+	  export LIMIT_DEF=$(abspath $$layout)/$(TOP).def LIMIT_SDC=$(abspath constraints/ora_top.func.sdc) \
+	    LIMIT_SPEF=$(abspath build/signoff)/$$name/parasitics/slow_1p08V_125C.spef LIMIT_PERIOD=$$period \
+	    LIMIT_REPORT=$(abspath $(TIMING_SUMMARY))/$$name.limit.txt; \
+	  $(call run_router,flow/clock_limit.tcl,$(TIMING_SUMMARY)/$$name.limit.log); \
+	done
+	cat $(TIMING_SUMMARY)/*.limit.txt
+
 # Layout picture and congestion map
 picture: $(BUILD)/picture/$(TOP).png
 
