@@ -23,17 +23,18 @@ Revisions
    * - Base
      - 110 MHz (9.0909 ns)
      - ``base``
-     - SIGNOFF PASS, run record *Whole sign-off of the 110 MHz base*
+     - SIGNOFF PASS, run record *Release 1.0*
    * - 115 MHz
      - 115 MHz (8.6957 ns)
      - ``eco115``
-     - Setup and hold met, not signed off as a whole, run record *Timing ECO to 115 MHz*
+     - SIGNOFF OPEN: 29 checks passed, the frozen check cannot judge a layout equal to
+       its start, run records *Release 1.0* and *Timing ECO to 115 MHz*
 
 Use each database with its own core clock only. The views of the 115 MHz revision are
 timed at 8.6957 ns, and its functional constraints set that period. The other clocks,
 the port budgets as shares of the period, the uncertainties and the modes are the same
-in both. The recorded ECO round touched no instance, because the base already meets
-115 MHz with about 1 ns of slack, so the two layouts are equal and differ only in the
+in both. The ECO round of the release touched no instance, because the base already
+meets 115 MHz with 0.95 ns of slack, so the two layouts are equal and differ only in the
 core period of their constraints and timing views. The base ships as the default, and
 the 115 MHz revision serves the camera's faster readout mode once it is qualified.
 
@@ -145,25 +146,28 @@ against ``clk_core``.
      - Base, 110 MHz
      - 115 MHz revision
    * - Setup slack, ``func``, slow corner
-     - +1.463 ns
-     - +1.068 ns
+     - +1.346 ns
+     - +0.950 ns
    * - Hold slack, ``func``, fast corner
-     - +0.073 ns
-     - +0.073 ns
+     - +0.082 ns
+     - +0.082 ns
+   * - Hold slack, ``shift``, fast corner
+     - +0.077 ns
+     - +0.077 ns
    * - Setup slack, ``shift``, slow corner
-     - +15.571 ns
-     - not recorded
+     - +16.438 ns
+     - +16.438 ns
    * - Registers on port paths, largest distance from their clock's mean arrival
-     - 0.137 ns
-     - not recorded
+     - 0.150 ns
+     - 0.150 ns
    * - Clock skew
-     - 0.266 ns
-     - not recorded
+     - 0.255 ns
+     - 0.255 ns
 
-The base figures come from the run record *Whole sign-off of the 110 MHz base* and the
-115 MHz ones from *Timing ECO to 115 MHz*. Sign-off checked every port budget above in
+The figures come from the two sign-off runs of the release build (run record *Release
+1.0*). Sign-off checked every port budget above in
 both modes at the slow, typical and fast corners with 5% OCV and found none missed. The
-registers behind the ports of a clock sit within 0.137 ns of that clock's mean arrival,
+registers behind the ports of a clock sit within 0.150 ns of that clock's mean arrival,
 so the mean arrival that the budgets count from stands for every port register.
 
 
@@ -467,9 +471,9 @@ the chip.
 Static drop is limited to 3% of each rail from the chip's supply to any cell of the
 block, and the drops of the two levels add. The block takes 0.5% of it, from its
 TopMetal1 pins to its cells, and leaves 2.5% to the chip, from its supplies down to the
-block's TopMetal1 pins. Sign-off measured 0.064% (0.76 mV) inside the block with the
-supply applied along every TopMetal1 pin shape (run record *Whole sign-off of the 110 MHz
-base*), so the block keeps most of its share in reserve. That figure does not include
+block's TopMetal1 pins. Sign-off measured 0.065% (0.78 mV) at 110 MHz and 0.068%
+(0.82 mV) at 115 MHz inside the block with the supply applied along every TopMetal1 pin
+shape (run record *Release 1.0*), so the block keeps most of its share in reserve. That figure does not include
 the drop along a TopMetal1 strap between the chip's vias, so count it in the chip's
 share, or feed each strap at short intervals.
 
@@ -485,7 +489,7 @@ Fill and density
 The block carries no metal fill on any layer. Its rows hold filler cells, but no fill
 shapes, so the metal and active density over the block is left to the chip. Run the
 chip's fill over the block's area together with the rest of the die, on the merged GDS.
-Sign-off did not check density (run record *Whole sign-off of the 110 MHz base*).
+Sign-off did not check density (run record *Release 1.0*).
 
 
 Site-table map
@@ -602,7 +606,7 @@ describes the modes.
 The chains are stitched by location after global placement, so a new layout can change
 their order but not their lengths. The hand-off netlist holds them as stitched. In the
 shift constraints every port has 16 ns of the 40 ns period outside the block, and sign-off
-met shift setup with +15.571 ns (run record *Whole sign-off of the 110 MHz base*). The
+met shift setup with +16.438 ns (run record *Release 1.0*). The
 project's scan shift simulation of the routed netlist passed a pattern through all ten
 chains unchanged. No test patterns are delivered, and there is no capture mode in
 sign-off, so generate and time the patterns from the hand-off netlist.

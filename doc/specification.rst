@@ -793,8 +793,9 @@ Size and ASSIGN_SIZE
 The plan estimated about 31,000 logic cells at N = 64, about 10,000 of them scan flops,
 in about 850,000 um\ :sup:`2`. That estimate was low, and it was corrected after the
 first synthesis to the measured count: about 40,000 logic cells at ``ASSIGN_SIZE`` 48,
-which is 39,150 in the first synthesis and 39,820 in the frozen netlist. The first
-synthesis gave 42,363 at N = 56 and 43,406 at N = 64, so every allowed size lies above
+which is 39,150 in the first synthesis and 39,820 in the frozen netlist. Defining the
+lanes' reads past their columns (*Design review*, finding L1) brought it to 39,235. The
+first synthesis gave 42,363 at N = 56 and 43,406 at N = 64, so every allowed size lies above
 the estimate, and ``ASSIGN_SIZE`` is set to 48, the size nearest it. The estimate missed
 mainly the lanes, whose per-column registers and read multiplexers change little with N
 because each lane keeps its compare, minimum and fill logic, and the two 1,024-bit maps

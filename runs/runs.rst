@@ -16,8 +16,15 @@ route trial 6          none     GDS               +1.376    0        +0.080     
 first whole run        fb8f6ae  sign-off          +1.463    0        +0.073     0         0      1,101,232     signoff_110.rst
 recorded sign-off      fb8f6ae  sign-off          +1.463    0        +0.073     0         0      1,101,232     signoff_110.rst
 ECO round 1, 115 MHz   fb8f6ae  sign-off          +1.068    0        +0.073     0         0      1,101,232     eco115.rst
+ECO trial, 7.0 ns      3fa6c9f  ECO round         -0.756    -98.28   +0.087     n/a       0      n/a           eco_trial.rst
+rehearsal, base        3fa6c9f  sign-off          +1.346    0        +0.077     0         0      1,096,279     release_1_0.rst
+release 1.0, base      f1b06a0  sign-off          +1.346    0        +0.077     0         0      1,096,279     release_1_0.rst
+release 1.0, 115 MHz   f1b06a0  sign-off          +0.950    0        +0.077     0         0      1,096,279     eco115.rst
 =====================  =======  ================  ========  =======  =========  ========  =====  ============  ===============================
 
 The synthesis figure of the first run is synthesis's own estimate before placement. The
 route trials ran on intermediate flow scripts that were not committed; their outcome is
-in the scripts of commit fb8f6ae, on which the whole sign-off ran.
+in the scripts of commit fb8f6ae, on which the whole sign-off ran. The ECO trial's figures
+are the router's own extraction at 7.0 ns, after the round. The runs from commit 3fa6c9f
+on are of the RTL with the lanes' reads defined (*Design review*, L1); the rehearsal and
+the release built the same layout.

@@ -7,87 +7,116 @@ the camera clock, each site's region of interest is summed and compared with its
 threshold, and a shortest-augmenting-path Hungarian solve assigns up to 48 loaded sites to
 48 targets. Each pair leaves as a 32-bit move descriptor over a valid/ready stream. The
 block is configured over a daisy-chained register ring. It is one flat block in IHP SG13G2
-with 14 SRAM macros and about 40,000 logic cells, signed off at 110 MHz.
+with 14 SRAM macros and about 40,000 logic cells. It comes in two revisions: the 110 MHz
+base, which ships, and a 115 MHz revision made from the routed base by timing ECO rounds.
 
 <img src="runs/layout.png" width="480" alt="Routed layout of ora_top">
 
-The routed layout: the eight cost banks along the south edge, the pixel buffer pair at the
-west edge, the site tables and the row table along the north edge, and the move buffer at
-the east edge.
+The routed layout of release 1.0: the eight cost banks along the south edge, the pixel
+buffer pair at the west edge, the site tables and the row table along the north edge, and
+the move buffer at the east edge.
+
+## Release 1.0
+
+Release 1.0 is commit f1b06a0 (tag `release-1.0`). Its figures come from one build of
+that commit from a clean checkout with an empty build folder: `make signoff` (both
+revisions, their own checks and the ECO round, figures recorded in `runs/signoff.csv`),
+`make handoff`, and `signoff run --release` on each revision's configuration. The run
+record is `runs/release_1_0.rst`.
+
+| | 110 MHz base | 115 MHz revision |
+|---|---|---|
+| `make signoff` | SIGNOFF PASS (29 checks), own checks pass | SIGNOFF OPEN (29 checks passed, frozen open), own checks pass |
+| `signoff run --release` | not yet on record | not yet on record |
+| Signed off | yes | no: open on the frozen check alone |
 
 ## Targets and results
 
-Figures come from the whole sign-off run recorded in `runs/signoff.csv` at commit
-fb8f6ae, with the layout, bench and checks of that commit, unless a row names
-another source.
+Each figure is from the release build above, at commit f1b06a0, unless the row names
+another run.
 
-| Target | Specification | Measured | Status |
+| Target | Specification | 110 MHz base | 115 MHz revision |
 |---|---|---|---|
-| Core clock, setup at the slow corner with 5% OCV | 110 MHz (9.0909 ns) | +1.463 ns slack | met |
-| Hold, fast corner, 50 ps uncertainty | slack at least 0 | +0.073 ns slack | met |
-| Camera clock and ring clock | 85 MHz and 25 MHz | in the setup slack above | met |
-| Scan shift, all clocks at 25 MHz | 40 ns | +15.571 ns setup slack | met |
-| Port budgets (pixels 40%, moves 50%, sequencer and ring 45%) | as specified | sign-off's sdc check | met |
-| Core clock after the timing ECO | 115 MHz (8.6957 ns) | +1.068 ns setup and +0.073 ns hold in the ECO's sign-off; the round touched no instance | open (see below) |
-| Solve of a full N x N assignment | at most 36,000 cycles | 13,605 cycles (bench run worst_solve, 1,176 row steps) | met |
-| Pixel intake with the camera at the core rate | at least 3.99 pixels a cycle | 3.9983 (bench run ingest) | met |
-| Static IR drop per rail | at most 3% | 0.064% | met |
-| Outline | 1.4:1 rectangle, 56% starting utilization | 2,273.2 x 1,623.58 um (1.4001:1), 55.8% by the floorplan check | met |
-| Logic cells | about 31,000 planned | 39,820 at `ASSIGN_SIZE` 48 | open |
-| Routing layers | signals on Metal1 to Metal5, nothing on TopMetal2 | as specified, 0 TopMetal2 shapes | met |
-| DRC and LVS | clean | 0 DRC markers, LVS clean | met |
-| Line and branch coverage | 90% | 100% and 99.1% | met |
-| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | met |
+| Core clock, setup at the slow corner with 5% OCV | 110 MHz, then 115 MHz | +1.346 ns at 9.0909 ns | +0.950 ns at 8.6957 ns |
+| Hold at the fast corner, 50 ps uncertainty | slack at least 0 | +0.077 ns (`shift`), +0.082 ns (`func`) | +0.077 ns (`shift`), +0.082 ns (`func`) |
+| Camera clock and ring clock | 85 MHz and 25 MHz | in the setup slack above | in the setup slack above |
+| Scan shift, all clocks at 25 MHz | 40 ns | +16.438 ns setup slack | +16.438 ns setup slack |
+| Port budgets (pixels 40%, moves 50%, sequencer and ring 45%) | as specified | met at every corner; port registers within 0.150 ns of the clock's mean arrival | met at every corner; 0.150 ns |
+| What limits the core clock (`make timing-summary`, on sign-off's parasitics without OCV) | | the pixel buffer's SRAM read, +1.33 ns (zero near 7.76 ns); row-step loop +1.66 ns; port budget +1.85 ns | SRAM read +0.94 ns; row-step loop +1.26 ns; port budget +1.65 ns |
+| Full N x N solve | at most 36,000 cycles | 13,605 cycles at N = 48 (bench run `worst_solve`); model bound 14,944 at 48 and 30,224 at 64 | 13,605 cycles |
+| Pixel intake with the camera at the core rate | at least 3.99 pixels a cycle | 3.9983 (bench run `ingest`) | 3.9983 |
+| Static IR drop per rail | at most 3% | 0.065% (0.78 mV) | 0.068% (0.82 mV) |
+| Outline and utilization | 1.4:1, 56% at the start, die at most 3,690,723 um2 | 2,273.2 x 1,623.58 um (1.4001:1), 3,690,722 um2; 55.8% at the floorplan, 59.0% final | the base's layout |
+| Logic cells | about 40,000 at `ASSIGN_SIZE` 48 (the estimate of 31,000 was corrected after the first synthesis: 39,150) | 39,235 | the same netlist |
+| Routing layers | signals on Metal1 to Metal5, nothing on TopMetal2 | as specified, 0 TopMetal2 shapes | as specified, 0 TopMetal2 shapes |
+| DRC and LVS | clean | 0 DRC markers, LVS clean | 0 DRC markers, LVS clean |
+| Line and branch coverage | at least 90% | 100% and 100% | 100% and 100% |
+| Mutants caught, all and control logic | at least 85% and 70% | 30 of 30 and 19 of 20 (the survivor is equivalent at N = 48) | 30 of 30 and 19 of 20 |
+| Instances touched by the ECO | at most 4% | | 0 of 54,413 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF OPEN, 29 checks passed, frozen open |
 
 ## What is closed and what is open
 
 Closed:
-- The 110 MHz base passes sign-off in the `func` and `shift` modes at the slow, typical
-  and fast corners, with every check of the command and the project's own checks
+- The 110 MHz base is signed off: SIGNOFF PASS from its whole run in the release build in the `func` and `shift` modes at
+  the slow, typical and fast corners, and the project's own checks passed on its database
   (scan shift through all ten chains, a four-state reset simulation of the final netlist,
   utilization over the core, clock skew and insertion delay at each corner, TopMetal2
   spacing).
-- RTL freeze is declared at commit 501f226, the last change to `rtl/`. After freeze an RTL
-  change needs a reason from a report, a review or a failing test, written in its commit.
-- The outline is fixed: a 2,273.2 x 1,623.58 um die (sign-off's `die_area_um2`
-  3,690,722) with a 2,203.2 x 1,553.58 um core inset 35 um on every side, 411 rows of
-  4,590 sites.
+- The ECO stage has been exercised on a change: a trial round at 7.0 ns closed all 20
+  ends within its reach with 361 instances touched, rerouted 649 nets with no router
+  marker or antenna fault, passed its equivalence proof, and its budget check failed on a
+  budget below that count (`runs/eco_trial.rst`).
+- The equivalence proof is exact: the reference has no undefined read since the lanes'
+  arrays were completed (an RTL change after freeze, *Design review* L1), and the job
+  requires agreement for every value of an x. It fails on a netlist with one gate changed.
+- RTL freeze was declared at commit 501f226. The one change since is that of finding L1.
+- The outline is fixed and locked: a 2,273.2 x 1,623.58 um die with a 2,203.2 x
+  1,553.58 um core inset 35 um on every side, 411 rows of 4,590 sites.
+- The hand-off views of both revisions build with `make handoff`, which checks that each
+  comes from the layout that its sign-off judged and that both have the same pins.
 
 Open:
-- The 115 MHz timing ECO is not signed off. The base meets 115 MHz with about 1 ns to
-  spare, so the one ECO round touched no instance. Its whole sign-off passed 27 checks;
-  power and IR failed on a workload run at the 110 MHz period and passed when run again
-  alone at 8.6957 ns; the frozen check cannot judge a round whose database equals its
-  start and stands in `signoff/pending` as a fault of the command, with the round's own
-  cell-by-cell record standing in (`runs/eco115.rst`).
-- The logic cell count is above the planned 31,000 at every allowed assignment size
-  (39,150 at 48, 42,363 at 56 and 43,406 at 64 in the first synthesis), so `ASSIGN_SIZE`
-  is 48, the size nearest the plan. The solver's per-column registers and lane
-  multiplexers and the two 1,024-bit maps with two row-read ports each are most of the
-  difference. It stands in `signoff/pending`.
+- The 115 MHz revision is not signed off. Its whole run passed 29 checks, including
+  setup at 8.6957 ns (+0.950 ns), hold, power and drop at that period, DRC and LVS, and
+  the own checks passed on its database. The verdict is SIGNOFF OPEN on one row: the
+  frozen check stops with "frozen.start is the final layout itself" (`signoff/pending`,
+  a fault of the command). The base meets 115 MHz with 0.94 ns to spare, so the ECO
+  round touched no instance, and the 115 MHz revision is the base database signed off
+  at 115 MHz. No instance is touched to give the check a difference to judge; the
+  round's own record, which compares the databases cell by cell, stands in
+  (`runs/eco115.rst`).
 - The static IR figure feeds the grid at every block supply pin on TopMetal1, since the
-  chip's bump or pad positions are not known here.
+  chip's bump or pad positions are not known here. Metal density is left to the chip.
 
 The block is flat, so there is no hierarchy to time flat.
 
 ## Building and testing
 
 The test command is `make ci`. It runs the reference model's tests, the sign-off
-command's lock, design, bench, mutant and coverage checks, the layout flow through
-global placement (failing on an unconstrained endpoint, a constraint that matches
-nothing, an illegal macro or an unconnected supply), an equivalence proof of that netlist
-against the RTL, the sign-off command's early check on the placed design, and the own
-floorplan and scan check with its planted faults. It ends with a count of passed and
-failed steps.
+command's lock, design, bench, mutant and coverage checks, the four unit benches, the
+layout flow through global placement (failing on an unconstrained endpoint, a constraint
+that matches nothing, an illegal macro or an unconnected supply), an equivalence proof of
+that netlist against the RTL and the same proof failing on a netlist with one gate
+changed, the sign-off command's early check on the placed design, and the own floorplan
+and scan check with its planted faults. It ends with a count of passed and failed steps.
 
 Other targets:
 - `make gds` runs synthesis, floorplan, power grid, placement, scan stitching, clock tree,
   routing and the GDS. Each stage saves a database and a DEF under `build/flow/`.
 - `make signoff` rebuilds everything from a clean tree to GDS, runs the whole sign-off and
-  the own checks, then the timing ECO and its sign-off.
-- `make handoff` writes the GDS, LEF abstract, Liberty views, netlist, SPEF and SDC into
-  `build/handoff/`.
-- `make bench` runs the twelve bench runs in Verilator, and `make checks` the own checks.
+  the own checks of the base, then the timing ECO rounds, the whole sign-off of the
+  115 MHz revision and the own checks on its database. `make signoff-base` and
+  `make signoff-eco` run the two halves.
+- `make handoff` writes the views of both revisions into `build/handoff/base/` and
+  `build/handoff/eco115/`: GDS, LEF abstract, Liberty at three corners, netlist, SPEF,
+  SDC of both modes, the pin order and the site-table map.
+- `make eco` runs the ECO rounds alone, and `make eco-trial` the trial round at 7.0 ns
+  with its budget check (`doc/eco.rst`).
+- `make timing-summary` lists each revision's worst paths and its core clock's limit by
+  path class.
+- `make bench` runs the twelve bench runs in Verilator, `make unit-benches` the unit
+  benches, and `make checks` the own checks.
 
 The project needs the sign-off command `signoff` as installed on the build machine, the
 synthesis, layout, simulation and equivalence tools described in `tools/README.rst`,
@@ -103,10 +132,10 @@ kit under `$PDK_ROOT`. Only SIGNOFF PASS from `signoff` counts as signed off.
 | `model/` | the Python reference model, optimality check and case generator |
 | `tests/` | solve cases, unit benches and the own checks' bad inputs |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | the layout stages and their settings |
+| `flow/` | the layout stages, hand-off views and their settings |
 | `eco/` | the timing ECO stage |
 | `checks/` | the project's own checks of the final layout |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `tools/` | tool-specific scripts and notes |
-| `doc/` | specification, interface, integration notes and design review |
+| `doc/` | specification, interface, integration notes, ECO guide and design review |
 | `runs/` | the run table and the records of runs that decided something |
