@@ -503,6 +503,14 @@ with bit c for column c. The hand-off file ``site_map.csv`` lists all 1,024 site
 these words and bits, written from the reference model's site numbering and map rule
 and the register addresses of the RTL.
 
+The bench checks this rule against the RTL through the ring in the run ``run_ends``:
+every site gets its own threshold, written over the ring as all 512 THRESHOLD words,
+each site's sum lies within 300 counts of its threshold, and the bench then reads all
+32 OCC_MAP rows and nine SUM words, word 511 among them, and compares them with the
+model. The runs ``regions`` (every map row and one exact SUM word for 1 x 1 and 4 x 4
+regions) and ``ring`` read the same words. A swapped half word or a permuted word
+address on either the threshold or the sum side fails all three runs.
+
 .. list-table:: Site-table examples
    :header-rows: 1
    :widths: 16 24 24 36
