@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit f1b06a0, tagged ``release-1.0``. It was built once from a clean
+Release 1.0 is commit f1b06a0. It was built once from a clean
 checkout of that commit with an empty build folder, on 14 cores of the build machine,
 with these steps in order:
 
@@ -37,11 +37,11 @@ with these steps in order:
      - 8 s
      - Worst paths and clock limits (run record *Worst paths of both revisions*)
    * - ``signoff run signoff/ora_top.toml --release``
-     - n/a
-     - not yet on record
+     - 20 min
+     - SIGNOFF PASS, 30 checks
    * - ``signoff run signoff/ora_top-eco115.toml --release``
-     - n/a
-     - not yet on record
+     - 20 min
+     - SIGNOFF FAIL, 30 checks passed, frozen failed
 
 ``make signoff`` ran the base's whole sign-off with ``--record`` and 4 jobs, then the own
 checks on the base, the ECO round and the 115 MHz revision's whole sign-off with
@@ -68,7 +68,21 @@ The 115 MHz revision passed 29 checks and the own checks, and is open on one::
   SIGNOFF OPEN ora_top-eco115 (not signed off): 29 passed; open: frozen; not applicable:
   rebuilt, levels, faults, record
 
-The two ``--release`` runs are not yet on record.
+The release runs judged the same layouts again with the release bars, under which
+nothing may stay open. The base gave SIGNOFF PASS with 30 checks, the record check now
+comparing its figures with those that ``make signoff`` had written. The revision passed
+the same 30 and failed on the frozen row, which the release bars do not let stand open::
+
+  ERROR frozen       0 of 1 items passed, 131 s
+          error run: frozen.start is the final layout itself [open: tool: frozen.start is
+          the final layout itself]
+  SIGNOFF PASS ora_top: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF FAIL ora_top-eco115 (not signed off): 30 passed; failed: frozen; not
+  applicable: rebuilt, levels, faults
+
+In the release runs DRC ran the kit's 590 main rules and noted that "the kit's extra
+rules were not run: this is a release of over 10,000 cells". The runs of ``make
+signoff`` ran all 862 rules on the same GDS, also with no marker.
 
 Open rows
 ---------

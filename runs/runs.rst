@@ -20,6 +20,8 @@ ECO trial, 7.0 ns      3fa6c9f  ECO round         -0.756    -98.28   +0.087     
 rehearsal, base        3fa6c9f  sign-off          +1.346    0        +0.077     0         0      1,096,279     release_1_0.rst
 release 1.0, base      f1b06a0  sign-off          +1.346    0        +0.077     0         0      1,096,279     release_1_0.rst
 release 1.0, 115 MHz   f1b06a0  sign-off          +0.950    0        +0.077     0         0      1,096,279     eco115.rst
+release bars, base     f1b06a0  sign-off          +1.346    0        +0.077     0         0      1,096,279     release_1_0.rst
+release bars, 115 MHz  f1b06a0  sign-off          +0.950    0        +0.077     0         0      1,096,279     release_1_0.rst
 =====================  =======  ================  ========  =======  =========  ========  =====  ============  ===============================
 
 The synthesis figure of the first run is synthesis's own estimate before placement. The

@@ -18,7 +18,7 @@ the move buffer at the east edge.
 
 ## Release 1.0
 
-Release 1.0 is commit f1b06a0 (tag `release-1.0`). Its figures come from one build of
+Release 1.0 is commit f1b06a0. Its figures come from one build of
 that commit from a clean checkout with an empty build folder: `make signoff` (both
 revisions, their own checks and the ECO round, figures recorded in `runs/signoff.csv`),
 `make handoff`, and `signoff run --release` on each revision's configuration. The run
@@ -27,7 +27,7 @@ record is `runs/release_1_0.rst`.
 | | 110 MHz base | 115 MHz revision |
 |---|---|---|
 | `make signoff` | SIGNOFF PASS (29 checks), own checks pass | SIGNOFF OPEN (29 checks passed, frozen open), own checks pass |
-| `signoff run --release` | not yet on record | not yet on record |
+| `signoff run --release` | SIGNOFF PASS (30 checks) | SIGNOFF FAIL: 30 checks passed, frozen failed, since the release bars let no row stay open |
 | Signed off | yes | no: open on the frozen check alone |
 
 ## Targets and results
@@ -53,12 +53,13 @@ another run.
 | Line and branch coverage | at least 90% | 100% and 100% | 100% and 100% |
 | Mutants caught, all and control logic | at least 85% and 70% | 30 of 30 and 19 of 20 (the survivor is equivalent at N = 48) | 30 of 30 and 19 of 20 |
 | Instances touched by the ECO | at most 4% | | 0 of 54,413 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF OPEN, 29 checks passed, frozen open |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, also with the release bars | SIGNOFF OPEN, 29 checks passed, frozen open; FAIL with the release bars on frozen alone |
 
 ## What is closed and what is open
 
 Closed:
-- The 110 MHz base is signed off: SIGNOFF PASS from its whole run in the release build in the `func` and `shift` modes at
+- The 110 MHz base is signed off: SIGNOFF PASS from its whole run in the release build and
+  again with the release bars, in the `func` and `shift` modes at
   the slow, typical and fast corners, and the project's own checks passed on its database
   (scan shift through all ten chains, a four-state reset simulation of the final netlist,
   utilization over the core, clock skew and insertion delay at each corner, TopMetal2
@@ -81,11 +82,17 @@ Open:
   setup at 8.6957 ns (+0.950 ns), hold, power and drop at that period, DRC and LVS, and
   the own checks passed on its database. The verdict is SIGNOFF OPEN on one row: the
   frozen check stops with "frozen.start is the final layout itself" (`signoff/pending`,
-  a fault of the command). The base meets 115 MHz with 0.94 ns to spare, so the ECO
-  round touched no instance, and the 115 MHz revision is the base database signed off
-  at 115 MHz. No instance is touched to give the check a difference to judge; the
+  a fault of the command). Under the release bars, which let no row stay open, the same
+  row makes it SIGNOFF FAIL, with the other 30 checks passing. The base meets 115 MHz
+  with 0.94 ns to spare, so the ECO round touched no instance, and the 115 MHz revision
+  is the base database signed off at 115 MHz. No instance is touched to give the check a difference to judge; the
   round's own record, which compares the databases cell by cell, stands in
   (`runs/eco115.rst`).
+- The reference of the equivalence proof still holds 24 constant x: each is the default
+  of a parallel multiplexer that the reference writes for a register that no branch of
+  an if or case chain assigns, and a hold multiplexer always overrides it. The proof
+  covers every value of them, but they were not removed, since that would mean
+  rewriting the state machines (*Design review* L1).
 - The static IR figure feeds the grid at every block supply pin on TopMetal1, since the
   chip's bump or pad positions are not known here. Metal density is left to the chip.
 
