@@ -40,10 +40,12 @@ def read_path(text):
         if pin.split("/")[0] == start.split("/")[0] and index + 1 < len(points):
             clock_pin = index
             break
-    launch_arrival = points[clock_pin][1] if clock_pin is not None else 0.0
-    data = points[clock_pin + 1:] if clock_pin is not None else points
-    arrival = data[-1][1] if data else launch_arrival
-    largest = max(data, key=lambda point: point[0]) if data else None
+    if clock_pin is None:
+        raise ValueError(f"no launch point of {start} with data after it in the path to {end}")
+    launch_arrival = points[clock_pin][1]
+    data = points[clock_pin + 1:]
+    arrival = data[-1][1]
+    largest = max(data, key=lambda point: point[0])
 
     # Capture clock arrival at the end's clock pin
     capture_points = [POINT.match(line) for line in capture.splitlines()]
@@ -64,9 +66,8 @@ def read_path(text):
 
 def describe(path):
     largest = path["largest"]
-    parts = [f"data {path['data_delay']:.3f} ns in {path['stages']} points"]
-    if largest:
-        parts.append(f"largest {largest[0]:.3f} ns at {largest[2]} ({largest[3]})")
+    parts = [f"data {path['data_delay']:.3f} ns in {path['stages']} points",
+             f"largest {largest[0]:.3f} ns at {largest[2]} ({largest[3]})"]
     if path["capture_latency"] is not None:
         parts.append(f"clock {path['launch_latency']:.3f} ns at the start, {path['capture_latency']:.3f} ns at the end")
     return "; ".join(parts)
