@@ -18,9 +18,14 @@ set period [get_property [get_clocks clk_core] period]
 # An SRAM read is captured at the macro's data-out pins; the row-step loop runs from the lane minima through the
 # merge into the solver's row broadcast; port paths start or end at a port of the core clock.
 set classes {sram_read row_step_loop port_budget other_logic}
+# Ends within this much of zero count as near
+set near [expr {[info exists ::env(LIMIT_NEAR)] && $::env(LIMIT_NEAR) ne "" ? $::env(LIMIT_NEAR) : 0.3}]
 foreach class $classes {
   set worst($class) ""
   set where($class) ""
+  set failing($class) 0
+  set near_ends($class) 0
+  set ends($class) 0
 }
 set paths [find_timing_paths -path_delay max -group_path_count 200000 -endpoint_path_count 1 -sort_by_slack]
 foreach path_end $paths {
@@ -40,6 +45,12 @@ foreach path_end $paths {
     set class other_logic
   }
   set slack [get_property $path_end slack]
+  incr ends($class)
+  if {$slack < 0} {
+    incr failing($class)
+  } elseif {$slack < $near} {
+    incr near_ends($class)
+  }
   if {$worst($class) eq "" || $slack < $worst($class)} {
     set worst($class) $slack
     set where($class) "$start -> $end"
@@ -48,7 +59,7 @@ foreach path_end $paths {
 
 # Write the worst slack of each class and the period at which it would reach zero
 set report [open $::env(LIMIT_REPORT) w]
-puts $report "core period [format %.4f $period] ns, [llength $paths] paths read"
+puts $report "core period [format %.4f $period] ns, [llength $paths] paths read, near means a slack below [format %.3f $near] ns"
 foreach class $classes {
   if {$worst($class) eq ""} {
     puts $report "$class\tnone"
@@ -60,7 +71,7 @@ foreach class $classes {
   } else {
     set limit "zero at [format %.3f [expr {$period - $worst($class)}]] ns"
   }
-  puts $report "$class\t[format %+.3f $worst($class)] ns\t$limit\t$where($class)"
+  puts $report "$class\t[format %+.3f $worst($class)] ns\t$limit\t$ends($class) ends, $failing($class) failing, $near_ends($class) near\t$where($class)"
 }
 close $report
 puts "clock limit: written to $::env(LIMIT_REPORT)"
