@@ -26,8 +26,10 @@ PLACED_DB := $(BUILD)/detail_place/$(TOP).odb
 CI_NETLIST := $(BUILD)/scan/$(TOP).v
 PLACED_NETLIST := $(BUILD)/detail_place/$(TOP).v
 FLOW_COMMON := flow/config.tcl flow/views.tcl
+# Speed grade of a build: empty for the base; the 130 MHz grade's rules in grade/grade.mk set it
+FLOW_GRADE ?=
 FLOW_ENV = FLOW_BUILD=$(abspath $(BUILD)) FLOW_NETLIST=$(abspath $(SYNTH_NETLIST)) FLOW_SDC=$(abspath $(SDC)) \
-  THREADS=$(THREADS)
+  FLOW_PDN_DB=$(abspath $(PDN_DB)) FLOW_GRADE=$(FLOW_GRADE) THREADS=$(THREADS)
 
 # Run a command and add its wall time to the stage times: $(1) name, $(2) command
 timed = start=$$(date +%s); $(2); echo "$(1) $$(( $$(date +%s) - start )) s" >> $(abspath $(BUILD))/times.txt
@@ -84,7 +86,8 @@ CTS_DB := $(BUILD)/clock_tree/$(TOP).odb
 
 clock-tree: $(CTS_DB)
 
-$(CTS_DB): $(PLACED_DB) flow/clock_tree.tcl flow/timing_report.tcl $(FLOW_COMMON)
+$(CTS_DB): $(PLACED_DB) flow/clock_tree.tcl flow/macro_read.tcl flow/macro_read_clock.tcl flow/timing_report.tcl \
+  $(FLOW_COMMON)
 	mkdir -p $(dir $@)
 	$(call run_router,flow/clock_tree.tcl,$(dir $@)clock_tree.log)
 
@@ -244,3 +247,4 @@ FLOW_STAGES := synth floorplan pdn global_place scan detail_place clock_tree rou
 clean-flow:
 	rm -rf $(addprefix $(BUILD)/,$(FLOW_STAGES)) $(BUILD)/times.txt
 include eco/eco.mk
+include grade/grade.mk

@@ -94,8 +94,8 @@ proc clock_arrival {pin_name} {
 # Of the leaves near the pin, the one whose arrival lies nearest the registers' mean is taken.
 set ::clock_tree_built 1
 set means {}
-foreach entry $macro_clock_pins {
-  lassign $entry iterm root clock
+proc hang_by_mean {iterm root clock} {
+  global means clock_cluster_size clock_cluster_diameter dbu
   lassign [$iterm getAvgXY] found pin_x pin_y
   if {![dict exists $means $clock]} {
     dict set means $clock [mean_clock_arrival $clock slow]
@@ -137,6 +137,17 @@ foreach entry $macro_clock_pins {
   $iterm connect $best
   puts [format "clock tree: %s/%s on %s, %.1f um from its driver, which is %.0f ps off the mean" \
     [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName] $best_distance [expr {1000 * $best_gap}]]
+}
+
+
+if {$macro_clock_rule eq "mean"} {
+  foreach entry $macro_clock_pins {
+    hang_by_mean {*}$entry
+  }
+} else {
+  source $flow_dir/macro_read.tcl
+  source $flow_dir/macro_read_clock.tcl
+  hang_read_clocks $macro_clock_pins
 }
 
 # Read the constraints again behind the tree, so port delays follow its mean arrival

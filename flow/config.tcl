@@ -7,6 +7,9 @@ set root_dir [file dirname $flow_dir]
 set build_dir $::env(FLOW_BUILD)
 set netlist $::env(FLOW_NETLIST)
 set sdc_file $::env(FLOW_SDC)
+# Power-grid database that global placement starts from: the build's own, or the base's for a speed grade
+set pdn_db [expr {[info exists ::env(FLOW_PDN_DB)] && $::env(FLOW_PDN_DB) ne "" ? $::env(FLOW_PDN_DB) :
+  "$build_dir/pdn/ora_top.odb"}]
 
 # Kit views, slow corner
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -126,3 +129,28 @@ set place_seed 1
 # The router reaches the output pin of a turned sg13g2_or2_1 with Metal1 that ends 0.1 um past the cell edge, too
 # close to the next cell's Metal1.
 set padded_masters {sg13g2_or2_1}
+
+# Speed grades
+# The base (110 MHz, release 1.0) sets no grade. The 130 MHz grade (FLOW_GRADE=130) takes the base's netlist,
+# floorplan, pins and power grid and lays out the rest at its own core period; each setting below that differs
+# from the base says why.
+set grade [expr {[info exists ::env(FLOW_GRADE)] ? $::env(FLOW_GRADE) : ""}]
+# Macro clock pins: "mean" hangs each on a nearby leaf whose arrival lies nearest the registers' mean; "read" hangs
+# each read port's clock pin on a tree net that reaches it a lead ahead of the earliest register that captures its
+# read data, and a port with no read data by the mean rule.
+set macro_clock_rule mean
+set macro_read_lead 0.0
+if {$grade eq "130"} {
+  # The core period of the grade, which every stage's constraints then take
+  set ::core_period 7.6923
+  # The SRAM read binds: a read path is the macro's clock-to-output (6.96 ns at the slow corner for the two-port
+  # macros) captured straight into a register, and the base hung the read clocks up to 0.13 ns later than the
+  # capturing registers. The input side of every macro has over 3.4 ns of setup slack at 7.6923 ns and gains hold
+  # from an earlier macro clock, so the read clocks are hung 0.2 ns ahead of their capturing registers, which gives
+  # the read paths about the margin of the next path classes (release-1.0 base at 7.6923 ns: row-step loop +0.26,
+  # other logic +0.30 ns).
+  set macro_clock_rule read
+  set macro_read_lead 0.2
+} elseif {$grade ne ""} {
+  error "config: no speed grade $grade; the grades are the base (none) and 130"
+}

@@ -5,7 +5,7 @@ source $flow_dir/views.tcl
 set stage_dir $build_dir/global_place
 file mkdir $stage_dir
 
-read_db $build_dir/pdn/ora_top.odb
+read_db $pdn_db
 read_sdc $sdc_file
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells

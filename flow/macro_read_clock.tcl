@@ -1,0 +1,154 @@
+# Macro read clocks of the clock-tree stage (macro_clock_rule "read")
+#
+# A read path starts at a macro's clock pin and ends at the registers that capture its data-out pins. Each read
+# port's clock pin is hung on the tree net whose arrival at the pin lies nearest a lead (macro_read_lead) ahead of
+# the earliest of those registers, at the slow corner, and never later than that register. A port whose data-out
+# pins reach no register (the camera side of the pixel buffer, which only writes) is hung by the mean rule.
+# Sourced by flow/clock_tree.tcl after macro_read.tcl, with the tree built and the macros' clock pins off it.
+
+# Every net of a tree below a net, through its buffers but not through clock gates
+proc tree_nets {net} {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets {*}[tree_nets [$output getNet]]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+proc iterm_name {iterm} {
+  return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+# Tree nets with room under the fanout limit that pass within reach of a pin, each {net arrival distance_um}: the
+# pin of the net nearest the macro's clock pin (driver or load), its rising arrival at the slow corner, and how far
+# it lies from the clock pin. A branch to the clock pin would leave the net's wiring near that pin.
+proc read_clock_candidates {root iterm reach} {
+  global clock_cluster_size dbu
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set candidates {}
+  foreach net [tree_nets $root] {
+    if {[$net getFirstOutput] eq "NULL" || [sink_count $net] >= $clock_cluster_size} {
+      continue
+    }
+    set nearest ""
+    foreach other [$net getITerms] {
+      lassign [$other getAvgXY] found x y
+      set distance [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
+      if {$nearest eq "" || $distance < $nearest_distance} {
+        lassign [list $other $distance] nearest nearest_distance
+      }
+    }
+    if {$nearest_distance > $reach} {
+      continue
+    }
+    set arrival [rising_clock_arrival [iterm_name $nearest] slow]
+    if {$arrival eq ""} {
+      continue
+    }
+    lappend candidates [list $net $arrival $nearest_distance]
+  }
+  return $candidates
+}
+
+# Hang the read ports' clock pins, check each against its capturing registers, and move a pin that lands too late
+# to an earlier net; the others by the mean rule
+proc hang_read_clocks {macro_clock_pins} {
+  global macro_read_lead
+  # Wire and load delay from a net's nearest pin to a macro clock pin, per um, first guess; each pin then learns its
+  # own. Nets are looked for within reach of the pin, so that the branch stays short and its slew low.
+  set wire_per_um 0.0002
+  set reach 250.0
+  set tolerance 0.05
+  set max_slew 0.45
+  set reads {}
+  foreach entry $macro_clock_pins {
+    lassign $entry iterm root clock
+    set inst_name [[$iterm getInst] getName]
+    set letter [string index [[$iterm getMTerm] getName] 0]
+    set captures [read_capture_clock_pins $inst_name $letter]
+    if {![llength $captures]} {
+      puts "clock tree: [iterm_name $iterm] clocks no read data, so it is hung by the mean rule"
+      hang_by_mean $iterm $root $clock
+      continue
+    }
+    lappend reads [list $iterm $root $captures]
+  }
+  estimate_parasitics -placement
+  set pending {}
+  foreach read $reads {
+    lassign $read iterm root captures
+    lassign [arrival_range $captures slow] capture_min capture_mean count
+    dict set pending [iterm_name $iterm] [list $iterm $root $captures $capture_min $wire_per_um {}]
+  }
+  # A net takes one macro clock pin at most: two macro pins on one branch slowed its edges past the slew bound
+  set taken {}
+  for {set attempt 1} {$attempt <= 6 && [dict size $pending]} {incr attempt} {
+    # Connect each pending pin to the net whose estimated arrival is the latest one within its target
+    dict for {name entry} $pending {
+      lassign $entry iterm root captures capture_min per_um tried
+      set target [expr {$capture_min - $macro_read_lead}]
+      set best ""
+      foreach candidate [read_clock_candidates $root $iterm $reach] {
+        lassign $candidate net arrival distance
+        if {[lsearch -exact $tried [$net getName]] >= 0 || [lsearch -exact $taken [$net getName]] >= 0} {
+          continue
+        }
+        set estimate [expr {$arrival + $per_um * $distance}]
+        if {$estimate > $target} {
+          continue
+        }
+        if {$best eq "" || $estimate > $best_estimate + 0.001 ||
+            (abs($estimate - $best_estimate) <= 0.001 && $distance < $best_distance)} {
+          lassign [list $net $estimate $distance $arrival] best best_estimate best_distance best_arrival
+        }
+      }
+      if {$best eq ""} {
+        error "clock tree: no net of [$root getName] within [format %.0f $reach] um reaches $name\
+          [format %.3f $macro_read_lead] ns ahead of its capturing registers"
+      }
+      $iterm connect $best
+      lappend taken [$best getName]
+      dict set pending $name [list $iterm $root $captures $capture_min $per_um [concat $tried [$best getName]] \
+        $best $best_arrival $best_distance]
+    }
+    # Measure each pin and its capturing registers with the new loads
+    estimate_parasitics -placement
+    set next {}
+    dict for {name entry} $pending {
+      lassign $entry iterm root captures capture_min per_um tried net driver_arrival distance
+      lassign [arrival_range $captures slow] capture_min capture_mean count
+      set arrival [rising_clock_arrival $name slow]
+      set slew [get_property [get_pins $name] slew_max]
+      set lead [expr {$capture_min - $arrival}]
+      set line [format "clock tree: %s on %s, %.1f um from its nearest pin, %.3f ns ahead of the earliest of its %d\
+        capturing registers, slew %.3f ns (attempt %d)" $name [$net getName] $distance $lead $count $slew $attempt]
+      if {$lead >= $macro_read_lead - $tolerance && $slew <= $max_slew} {
+        puts $line
+        continue
+      }
+      puts "$line: moved"
+      set taken [lsearch -all -inline -not -exact $taken [$net getName]]
+      $iterm disconnect
+      # Learn this pin's wire delay per um from what was measured
+      if {$distance > 1.0} {
+        set per_um [expr {max($per_um, ($arrival - $driver_arrival) / $distance)}]
+      }
+      dict set next $name [list $iterm $root $captures $capture_min $per_um $tried]
+    }
+    set pending $next
+  }
+  if {[dict size $pending]} {
+    error "clock tree: [join [dict keys $pending] {, }] found no net [format %.3f $macro_read_lead] ns ahead of its\
+      capturing registers within the slew limit"
+  }
+}
