@@ -110,8 +110,9 @@ gds: $(FINAL_GDS)
 $(FINAL_GDS): $(FINAL_DEF) flow/gds.py
 	$(call timed,gds,python3 flow/gds.py $(FINAL_DEF) $(FINAL_GDS) --macros $(MACROS) 2>&1 | tee $(dir $@)gds.log)
 
-# Hand-off views of the base and the 115 MHz revision, each from the layout that its sign-off run judged
-# The revision's folders come from eco/eco.mk, which is included further down, so they are expanded in recipes only.
+# Hand-off views of the base, the 115 MHz revision and the 130 MHz grade, each from the layout that its sign-off run
+# judged. The revision's and the grade's folders come from eco/eco.mk and grade/grade.mk, which are included further
+# down, so they are expanded in recipes only.
 HANDOFF ?= build/handoff
 HANDOFF_VIEWS := abstract slow typ fast
 HANDOFF_BASE_LAYOUT ?= $(BUILD)/final
@@ -119,11 +120,15 @@ HANDOFF_BASE_SIGNOFF ?= build/signoff/$(TOP)
 HANDOFF_ECO_LAYOUT ?= $(ECO_FINAL)
 HANDOFF_ECO_SIGNOFF ?= build/signoff/$(basename $(notdir $(ECO_SIGNOFF_CONFIG)))
 
-.PHONY: handoff-base handoff-eco115
+HANDOFF_GRADE_LAYOUT ?= $(GRADE_FINAL)
+HANDOFF_GRADE_SIGNOFF ?= build/signoff/$(GRADE_NAME)
 
-# Check that both revisions have the pins that the integration notes list
-handoff: handoff-base handoff-eco115
+.PHONY: handoff-base handoff-eco115 handoff-grade130
+
+# Check that every database has the pins that the integration notes list, in the same order
+handoff: handoff-base handoff-eco115 handoff-grade130
 	python3 flow/pin_order.py compare $(HANDOFF)/base/pin_order.csv $(HANDOFF)/eco115/pin_order.csv
+	python3 flow/pin_order.py compare $(HANDOFF)/base/pin_order.csv $(HANDOFF)/grade130/pin_order.csv
 	python3 flow/pin_order.py document doc/integration.rst $(HANDOFF)/base/pin_order.rst
 
 handoff-base:
@@ -132,8 +137,11 @@ handoff-base:
 handoff-eco115:
 	$(call handoff_views,eco115,$(HANDOFF_ECO_LAYOUT),$(HANDOFF_ECO_SIGNOFF),$(ECO_PERIOD))
 
+handoff-grade130:
+	$(call handoff_views,grade130,$(HANDOFF_GRADE_LAYOUT),$(HANDOFF_GRADE_SIGNOFF),$(GRADE_PERIOD))
+
 # Stage times of the hand-off go beside its folders
-handoff-base handoff-eco115: private timed = start=$$(date +%s); $(2); \
+handoff-base handoff-eco115 handoff-grade130: private timed = start=$$(date +%s); $(2); \
   echo "$(1) $$(( $$(date +%s) - start )) s" >> $(abspath $(HANDOFF))/times.txt
 
 # Views of one revision: $(1) name, $(2) final layout folder, $(3) its sign-off folder, $(4) core period or empty

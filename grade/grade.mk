@@ -10,19 +10,37 @@ GRADE_BUILD := build/grade$(GRADE)
 GRADE_PERIOD := 7.6923
 GRADE_NAME := $(TOP)-grade$(GRADE)
 GRADE_SIGNOFF_CONFIG := signoff/$(GRADE_NAME).toml
-GRADE_FINAL := $(GRADE_BUILD)/final
+# The route stage writes final/; the route repair then gives new wires to the nets of its list, in repaired/, which is
+# the layout that sign-off judges
+GRADE_ROUTED := $(GRADE_BUILD)/final
+GRADE_FINAL := $(GRADE_BUILD)/repaired
+GRADE_REPAIR_LIST := grade/route_repair.txt
 GRADE_CPUS ?= $(CPUS)
 GRADE_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) BUILD=$(GRADE_BUILD) \
   SYNTH_NETLIST=$(SYNTH_NETLIST) FLOORPLAN_DB=$(FLOORPLAN_DB) PDN_DB=$(PDN_DB) FLOW_GRADE=$(GRADE) CPUS=$(GRADE_CPUS)
 GRADE_CHECKS = CHECK_NETLIST=$(GRADE_FINAL)/$(TOP).v CHECK_DEF=$(GRADE_FINAL)/$(TOP).def \
   CHECK_GDS=$(GRADE_FINAL)/$(TOP).gds CHECKS_BUILD=build/checks/grade$(GRADE)
 
-.PHONY: grade grade-place grade-clock-tree signoff-grade signoff-grade-run clean-grade grade-macro-clocks
+.PHONY: grade grade-final grade-place grade-clock-tree signoff-grade signoff-grade-run clean-grade grade-macro-clocks
 
 # The base's netlist, floorplan and power grid first, in the base's folder; then the grade's stages in its own
 grade:
 	$(MAKE) --no-print-directory pdn
-	$(GRADE_MAKE) gds
+	$(GRADE_MAKE) grade-final
+
+# Route repair on the grade's routed database, then its GDS; made inside the grade's build, whose settings it takes
+grade-final: $(GRADE_FINAL)/$(TOP).gds
+
+$(GRADE_FINAL)/$(TOP).def $(GRADE_FINAL)/$(TOP).v &: $(GRADE_BUILD)/route/$(TOP).odb grade/route_repair.tcl \
+  $(GRADE_REPAIR_LIST) flow/timing_report.tcl $(FLOW_COMMON)
+	rm -rf $(GRADE_FINAL)
+	mkdir -p $(GRADE_FINAL)
+	export REPAIR_START=$(abspath $(GRADE_BUILD))/route/$(TOP).odb REPAIR_LIST=$(abspath $(GRADE_REPAIR_LIST)) \
+	  REPAIR_DIR=$(abspath $(GRADE_FINAL)); \
+	$(call run_router,grade/route_repair.tcl,$(GRADE_FINAL)/route_repair.log)
+
+$(GRADE_FINAL)/$(TOP).gds: $(GRADE_FINAL)/$(TOP).def flow/gds.py
+	$(call timed,gds,python3 flow/gds.py $< $@ --macros $(MACROS) 2>&1 | tee $(dir $@)gds.log)
 
 # Stages on their own, to judge the grade at placement and after the tree
 grade-place:
@@ -62,3 +80,41 @@ signoff-grade-run:
 	$(MAKE) --no-print-directory checks $(GRADE_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory grade-macro-clocks || status=1; \
 	exit $$status
+
+# Plan of the grade: the base's final layout timed at the grade's period on the base's sign-off parasitics, by path
+# class (failing and near ends), and its macro clock pins against their capturing registers. The base hangs its read
+# clocks after their capturing registers, so the macro clock report, asked to require the order, must fail there.
+GRADE_PLAN := build/grade$(GRADE)_plan
+BASE_PARASITICS := build/signoff/$(TOP)/parasitics
+
+.PHONY: grade-plan grade-plan-order
+grade-plan:
+	rm -rf $(GRADE_PLAN)
+	mkdir -p $(GRADE_PLAN)
+	export LIMIT_DEF=$(abspath $(BUILD))/final/$(TOP).def LIMIT_SDC=$(abspath constraints/ora_top.func.sdc) \
+	  LIMIT_SPEF=$(abspath $(BASE_PARASITICS))/slow_1p08V_125C.spef LIMIT_PERIOD=$(GRADE_PERIOD) \
+	  LIMIT_REPORT=$(abspath $(GRADE_PLAN))/limit.txt; \
+	$(call run_router,flow/clock_limit.tcl,$(GRADE_PLAN)/limit.log)
+	for corner in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do \
+	  IFS=: read name spef <<< "$$corner"; \
+	  export MACRO_DEF=$(abspath $(BUILD))/final/$(TOP).def MACRO_SDC=$(abspath constraints/ora_top.func.sdc) \
+	    MACRO_SPEF=$(abspath $(BASE_PARASITICS))/$$spef.spef MACRO_CORNER=$$name MACRO_PERIOD=$(GRADE_PERIOD) \
+	    MACRO_REPORT=$(abspath $(GRADE_PLAN))/macros_$$name.tsv MACRO_REQUIRE_EARLY=0; \
+	  $(call run_router,flow/macro_clocks.tcl,$(GRADE_PLAN)/macros_$$name.log); \
+	done
+	status=0; \
+	$(MAKE) --no-print-directory grade-plan-order BASE_PARASITICS=$(BASE_PARASITICS) > $(GRADE_PLAN)/selftest.make.log 2>&1 \
+	  || status=$$?; \
+	if [ $$status -eq 0 ]; then echo "grade plan: the macro clock report passed the base's late read clocks"; exit 1; fi; \
+	grep -q "read ports are clocked later than the registers that capture their data" $(GRADE_PLAN)/selftest.log || \
+	  { echo "grade plan: the macro clock report failed on the base without naming late read clocks"; exit 1; }; \
+	echo "grade plan: the macro clock report failed on the base's late read clocks, as it must"
+	cat $(GRADE_PLAN)/limit.txt
+	column -t $(GRADE_PLAN)/macros_slow.tsv $(GRADE_PLAN)/macros_fast.tsv
+
+# The macro clock report on the base, required to find every read clock ahead of its capturing registers
+grade-plan-order:
+	export MACRO_DEF=$(abspath $(BUILD))/final/$(TOP).def MACRO_SDC=$(abspath constraints/ora_top.func.sdc) \
+	  MACRO_SPEF=$(abspath $(BASE_PARASITICS))/slow_1p08V_125C.spef MACRO_CORNER=slow MACRO_PERIOD=$(GRADE_PERIOD) \
+	  MACRO_REPORT=$(abspath $(GRADE_PLAN))/selftest.tsv MACRO_REQUIRE_EARLY=1; \
+	$(call run_router,flow/macro_clocks.tcl,$(GRADE_PLAN)/selftest.log)

@@ -4,9 +4,9 @@ include = ["signoff/ora_top.limits.toml", "signoff/ora_top.common.toml"]
 design = "design.json"
 patience = 3
 
-# Same netlist as the base; the layout is the grade's own
+# Same netlist as the base; the layout is the grade's own, after its route repair
 [vars]
-layout = "build/grade130/final"
+layout = "build/grade130/repaired"
 netlist = "build/flow/synth/ora_top.synth.v"
 
 [files]
