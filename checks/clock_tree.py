@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
-"""Clock skew and insertion delay at each corner."""
+"""Clock skew and insertion delay at each corner.
+
+The skew spans every sink of a clock, macro clock pins included; the register skew spans its registers alone.
+"""
 
 import argparse
 import math
@@ -48,7 +51,7 @@ def main():
     failures = [f"{corner}: the timer wrote no latencies, see {args.work}/{corner}.log"
                 for corner in CORNERS if results[corner] is None]
     rows = [f"{'clock':<9} {'corner':<5} {'sinks':>6} {'macro':>5} {'min ns':>7} {'mean ns':>7} {'max ns':>7} "
-            f"{'skew ns':>7}  latest sink"]
+            f"{'skew ns':>7} {'reg skew':>8}  latest sink"]
     for clock in CLOCKS:
         for corner in CORNERS:
             if results[corner] is None:
@@ -69,8 +72,10 @@ def main():
                 failures.append(f"{clock} at {corner}: no insertion delay, so no tree was built")
             macros = sum(1 for row in sinks if row[1] == "macro")
             mean = sum(latency for latency, _ in latencies) / len(latencies)
+            registers = [float(row[3]) for row in sinks if row[1] != "macro"]
+            register_skew = f"{max(registers) - min(registers):>8.3f}" if registers else f"{'-':>8}"
             rows.append(f"{clock:<9} {corner:<5} {len(sinks):>6} {macros:>5} {earliest[0]:>7.3f} {mean:>7.3f} "
-                        f"{latest[0]:>7.3f} {latest[0] - earliest[0]:>7.3f}  {latest[1]}")
+                        f"{latest[0]:>7.3f} {latest[0] - earliest[0]:>7.3f} {register_skew}  {latest[1]}")
 
     # Print and keep the table
     with open(os.path.join(args.work, "clock_tree.txt"), "w") as report:
