@@ -3,13 +3,13 @@
 source /opt/signoff/sdc.tcl
 
 # Core clock
-# The 115 MHz timing ECO sets core_period before reading this file; the frozen design runs at 110 MHz.
+# The 115 MHz timing ECO and the 130 MHz grade set core_period before reading this file; the base runs at 110 MHz.
 if {![info exists ::core_period]} {
   set ::core_period 9.0909
 }
 set core_period $::core_period
 create_clock -name clk_core -period $core_period [get_ports clk_core]
-# The setup uncertainty stays at the 110 MHz figure, which is more than 3% of the 115 MHz period.
+# The setup uncertainty stays at the 110 MHz figure, which is more than 3% of the 115 MHz and 130 MHz periods.
 set_clock_uncertainty -setup 0.2727 [get_clocks clk_core]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
 
