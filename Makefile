@@ -36,7 +36,8 @@ timed = start=$$(date +%s); $(2); echo "$(1) $$(( $$(date +%s) - start )) s" >> 
 
 include tools/tools.mk
 
-.PHONY: synth floorplan pdn global-place scan-stitch place clock-tree route gds handoff signoff signoff-base signoff-eco picture \
+.PHONY: synth floorplan pdn global-place scan-stitch place clock-tree route gds handoff signoff signoff-base signoff-base-run \
+  signoff-eco picture \
   check-floorplan \
   check-floorplan-mutants ci-flow ci-checks ci clean-flow
 
@@ -164,16 +165,36 @@ endef
 SIGNOFF_TOML := signoff/ora_top.toml
 SIGNOFF_JOBS ?= 4
 
-# Both revisions run to the end, so that one build gives a verdict for each
+# Every delivered database runs to the end, so that one build gives a verdict for each: the base, its 115 MHz
+# revision and the 130 MHz grade. The base's layout comes first, since the grade starts from its power grid. Then the
+# base's sign-off and the ECO, which reads the base's sign-off parasitics, run on one set of cores beside the grade's
+# layout and sign-off on another; each part writes its own log, and the verdicts are printed at the end.
+SIGNOFF_BASE_CPUS ?= 0-6
+SIGNOFF_GRADE_CPUS ?= 7-13
+SIGNOFF_LOGS := build/signoff_logs
+
 signoff:
+	$(MAKE) --no-print-directory clean-flow
+	$(MAKE) --no-print-directory gds
+	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
-	$(MAKE) signoff-base || status=1; \
-	$(MAKE) signoff-eco || status=1; \
+	( part=0; \
+	  $(MAKE) --no-print-directory signoff-base-run CPUS=$(SIGNOFF_BASE_CPUS) || part=1; \
+	  $(MAKE) --no-print-directory signoff-eco CPUS=$(SIGNOFF_BASE_CPUS) || part=1; \
+	  exit $$part ) > $(SIGNOFF_LOGS)/base_and_eco.log 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory signoff-grade CPUS=$(SIGNOFF_GRADE_CPUS) GRADE_CPUS=$(SIGNOFF_GRADE_CPUS) \
+	  > $(SIGNOFF_LOGS)/grade.log 2>&1 || status=1; \
+	wait $$base || status=1; \
+	grep -h "^SIGNOFF \|FAIL\|: timing not met" $(SIGNOFF_LOGS)/base_and_eco.log $(SIGNOFF_LOGS)/grade.log || true; \
 	exit $$status
 
 signoff-base:
 	$(MAKE) clean-flow
 	$(MAKE) gds
+	$(MAKE) signoff-base-run
+
+# The base's whole sign-off and own checks on the layout in the flow's build folder
+signoff-base-run:
 	status=0; \
 	taskset -c $(CPUS) signoff run $(SIGNOFF_TOML) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	if [ -f checks/checks.mk ]; then $(MAKE) checks || status=1; \
@@ -193,14 +214,15 @@ signoff-eco:
 	$(MAKE) checks $(ECO_CHECKS) || status=1; \
 	exit $$status
 
-# Worst paths and the core clock's limit by path class, of each revision from its sign-off run
+# Worst paths and the core clock's limit by path class, of each database from its sign-off run
 TIMING_SUMMARY := build/timing_summary
 SIGNOFF_CORNER_DIR = build/signoff/$(1)/timing/func
 
 .PHONY: timing-summary
 timing-summary:
 	mkdir -p $(TIMING_SUMMARY)
-	for revision in $(TOP):$(BUILD)/final: $(basename $(notdir $(ECO_SIGNOFF_CONFIG))):$(ECO_FINAL):$(ECO_PERIOD); do \
+	for revision in $(TOP):$(BUILD)/final: $(basename $(notdir $(ECO_SIGNOFF_CONFIG))):$(ECO_FINAL):$(ECO_PERIOD) \
+	  $(GRADE_NAME):$(GRADE_FINAL):$(GRADE_PERIOD); do \
 	  IFS=: read name layout period <<< "$$revision"; \
 	  python3 flow/worst_paths.py $(call SIGNOFF_CORNER_DIR,$$name)/slow_1p08V_125C/setup.rpt \
 	    --title "Worst setup paths of $$name, func, slow corner" > $(TIMING_SUMMARY)/$$name.setup.rst; \
