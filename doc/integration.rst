@@ -3,8 +3,10 @@ ora_top integration notes
 =========================
 
 ``ora_top`` is delivered as one hard block with 14 SRAM macros placed flat inside it. It
-comes in two revisions, the 110 MHz base and the 115 MHz revision that a timing ECO
-derives from the routed base, with the same pins, outline and scan chains. The ports and
+comes as three databases: the 110 MHz base, the 115 MHz revision that a timing ECO
+derives from the routed base, and the 130 MHz grade, laid out again from the base's
+netlist, floorplan and pins. All three have the same pins, pin order, outline and macro
+places. The ports and
 registers are specified in *ora_top interface*, and the design in *Occupancy imager and
 rearrangement assigner*.
 
@@ -29,14 +31,28 @@ Revisions
      - ``eco115``
      - SIGNOFF OPEN: 29 checks passed, the frozen check cannot judge a layout equal to
        its start, run records *Release 1.0* and *Timing ECO to 115 MHz*
+   * - 130 MHz grade
+     - 130 MHz (7.6923 ns)
+     - ``grade130``
+     - SIGNOFF PASS, run records *Release 1.1* and *The 130 MHz grade*
 
-Use each database with its own core clock only. The views of the 115 MHz revision are
-timed at 8.6957 ns, and its functional constraints set that period. The other clocks,
-the port budgets as shares of the period, the uncertainties and the modes are the same
-in both. The ECO round of the release touched no instance, because the base already
+Use each database with its own core clock only: the base's with ``clk_core`` at
+9.0909 ns or slower, the 115 MHz revision's at 8.6957 ns or slower, and the 130 MHz
+grade's at 7.6923 ns or slower. The views of each are timed at its own period, and its
+functional constraints set that period. The other clocks, the port budgets as shares of
+the period, the uncertainties and the modes are the same in all three. The ECO round of the release touched no instance, because the base already
 meets 115 MHz with 0.95 ns of slack, so the two layouts are equal and differ only in the
 core period of their constraints and timing views. The base ships as the default, and
 the 115 MHz revision serves the camera's faster readout mode once it is qualified.
+
+The 130 MHz grade is a layout of its own: same netlist, floorplan, outline, macro places,
+pins and power grid as the base, but its own placement, scan order, clock tree, repair
+and routing, so its netlist differs from the base's in buffers, sizes and the order of
+its scan chains: the chains keep their ports, but its eight core chains hold 1,304 to
+1,310 flops where the base's hold 1,307 each (the camera and ring chains keep 141 and
+115), so the grade needs its own scan patterns. It clocks each SRAM's read port 0.16 to 0.43 ns ahead of the registers that
+capture the read data, at the slow corner, which the base does not. A full 48 x 48 solve
+of 13,605 cycles takes 104.7 us at 130 MHz, against 123.7 us at 110 MHz.
 
 
 Clocks
@@ -73,7 +89,7 @@ Clocks
      - Setup uncertainty
      - Hold uncertainty
    * - ``clk_core``
-     - 9.0909 ns (base), 8.6957 ns (115 MHz)
+     - 9.0909 ns (base), 8.6957 ns (115 MHz), 7.6923 ns (130 MHz grade)
      - 40 ns
      - 0.2727 ns
      - 50 ps
@@ -91,7 +107,8 @@ Clocks
 The three clocks are asynchronous to each other, and the block synchronizes every
 crossing itself, so the chip needs no phase or frequency relation between them and
 must not balance one against another. The setup uncertainty is 3% of each functional
-period, and the core keeps the 110 MHz figure at 115 MHz, which is 3.14% there. The
+period, and the core keeps the 110 MHz figure at 115 MHz and 130 MHz, which is 3.14% and
+3.55% there. The
 jitter of each chip clock must fit within these figures. In shift each clock runs at
 25 MHz from its own tester pin, with no fixed phase to the others, and no scan chain
 crosses between clocks. Each clock tree is built inside the block, and its insertion
@@ -108,7 +125,7 @@ Port timing
    * - Ports
      - Clock
      - Budget
-     - External delay at 110 MHz (115 MHz)
+     - External delay at 110 MHz (115 MHz, 130 MHz)
    * - ``pix_*``
      - ``clk_cam``
      - 40% in
@@ -116,11 +133,11 @@ Port timing
    * - ``mv_*``
      - ``clk_core``
      - 50% in and out
-     - 4.545 ns (4.348 ns)
+     - 4.545 ns (4.348 ns, 3.846 ns)
    * - ``seq_*``
      - ``clk_core``
      - 45% in and out
-     - 4.091 ns (3.913 ns)
+     - 4.091 ns (3.913 ns, 3.462 ns)
    * - ``ring_*``
      - ``clk_ring``
      - 45% in and out
@@ -128,7 +145,7 @@ Port timing
    * - ``scan_*``
      - Clock of the chain
      - 40% in and out
-     - 3.636 ns (3.478 ns) on core chains, 4.706 ns on the camera chain, 16.0 ns on
+     - 3.636 ns (3.478 ns, 3.077 ns) on core chains, 4.706 ns on the camera chain, 16.0 ns on
        the ring chain
 
 The external delay is the time that the chip may spend outside the block, counted from
@@ -140,32 +157,39 @@ against ``clk_core``.
 
 .. list-table:: Timing as signed off
    :header-rows: 1
-   :widths: 46 27 27
+   :widths: 40 20 20 20
 
    * - Figure
      - Base, 110 MHz
      - 115 MHz revision
+     - 130 MHz grade
    * - Setup slack, ``func``, slow corner
      - +1.346 ns
      - +0.950 ns
+     - +0.285 ns
    * - Hold slack, ``func``, fast corner
      - +0.082 ns
      - +0.082 ns
+     - +0.087 ns
    * - Hold slack, ``shift``, fast corner
      - +0.077 ns
      - +0.077 ns
+     - +0.080 ns
    * - Setup slack, ``shift``, slow corner
      - +16.438 ns
      - +16.438 ns
+     - +17.155 ns
    * - Registers on port paths, largest distance from their clock's mean arrival
      - 0.150 ns
      - 0.150 ns
-   * - Clock skew
+     - 0.146 ns
+   * - Clock skew as sign-off's clocks check gives it
      - 0.255 ns
      - 0.255 ns
+     - 0.289 ns
 
-The figures come from the two sign-off runs of the release build (run record *Release
-1.0*). Sign-off checked every port budget above in
+The figures come from the sign-off runs of the release builds (run records *Release
+1.0* for the base and the 115 MHz revision, *Release 1.1* for the grade). Sign-off checked every port budget above in
 both modes at the slow, typical and fast corners with 5% OCV and found none missed. The
 registers behind the ports of a clock sit within 0.150 ns of that clock's mean arrival,
 so the mean arrival that the budgets count from stands for every port register.
@@ -288,7 +312,7 @@ the centre of its shape. Places count from the south on the west and east edges 
 the west on the north edge. Each signal pin shape is 0.72 um long across the edge and
 0.2 um wide, and the supply nets have one pin each with a shape on every TopMetal1
 strap. The tables are generated by ``flow/pin_order.py`` from the final DEF of the base.
-``make handoff`` fails unless both revisions have these pins and this document holds the
+``make handoff`` fails unless all three databases have these pins and this document holds the
 tables as generated. The hand-off file ``pin_order.csv`` also lists every supply strap.
 
 .. Generated by flow/pin_order.py from the final DEF of the base revision
@@ -471,9 +495,11 @@ the chip.
 Static drop is limited to 3% of each rail from the chip's supply to any cell of the
 block, and the drops of the two levels add. The block takes 0.5% of it, from its
 TopMetal1 pins to its cells, and leaves 2.5% to the chip, from its supplies down to the
-block's TopMetal1 pins. Sign-off measured 0.065% (0.78 mV) at 110 MHz and 0.068%
-(0.82 mV) at 115 MHz inside the block with the supply applied along every TopMetal1 pin
-shape (run record *Release 1.0*), so the block keeps most of its share in reserve. That figure does not include
+block's TopMetal1 pins. Sign-off measured 0.065% (0.78 mV) at 110 MHz, 0.068%
+(0.82 mV) at 115 MHz and 0.066% (0.79 mV) in the 130 MHz grade inside the block with the
+supply applied along every TopMetal1 pin shape (run records *Release 1.0* and *Release
+1.1*), so the block keeps most of its share in reserve. The grade draws 35.18 mW in the
+workload at 130 MHz, against 30.95 mW for the base at 110 MHz. That figure does not include
 the drop along a TopMetal1 strap between the chip's vias, so count it in the chip's
 share, or feed each strap at short intervals.
 
@@ -599,7 +625,7 @@ describes the modes.
      - ``clk_core``
      - ``scan_in[0]`` to ``scan_in[7]``
      - ``scan_out[0]`` to ``scan_out[7]``
-     - 1,307 flops each
+     - 1,307 flops each (base and 115 MHz revision); 1,304 to 1,310 (130 MHz grade)
    * - 8
      - ``clk_cam``
      - ``scan_in[8]``
@@ -612,9 +638,11 @@ describes the modes.
      - 115 flops
 
 The chains are stitched by location after global placement, so a new layout can change
-their order but not their lengths. The hand-off netlist holds them as stitched. In the
-shift constraints every port has 16 ns of the 40 ns period outside the block, and sign-off
-met shift setup with +16.438 ns (run record *Release 1.0*). The
+their order and, by a few flops, the split of the core flops between the eight core
+chains, as the 130 MHz grade's does. The hand-off netlist of each database holds its
+chains as stitched. In the shift constraints every port has 16 ns of the 40 ns period
+outside the block, and sign-off met shift setup with +16.438 ns in the base (run record
+*Release 1.0*) and +17.155 ns in the 130 MHz grade (run record *Release 1.1*). The
 project's scan shift simulation of the routed netlist passed a pattern through all ten
 chains unchanged. No test patterns are delivered, and there is no capture mode in
 sign-off, so generate and time the patterns from the hand-off netlist.
@@ -660,10 +688,11 @@ write half words and single fields.
 Hand-off views
 ==============
 
-``make handoff`` builds the views of both revisions, each from the final layout that its
-own sign-off run judged. It fails if a layout is not the one in the sign-off record, if
-sign-off's parasitics are missing, if the two revisions do not have the same pins, or if
-section Pin order does not hold the pins of the base. It writes the views under
+``make handoff`` builds the views of all three databases, each from the final layout that
+its own sign-off run judged. It fails if a layout is not the one in the sign-off record, if
+sign-off's parasitics are missing, if the 115 MHz revision or the 130 MHz grade does not
+have the same pins as the base (name, edge, place, layer and size of every pin shape), or
+if section Pin order does not hold the pins of the base. It writes the views under
 ``build/handoff/``, and nothing there is kept in the repository.
 
 .. list-table:: Folders
@@ -676,10 +705,12 @@ section Pin order does not hold the pins of the base. It writes the views under
      - Views of the 110 MHz base
    * - ``eco115/``
      - Views of the 115 MHz revision
+   * - ``grade130/``
+     - Views of the 130 MHz grade
    * - ``logs/``
      - Logs of the router sessions that wrote the LEF, the netlist and the Liberty views
 
-.. list-table:: Files of each revision
+.. list-table:: Files of each database
    :header-rows: 1
    :widths: 34 66
 
@@ -700,8 +731,9 @@ section Pin order does not hold the pins of the base. It writes the views under
        ``ora_top_fast_1p32V_m40C.spef``
      - Parasitics that sign-off extracted at each corner and timed with
    * - ``ora_top.func.sdc``, ``ora_top.shift.sdc``
-     - Constraints of the ``func`` and ``shift`` modes. The 115 MHz one sets the core
-       period to 8.6957 ns ahead of the default.
+     - Constraints of the ``func`` and ``shift`` modes. Those of the 115 MHz revision and
+       the 130 MHz grade set the core period to 8.6957 ns and 7.6923 ns ahead of the
+       default.
    * - ``pin_order.csv``, ``pin_order.rst``
      - Every pin shape with its edge, place, layer, centre and size, and the table of
        section Pin order
@@ -714,7 +746,7 @@ section Pin order does not hold the pins of the base. It writes the views under
      - Checksums of the files above
 
 Each Liberty view is written in a router session of its own with only its corner
-loaded, on sign-off's parasitics at that corner, from the revision's functional
+loaded, on sign-off's parasitics at that corner, from the database's functional
 constraints without their driving cells. A session with several corners would give
 the fast view the slow clock-to-output, and a driving cell would count into every arc.
 The models leave out path exceptions that name ``-to`` or ``-through``, which makes them

@@ -22,6 +22,15 @@ release 1.0, base      f1b06a0  sign-off          +1.346    0        +0.077     
 release 1.0, 115 MHz   f1b06a0  sign-off          +0.950    0        +0.077     0         0      1,096,279     eco115.rst
 release bars, base     f1b06a0  sign-off          +1.346    0        +0.077     0         0      1,096,279     release_1_0.rst
 release bars, 115 MHz  f1b06a0  sign-off          +0.950    0        +0.077     0         0      1,096,279     release_1_0.rst
+grade plan, 7.6923 ns  ad78297  sign-off paths    -0.068    n/a      n/a        n/a       n/a    1,096,279     grade130_plan.rst
+grade tree run 1       none     clock tree        n/a       n/a      n/a        n/a       n/a    n/a           grade130.rst
+grade tree run 2       none     clock tree        n/a       n/a      n/a        n/a       n/a    n/a           grade130.rst
+grade tree run 3       e51965b  GDS               +0.285    0        +0.086     0         0      n/a           grade130.rst
+grade first whole run  e51965b  sign-off          +0.285    0        +0.080     0         0      1,096,057     grade130.rst
+grade route repair     ad78297  sign-off routing  n/a       n/a      n/a        n/a       0      n/a           grade130.rst
+release 1.1, base      6a25eca  sign-off          +1.346    0        +0.077     0         0      1,096,279     release_1_1.rst
+release 1.1, 115 MHz   6a25eca  sign-off          +0.950    0        +0.077     0         0      1,096,279     release_1_1.rst
+release 1.1, 130 MHz   6a25eca  sign-off          +0.285    0        +0.080     0         0      1,096,057     release_1_1.rst
 =====================  =======  ================  ========  =======  =========  ========  =====  ============  ===============================
 
 The synthesis figure of the first run is synthesis's own estimate before placement. The
@@ -29,4 +38,8 @@ route trials ran on intermediate flow scripts that were not committed; their out
 in the scripts of commit fb8f6ae, on which the whole sign-off ran. The ECO trial's figures
 are the router's own extraction at 7.0 ns, after the round. The runs from commit 3fa6c9f
 on are of the RTL with the lanes' reads defined (*Design review*, L1); the rehearsal and
-the release built the same layout.
+the release built the same layout. The grade rows are at 7.6923 ns; the plan's figure is
+the release-1.0 base timed at that period. The grade's tree runs 1 and 2 stopped in the
+clock-tree stage and the first whole run failed on one routing error (record
+*The 130 MHz grade*); the route-repair row is sign-off's routing check alone on the
+repaired layout.
