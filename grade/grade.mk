@@ -118,3 +118,11 @@ grade-plan-order:
 	  MACRO_SPEF=$(abspath $(BASE_PARASITICS))/slow_1p08V_125C.spef MACRO_CORNER=slow MACRO_PERIOD=$(GRADE_PERIOD) \
 	  MACRO_REPORT=$(abspath $(GRADE_PLAN))/selftest.tsv MACRO_REQUIRE_EARLY=1; \
 	$(call run_router,flow/macro_clocks.tcl,$(GRADE_PLAN)/selftest.log)
+
+# Picture of the grade's final layout, as committed in runs/layout_grade130.png
+.PHONY: grade-picture
+grade-picture:
+	test -f $(GRADE_FINAL)/$(TOP).def || { echo "grade picture: $(GRADE_FINAL)/$(TOP).def is missing, run make grade"; exit 1; }
+	mkdir -p $(GRADE_BUILD)/picture
+	PICTURE_WIDTH=770 PICTURE_DEF=$(GRADE_FINAL)/$(TOP).def PICTURE_PNG=$(GRADE_BUILD)/picture/layout.png \
+	  QT_QPA_PLATFORM=offscreen $(FLOW_ENV) openroad -exit flow/picture.tcl 2>&1 | tee $(GRADE_BUILD)/picture/picture.log

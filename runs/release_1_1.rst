@@ -297,3 +297,10 @@ Open rows
 
 Continuous integration ran ``.ci/run`` on a fresh clone of commit 6a25eca: "9 passed,
 0 failed" in 7 min 46 s.
+
+Layout picture
+--------------
+
+``runs/layout_grade130.png`` is the grade's final layout from this build, drawn by
+``make grade-picture`` (``flow/picture.tcl`` at 770 pixels across the die). It has the
+base's outline, macro places and pins; the cells and wires between them are its own.

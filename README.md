@@ -18,6 +18,11 @@ The routed layout of the base: the eight cost banks along the south edge, the pi
 buffer pair at the west edge, the site tables and the row table along the north edge, and
 the move buffer at the east edge.
 
+<img src="runs/layout_grade130.png" width="480" alt="Routed layout of the 130 MHz grade">
+
+The routed layout of the 130 MHz grade, with the base's outline, macro places and pins
+(release-1.1 build, `make grade-picture`).
+
 ## Release 1.1
 
 Release 1.1 is commit 6a25eca. It adds the 130 MHz grade to the two databases of release
