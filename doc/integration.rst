@@ -34,7 +34,8 @@ Revisions
    * - 130 MHz grade
      - 130 MHz (7.6923 ns)
      - ``grade130``
-     - SIGNOFF PASS, run records *Release 1.1* and *The 130 MHz grade*
+     - SIGNOFF PASS, also with the release bars, run records *Release 1.1* and *The
+       130 MHz grade*
 
 Use each database with its own core clock only: the base's with ``clk_core`` at
 9.0909 ns or slower, the 115 MHz revision's at 8.6957 ns or slower, and the 130 MHz

@@ -58,7 +58,10 @@ build machine, with these steps in order:
 
 ``make signoff`` wrote the figures of all three runs to ``runs/signoff.csv``, which this
 release takes from that build; the base's and the revision's rows are unchanged from
-release 1.0. The ``--release`` runs of release 1.0 were not repeated.
+release 1.0. After the steps above, ``signoff run signoff/ora_top-grade130.toml --release``
+judged the grade's layout again with the release bars, with 8 jobs and its own output
+folder (17 min 40 s). The ``--release`` runs of the base and the revision, whose layouts
+are those of release 1.0, were not repeated.
 
 Verdicts
 --------
@@ -70,6 +73,15 @@ Verdicts
   rebuilt, levels, faults, record
   SIGNOFF PASS ora_top-grade130: 29 passed; not applicable: frozen, rebuilt, levels, faults,
   record
+
+With the release bars the grade passed again, the record check now comparing its figures
+with those that ``make signoff`` had written::
+
+  SIGNOFF PASS ora_top-grade130: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+In that run DRC ran the kit's main rules and noted that "the kit's extra rules were not
+run: this is a release of over 10,000 cells"; the run of ``make signoff`` ran all 862
+rules on the same GDS, with no marker.
 
 The base and the revision gave the verdicts of release 1.0, and the base its final DEF:
 release 1.0 stays buildable and unchanged. The revision's only open row is still the

@@ -31,6 +31,7 @@ grade route repair     ad78297  sign-off routing  n/a       n/a      n/a        
 release 1.1, base      6a25eca  sign-off          +1.346    0        +0.077     0         0      1,096,279     release_1_1.rst
 release 1.1, 115 MHz   6a25eca  sign-off          +0.950    0        +0.077     0         0      1,096,279     release_1_1.rst
 release 1.1, 130 MHz   6a25eca  sign-off          +0.285    0        +0.080     0         0      1,096,057     release_1_1.rst
+release bars, 130 MHz  6a25eca  sign-off          +0.285    0        +0.080     0         0      1,096,057     release_1_1.rst
 =====================  =======  ================  ========  =======  =========  ========  =====  ============  ===============================
 
 The synthesis figure of the first run is synthesis's own estimate before placement. The

@@ -30,17 +30,19 @@ Release 1.1 is commit 6a25eca. It adds the 130 MHz grade to the two databases of
 clean checkout with an empty build folder: `make signoff SIGNOFF_FLAGS=--record` (the
 base, its ECO and the 115 MHz revision, and the grade, each with its own checks, figures
 recorded in `runs/signoff.csv`), `make grade-plan`, `make handoff` and
-`make timing-summary`. The run record is *Release 1.1* in `runs/`. The base rebuilt to the
+`make timing-summary`, then `signoff run --release` on the grade's configuration. The run record is *Release 1.1* in `runs/`. The base rebuilt to the
 final DEF of release 1.0 (SHA-256 beginning 72449dc4481a).
 
 | | 110 MHz base | 115 MHz revision | 130 MHz grade |
 |---|---|---|---|
 | `make signoff` | SIGNOFF PASS (29 checks), own checks pass | SIGNOFF OPEN (29 checks passed, frozen open), own checks pass | SIGNOFF PASS (29 checks), own checks pass |
+| `signoff run --release` | SIGNOFF PASS (30 checks, release 1.0) | SIGNOFF FAIL: 30 checks passed, frozen failed (release 1.0) | SIGNOFF PASS (30 checks) |
 | Signed off | yes | no: open on the frozen check alone | yes |
 
 Release 1.0 is commit f1b06a0 (run record *Release 1.0*); the release bars of
 `signoff run --release` gave SIGNOFF PASS for the base and SIGNOFF FAIL for the 115 MHz
-revision on its frozen row alone. They were not run again in release 1.1.
+revision on its frozen row alone. Release 1.1 did not run them again on those two
+layouts, which are unchanged.
 
 ## Targets and results
 
@@ -69,7 +71,7 @@ which the release-1.1 build gave again.
 | Line and branch coverage | at least 90% | 100% and 100% | 100% and 100% | 100% and 100% |
 | Mutants caught, all and control logic | at least 85% and 70% | 30 of 30 and 19 of 20 (the survivor is equivalent at N = 48) | 30 of 30 and 19 of 20 | 30 of 30 and 19 of 20 |
 | Instances touched by the ECO | at most 4% | | 0 of 54,413 | |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, also with the release bars (release 1.0) | SIGNOFF OPEN, 29 checks passed, frozen open; FAIL with the release bars on frozen alone (release 1.0) | SIGNOFF PASS |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, also with the release bars (release 1.0) | SIGNOFF OPEN, 29 checks passed, frozen open; FAIL with the release bars on frozen alone (release 1.0) | SIGNOFF PASS, also with the release bars |
 
 Which clock skew is which: sign-off's clocks check reports one skew figure per layout
 (`clock_skew_ns`, 0.255 ns for the base); the project's own clock check measures the
@@ -93,7 +95,7 @@ Closed:
   netlist, utilization over the core, clock skew and insertion delay at each corner,
   TopMetal2 spacing). It rebuilds to the final DEF of release 1.0.
 - The 130 MHz grade is signed off: SIGNOFF PASS from its whole run in the release-1.1
-  build, with the locked limits and a goal of 7.6923 ns on the core period, and the own
+  build and again with the release bars, with the locked limits and a goal of 7.6923 ns on the core period, and the own
   checks passed on its database. Every SRAM read port's clock pin arrives ahead of the
   registers that capture its data at the slow corner, which `make signoff` checks
   (`flow/macro_clocks.tcl`). Its plan, clock-tree runs, first sign-off and route repair
