@@ -45,14 +45,14 @@ build machine, with these steps in order:
      - 1 h 45 min
      - exit status 0
    * - ``make grade-plan``
-     - 20 s
+     - under 1 min
      - The plan's tables (run record *Plan of the 130 MHz grade*) again; the macro clock
        report failed on the base's late read clocks, as it must
    * - ``make handoff``
      - 41 s
      - Views of the three databases, the same 154 pins in each, pin table as documented
    * - ``make timing-summary``
-     - 10 s
+     - under 1 min
      - Worst paths and clock limits of the three databases (run record *Worst paths of
        each database*)
 
