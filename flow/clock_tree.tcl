@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] config.tcl]
 source $flow_dir/views.tcl
+source $flow_dir/macro_read.tcl
 set stage_dir $build_dir/clock_tree
 file mkdir $stage_dir
 
@@ -46,9 +47,10 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
   -max_skew $clock_max_skew
 
-# Collect the leaf nets of a tree, through its buffers but not through clock gates
-proc leaf_nets {net} {
-  set leaves {}
+# Walk a tree below a net, through its buffers but not through clock gates: every net after the nets below it, each
+# as {net feeds_sink}, where feeds_sink tells that a load other than a tree buffer hangs on the net
+proc tree_walk {net} {
+  set walked {}
   set feeds_sink 0
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
@@ -58,17 +60,32 @@ proc leaf_nets {net} {
     if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend leaves {*}[leaf_nets [$output getNet]]
+          lappend walked {*}[tree_walk [$output getNet]]
         }
       }
     } else {
       set feeds_sink 1
     }
   }
-  if {$feeds_sink} {
-    lappend leaves $net
+  lappend walked [list $net $feeds_sink]
+  return $walked
+}
+
+# The leaf nets of a tree: those with a sink
+proc leaf_nets {net} {
+  set leaves {}
+  foreach entry [tree_walk $net] {
+    lassign $entry walked feeds_sink
+    if {$feeds_sink} {
+      lappend leaves $walked
+    }
   }
   return $leaves
+}
+
+# Every net of a tree
+proc tree_nets {net} {
+  return [lmap entry [tree_walk $net] {lindex $entry 0}]
 }
 
 proc sink_count {net} {
@@ -79,15 +96,6 @@ proc sink_count {net} {
     }
   }
   return $count
-}
-
-# Rising clock arrival at a pin, midway between early and late, at the slow corner
-proc clock_arrival {pin_name} {
-  with_output_to_variable text [list report_arrival -scene slow -digits 4 [get_pins $pin_name]]
-  if {[regexp {\(\S+ \^\) r (\S+):(\S+)} $text -> early late]} {
-    return [expr {($early + $late) / 2}]
-  }
-  return ""
 }
 
 # Hang each macro clock pin on a register leaf with room under the fanout limit
@@ -121,7 +129,7 @@ proc hang_by_mean {iterm root clock} {
     if {$distance > $reach} {
       break
     }
-    set arrival [clock_arrival [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+    set arrival [rising_clock_arrival [[$driver getInst] getName]/[[$driver getMTerm] getName] slow]
     if {$arrival eq ""} {
       continue
     }
@@ -139,13 +147,12 @@ proc hang_by_mean {iterm root clock} {
     [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName] $best_distance [expr {1000 * $best_gap}]]
 }
 
-
+# Hang the macro clock pins by the build's rule
 if {$macro_clock_rule eq "mean"} {
   foreach entry $macro_clock_pins {
     hang_by_mean {*}$entry
   }
 } else {
-  source $flow_dir/macro_read.tcl
   source $flow_dir/macro_read_clock.tcl
   hang_read_clocks $macro_clock_pins
 }

@@ -4,26 +4,8 @@
 # port's clock pin is hung on the tree net whose arrival at the pin lies nearest a lead (macro_read_lead) ahead of
 # the earliest of those registers, at the slow corner, and never later than that register. A port whose data-out
 # pins reach no register (the camera side of the pixel buffer, which only writes) is hung by the mean rule.
-# Sourced by flow/clock_tree.tcl after macro_read.tcl, with the tree built and the macros' clock pins off it.
-
-# Every net of a tree below a net, through its buffers but not through clock gates
-proc tree_nets {net} {
-  set nets [list $net]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend nets {*}[tree_nets [$output getNet]]
-        }
-      }
-    }
-  }
-  return $nets
-}
+# Sourced by flow/clock_tree.tcl, which gives it macro_read.tcl, tree_nets, sink_count and hang_by_mean, with the tree
+# built and the macros' clock pins off it.
 
 proc iterm_name {iterm} {
   return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
