@@ -21,6 +21,15 @@ GRADE_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) BUILD
 GRADE_CHECKS = CHECK_NETLIST=$(GRADE_FINAL)/$(TOP).v CHECK_DEF=$(GRADE_FINAL)/$(TOP).def \
   CHECK_GDS=$(GRADE_FINAL)/$(TOP).gds CHECKS_BUILD=build/checks/grade$(GRADE)
 
+# Macro clock report of a layout at the grade's period in one corner: $(1) final DEF, $(2) the corner's SPEF,
+# $(3) corner (slow or fast), $(4) report TSV, $(5) 1 to require every read clock ahead of its capturing registers,
+# $(6) log
+define macro_clock_report
+	export MACRO_DEF=$(abspath $(1)) MACRO_SDC=$(abspath constraints/ora_top.func.sdc) MACRO_SPEF=$(abspath $(2)) \
+	  MACRO_CORNER=$(3) MACRO_PERIOD=$(GRADE_PERIOD) MACRO_REPORT=$(abspath $(4)) MACRO_REQUIRE_EARLY=$(5); \
+	$(call run_router,flow/macro_clocks.tcl,$(6))
+endef
+
 .PHONY: grade grade-final grade-place grade-clock-tree signoff-grade signoff-grade-run clean-grade grade-macro-clocks
 
 # The base's netlist, floorplan and power grid first, in the base's folder; then the grade's stages in its own
@@ -58,11 +67,7 @@ grade-macro-clocks:
 	mkdir -p $(GRADE_MACRO_REPORT)
 	for corner in slow:slow_1p08V_125C:1 fast:fast_1p32V_m40C:0; do \
 	  IFS=: read name spef require <<< "$$corner"; \
-	  export MACRO_DEF=$(abspath $(GRADE_FINAL))/$(TOP).def MACRO_SDC=$(abspath constraints/ora_top.func.sdc) \
-	    MACRO_SPEF=$(abspath build/signoff)/$(GRADE_NAME)/parasitics/$$spef.spef MACRO_CORNER=$$name \
-	    MACRO_PERIOD=$(GRADE_PERIOD) MACRO_REPORT=$(abspath $(GRADE_MACRO_REPORT))/$$name.tsv \
-	    MACRO_REQUIRE_EARLY=$$require; \
-	  $(call run_router,flow/macro_clocks.tcl,$(GRADE_MACRO_REPORT)/$$name.log); \
+	  $(call macro_clock_report,$(GRADE_FINAL)/$(TOP).def,build/signoff/$(GRADE_NAME)/parasitics/$$spef.spef,$$name,$(GRADE_MACRO_REPORT)/$$name.tsv,$$require,$(GRADE_MACRO_REPORT)/$$name.log); \
 	done
 
 clean-grade:
@@ -97,10 +102,7 @@ grade-plan:
 	$(call run_router,flow/clock_limit.tcl,$(GRADE_PLAN)/limit.log)
 	for corner in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do \
 	  IFS=: read name spef <<< "$$corner"; \
-	  export MACRO_DEF=$(abspath $(BUILD))/final/$(TOP).def MACRO_SDC=$(abspath constraints/ora_top.func.sdc) \
-	    MACRO_SPEF=$(abspath $(BASE_PARASITICS))/$$spef.spef MACRO_CORNER=$$name MACRO_PERIOD=$(GRADE_PERIOD) \
-	    MACRO_REPORT=$(abspath $(GRADE_PLAN))/macros_$$name.tsv MACRO_REQUIRE_EARLY=0; \
-	  $(call run_router,flow/macro_clocks.tcl,$(GRADE_PLAN)/macros_$$name.log); \
+	  $(call macro_clock_report,$(BUILD)/final/$(TOP).def,$(BASE_PARASITICS)/$$spef.spef,$$name,$(GRADE_PLAN)/macros_$$name.tsv,0,$(GRADE_PLAN)/macros_$$name.log); \
 	done
 	status=0; \
 	$(MAKE) --no-print-directory grade-plan-order BASE_PARASITICS=$(BASE_PARASITICS) > $(GRADE_PLAN)/selftest.make.log 2>&1 \
@@ -114,10 +116,7 @@ grade-plan:
 
 # The macro clock report on the base, required to find every read clock ahead of its capturing registers
 grade-plan-order:
-	export MACRO_DEF=$(abspath $(BUILD))/final/$(TOP).def MACRO_SDC=$(abspath constraints/ora_top.func.sdc) \
-	  MACRO_SPEF=$(abspath $(BASE_PARASITICS))/slow_1p08V_125C.spef MACRO_CORNER=slow MACRO_PERIOD=$(GRADE_PERIOD) \
-	  MACRO_REPORT=$(abspath $(GRADE_PLAN))/selftest.tsv MACRO_REQUIRE_EARLY=1; \
-	$(call run_router,flow/macro_clocks.tcl,$(GRADE_PLAN)/selftest.log)
+	$(call macro_clock_report,$(BUILD)/final/$(TOP).def,$(BASE_PARASITICS)/slow_1p08V_125C.spef,slow,$(GRADE_PLAN)/selftest.tsv,1,$(GRADE_PLAN)/selftest.log)
 
 # Picture of the grade's final layout, as committed in runs/layout_grade130.png
 .PHONY: grade-picture
