@@ -1,9 +1,14 @@
 // Occupancy imager and rearrangement assigner
 
+// Assignment size of the build; the 64-site derivative's design file defines it
+`ifndef ORA_ASSIGN_SIZE
+`define ORA_ASSIGN_SIZE 48
+`endif
+
 module ora_top
   import ora_pkg::*;
 #(
-  parameter int ASSIGN_SIZE = 48
+  parameter int ASSIGN_SIZE = `ORA_ASSIGN_SIZE
 ) (
   input  logic        clk_core,
   input  logic        rst_core_n,
