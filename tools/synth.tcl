@@ -39,7 +39,12 @@ set size_override {}
 if {$env(SYNTH_ASSIGN_SIZE) ne ""} {
   set size_override [list -G ASSIGN_SIZE=$env(SYNTH_ASSIGN_SIZE)]
 }
-read_slang -top $top {*}$size_override {*}$env(SYNTH_FILES)
+# Take the design file's macros, such as the derivative's assignment size
+set defines {}
+foreach define $env(SYNTH_DEFINES) {
+  lappend defines -D $define
+}
+read_slang -top $top {*}$size_override {*}$defines {*}$env(SYNTH_FILES)
 link_design $top
 
 # Keep instantiated clock gates, also those that are always on

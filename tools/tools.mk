@@ -5,7 +5,7 @@ space := $(subst ,, )
 
 # Run synthesis: $(1) netlist, $(2) log
 SYNTH_ENV = SYNTH_TOP=$(TOP) SYNTH_THREADS=$(THREADS) SYNTH_MACROS="$(MACROS)" SYNTH_ASSIGN_SIZE="$(ASSIGN_SIZE)" \
-  SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=$(SDC) SYNTH_SDC_DIR=$(SIGNOFF_SDC_DIR)
+  SYNTH_DEFINES="$(DEFINES)" SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=$(SDC) SYNTH_SDC_DIR=$(SIGNOFF_SDC_DIR)
 
 define run_synthesis
 	mkdir -p $(dir $(1))
@@ -24,6 +24,7 @@ define run_equivalence
 	rm -rf $(2)
 	mkdir -p $(2)/inputs
 	taskset -c $(CPUS) gatesyn ref --top $(TOP) $(if $(ASSIGN_SIZE),-G ASSIGN_SIZE=$(ASSIGN_SIZE)) \
+	  $(foreach define,$(DEFINES),-D $(define)) \
 	  $(foreach macro,$(MACROS),--lib $(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib) \
 	  --lib $(CELL_LIB) --remove-port scan_out --findings $(2)/inputs/ref.findings \
 	  -o $(2)/inputs/ref.v $(RTL_FILES)
