@@ -14,8 +14,12 @@ SDC ?= constraints/ora_top.func.sdc
 SIGNOFF_SDC_DIR := /opt/signoff
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CELL_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-MACROS := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
+# Design file: the base's, or the 64-site derivative's, whose macros set the assignment size
+DESIGN_FILE ?= design.json
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
+MACROS := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["macros"]))')
+DEFINES ?= $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_FILE)")).get("defines") or {}; \
+  print(" ".join(f"{name}={value}" for name, value in d.items()))')
 
 SYNTH_NETLIST := $(BUILD)/synth/$(TOP).synth.v
 FLOORPLAN_DB := $(BUILD)/floorplan/$(TOP).odb
@@ -44,7 +48,7 @@ include tools/tools.mk
 # Synthesis and cell count
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(SDC) design.json tools/synth.tcl tools/tools.mk flow/count_cells.py
+$(SYNTH_NETLIST): $(RTL_FILES) $(SDC) $(DESIGN_FILE) tools/synth.tcl tools/tools.mk flow/count_cells.py
 	mkdir -p $(BUILD)
 	$(call run_synthesis,$@,$(BUILD)/synth/synth.log)
 	python3 flow/count_cells.py $@ --report $(BUILD)/synth/cells.txt
