@@ -32,8 +32,13 @@ PLACED_NETLIST := $(BUILD)/detail_place/$(TOP).v
 FLOW_COMMON := flow/config.tcl flow/views.tcl
 # Speed grade of a build: empty for the base; the 130 MHz grade's rules in grade/grade.mk set it
 FLOW_GRADE ?=
+# Assignment-size variant of a build: empty for the base; the 64-site derivative's rules in n64/n64.mk set it, and
+# the DEF whose pin order it keeps
+FLOW_VARIANT ?=
+FLOW_PIN_ORDER_DEF ?=
 FLOW_ENV = FLOW_BUILD=$(abspath $(BUILD)) FLOW_NETLIST=$(abspath $(SYNTH_NETLIST)) FLOW_SDC=$(abspath $(SDC)) \
-  FLOW_PDN_DB=$(abspath $(PDN_DB)) FLOW_GRADE=$(FLOW_GRADE) THREADS=$(THREADS)
+  FLOW_PDN_DB=$(abspath $(PDN_DB)) FLOW_GRADE=$(FLOW_GRADE) FLOW_VARIANT=$(FLOW_VARIANT) \
+  FLOW_PIN_ORDER_DEF=$(abspath $(FLOW_PIN_ORDER_DEF)) THREADS=$(THREADS)
 
 # Run a command and add its wall time to the stage times: $(1) name, $(2) command
 timed = start=$$(date +%s); $(2); echo "$(1) $$(( $$(date +%s) - start )) s" >> $(abspath $(BUILD))/times.txt
@@ -56,7 +61,8 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(SDC) $(DESIGN_FILE) tools/synth.tcl tools/tools
 # Floorplan, scan swap and power grid
 floorplan: $(FLOORPLAN_DB)
 
-$(FLOORPLAN_DB): $(SYNTH_NETLIST) flow/floorplan.tcl flow/floorplan.py flow/scan_swap.tcl $(FLOW_COMMON)
+$(FLOORPLAN_DB): $(SYNTH_NETLIST) flow/floorplan.tcl flow/floorplan.py flow/pin_order.py flow/scan_swap.tcl $(FLOW_COMMON) \
+  $(FLOW_PIN_ORDER_DEF)
 	mkdir -p $(dir $@)
 	$(call run_router,flow/floorplan.tcl,$(dir $@)floorplan.log)
 
@@ -127,14 +133,19 @@ HANDOFF_ECO_SIGNOFF ?= build/signoff/$(basename $(notdir $(ECO_SIGNOFF_CONFIG)))
 
 HANDOFF_GRADE_LAYOUT ?= $(GRADE_FINAL)
 HANDOFF_GRADE_SIGNOFF ?= build/signoff/$(GRADE_NAME)
+HANDOFF_N64_LAYOUT ?= $(N64_FINAL)
+HANDOFF_N64_SIGNOFF ?= build/signoff/$(N64_NAME)
 
-.PHONY: handoff-base handoff-eco115 handoff-grade130
+.PHONY: handoff-base handoff-eco115 handoff-grade130 handoff-n64
 
-# Check that every database has the pins that the integration notes list, in the same order
-handoff: handoff-base handoff-eco115 handoff-grade130
+# Check that every database has the pins that the integration notes list, in the same order; the 64-site
+# derivative has an outline of its own, so its pins are held to the base's edges, order, layers and sizes
+handoff: handoff-base handoff-eco115 handoff-grade130 handoff-n64
 	python3 flow/pin_order.py compare $(HANDOFF)/base/pin_order.csv $(HANDOFF)/eco115/pin_order.csv
 	python3 flow/pin_order.py compare $(HANDOFF)/base/pin_order.csv $(HANDOFF)/grade130/pin_order.csv
+	python3 flow/pin_order.py compare $(HANDOFF)/base/pin_order.csv $(HANDOFF)/n64/pin_order.csv --order-only
 	python3 flow/pin_order.py document doc/integration.rst $(HANDOFF)/base/pin_order.rst
+	python3 flow/pin_order.py document doc/integration.rst $(HANDOFF)/n64/pin_order.rst
 
 handoff-base:
 	$(call handoff_views,base,$(HANDOFF_BASE_LAYOUT),$(HANDOFF_BASE_SIGNOFF),)
@@ -145,8 +156,11 @@ handoff-eco115:
 handoff-grade130:
 	$(call handoff_views,grade130,$(HANDOFF_GRADE_LAYOUT),$(HANDOFF_GRADE_SIGNOFF),$(GRADE_PERIOD))
 
+handoff-n64:
+	$(call handoff_views,n64,$(HANDOFF_N64_LAYOUT),$(HANDOFF_N64_SIGNOFF),)
+
 # Stage times of the hand-off go beside its folders
-handoff-base handoff-eco115 handoff-grade130: private timed = start=$$(date +%s); $(2); \
+handoff-base handoff-eco115 handoff-grade130 handoff-n64: private timed = start=$$(date +%s); $(2); \
   echo "$(1) $$(( $$(date +%s) - start )) s" >> $(abspath $(HANDOFF))/times.txt
 
 # Views of one revision: $(1) name, $(2) final layout folder, $(3) its sign-off folder, $(4) core period or empty
@@ -170,11 +184,13 @@ SIGNOFF_TOML := signoff/ora_top.toml
 SIGNOFF_JOBS ?= 4
 
 # Every delivered database runs to the end, so that one build gives a verdict for each: the base, its 115 MHz
-# revision and the 130 MHz grade. The base's layout comes first, since the grade starts from its power grid. Then the
-# base's sign-off and the ECO, which reads the base's sign-off parasitics, run on one set of cores beside the grade's
-# layout and sign-off on another; each part writes its own log, and the verdicts are printed at the end.
-SIGNOFF_BASE_CPUS ?= 0-6
-SIGNOFF_GRADE_CPUS ?= 7-13
+# revision, the 130 MHz grade and the 64-site derivative. The base's layout comes first, since the grade starts from
+# its power grid and the derivative takes its pin order. Then three parts run side by side on their own cores: the
+# base's sign-off and the ECO, which reads the base's sign-off parasitics; the grade's layout and sign-off; and the
+# derivative's layout and sign-off. Each part writes its own log, and the verdicts are printed at the end.
+SIGNOFF_BASE_CPUS ?= 0-4
+SIGNOFF_GRADE_CPUS ?= 5-9
+SIGNOFF_N64_CPUS ?= 10-14
 SIGNOFF_LOGS := build/signoff_logs
 
 signoff:
@@ -187,9 +203,13 @@ signoff:
 	  $(MAKE) --no-print-directory signoff-eco CPUS=$(SIGNOFF_BASE_CPUS) || part=1; \
 	  exit $$part ) > $(SIGNOFF_LOGS)/base_and_eco.log 2>&1 & base=$$!; \
 	$(MAKE) --no-print-directory signoff-grade CPUS=$(SIGNOFF_GRADE_CPUS) GRADE_CPUS=$(SIGNOFF_GRADE_CPUS) \
-	  > $(SIGNOFF_LOGS)/grade.log 2>&1 || status=1; \
+	  > $(SIGNOFF_LOGS)/grade.log 2>&1 & grade=$$!; \
+	$(MAKE) --no-print-directory signoff-n64 CPUS=$(SIGNOFF_N64_CPUS) N64_CPUS=$(SIGNOFF_N64_CPUS) \
+	  > $(SIGNOFF_LOGS)/n64.log 2>&1 || status=1; \
+	wait $$grade || status=1; \
 	wait $$base || status=1; \
-	grep -h "^SIGNOFF \|FAIL\|: timing not met" $(SIGNOFF_LOGS)/base_and_eco.log $(SIGNOFF_LOGS)/grade.log || true; \
+	grep -h "^SIGNOFF \|FAIL\|: timing not met" $(SIGNOFF_LOGS)/base_and_eco.log $(SIGNOFF_LOGS)/grade.log \
+	  $(SIGNOFF_LOGS)/n64.log || true; \
 	exit $$status
 
 signoff-base:
@@ -226,7 +246,7 @@ SIGNOFF_CORNER_DIR = build/signoff/$(1)/timing/func
 timing-summary:
 	mkdir -p $(TIMING_SUMMARY)
 	for revision in $(TOP):$(BUILD)/final: $(basename $(notdir $(ECO_SIGNOFF_CONFIG))):$(ECO_FINAL):$(ECO_PERIOD) \
-	  $(GRADE_NAME):$(GRADE_FINAL):$(GRADE_PERIOD); do \
+	  $(GRADE_NAME):$(GRADE_FINAL):$(GRADE_PERIOD) $(N64_NAME):$(N64_FINAL):; do \
 	  IFS=: read name layout period <<< "$$revision"; \
 	  python3 flow/worst_paths.py $(call SIGNOFF_CORNER_DIR,$$name)/slow_1p08V_125C/setup.rpt \
 	    --title "Worst setup paths of $$name, func, slow corner" > $(TIMING_SUMMARY)/$$name.setup.rst; \
@@ -282,3 +302,4 @@ clean-flow:
 	rm -rf $(addprefix $(BUILD)/,$(FLOW_STAGES)) $(BUILD)/times.txt
 include eco/eco.mk
 include grade/grade.mk
+include n64/n64.mk

@@ -154,3 +154,22 @@ if {$grade eq "130"} {
 } elseif {$grade ne ""} {
   error "config: no speed grade $grade; the grades are the base (none) and 130"
 }
+
+# Assignment-size derivative
+# The base and its speed grade are the 48-site design. The 64-site derivative (FLOW_VARIANT=n64) lays out its own
+# netlist in its own outline by the same rules; each setting below that differs from the base says why.
+set variant [expr {[info exists ::env(FLOW_VARIANT)] ? $::env(FLOW_VARIANT) : ""}]
+if {$variant eq "n64"} {
+  # Outline fixed before the first route: 421 rows of 4,700 sites give a 2,326.00 x 1,661.38 um die (1.4000:1)
+  # whose core holds the derivative's scan-inserted netlist at 55.9% starting utilization
+  set core_rows 421
+  set core_sites 4700
+  # Pins keep the base's edges, order, layers and sizes, each at its base distance along the edge from the die's
+  # lower left corner, read from the base's floorplan
+  set pin_order_def $::env(FLOW_PIN_ORDER_DEF)
+} elseif {$variant ne ""} {
+  error "config: no variant $variant; the variants are the base (none) and n64"
+}
+if {$variant ne "" && $grade ne ""} {
+  error "config: the speed grade $grade is a grade of the base, not of the variant $variant"
+}

@@ -5,8 +5,11 @@ import argparse
 import fnmatch
 import json
 import math
+import os
 import re
 import sys
+
+from pin_order import edge_of, read_pins
 
 
 def natural_key(name):
@@ -235,16 +238,81 @@ def write_tcl(plan, settings, path):
         out.write("\n".join(lines) + "\n")
 
 
+def plan_pins(facts, plan, order_def):
+    """Signal pins of another outline's DEF on the same edges, in the same order, at the same distance along each
+    edge from the die's lower left corner and the same depth from the edge, with their layers and sizes."""
+    source_die, shapes = read_pins(order_def)
+    die = facts["die"]
+    placed = []
+    for shape in shapes:
+        if shape["use"] in ("POWER", "GROUND"):
+            continue
+        left, bottom, right, upper = shape["box"]
+        edge = edge_of(shape["box"], source_die)
+        width = right - left
+        height = upper - bottom
+        if edge == "west":
+            x = die[0] + (left - source_die[0]) + width / 2
+            y = die[1] + (bottom - source_die[1]) + height / 2
+        elif edge == "east":
+            x = die[2] - (source_die[2] - right) - width / 2
+            y = die[1] + (bottom - source_die[1]) + height / 2
+        elif edge == "north":
+            x = die[0] + (left - source_die[0]) + width / 2
+            y = die[3] - (source_die[3] - upper) - height / 2
+        else:
+            raise SystemExit(f"floorplan: pin {shape['pin']} of {order_def} lies on no west, east or north edge")
+        placed.append({"pin": shape["pin"], "edge": edge, "layer": shape["layer"], "x": round(x, 3), "y": round(y, 3),
+                       "width": round(width, 3), "height": round(height, 3)})
+
+    # Check every pin against this outline's pin region of its edge
+    sides = {"left": "west", "right": "east", "top": "north"}
+    regions = {sides[edge]: (begin, end) for edge, begin, end in plan["pin_regions"].values()}
+    outside = []
+    for pin in placed:
+        along = pin["y"] if pin["edge"] in ("west", "east") else pin["x"]
+        begin, end = regions[pin["edge"]]
+        if not begin <= along <= end:
+            outside.append(f"{pin['pin']} at {along:.2f} um, {pin['edge']} region {begin:.2f} to {end:.2f} um")
+    if outside:
+        raise SystemExit(f"floorplan: {len(outside)} pins fall outside their pin regions, such as {outside[0]}")
+    names = sorted(pin["pin"] for pin in placed)
+    if names != sorted(facts["ports"]):
+        missing = sorted(set(facts["ports"]) ^ set(names))
+        raise SystemExit(f"floorplan: the netlist's ports and the pins of {order_def} differ: {missing[:5]}")
+    return placed
+
+
+def write_pins_tcl(pins, order_def, path):
+    lines = [f"# Pins in the order of {os.path.basename(order_def)}, written by the floorplan script", ""]
+    for pin in pins:
+        lines.append(f"place_pin -pin_name {{{pin['pin']}}} -layer {pin['layer']} -location {{{pin['x']} {pin['y']}}} "
+                     f"-pin_size {{{pin['width']} {pin['height']}}}")
+    with open(path, "w") as out:
+        out.write("\n".join(lines) + "\n")
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("phase", choices=["size", "place"])
+    parser.add_argument("phase", choices=["size", "place", "pins"])
     parser.add_argument("facts")
     parser.add_argument("plan_tcl")
     parser.add_argument("plan_json", nargs="?")
+    parser.add_argument("--order-def", help="DEF whose pin order the pins phase keeps")
     args = parser.parse_args()
     with open(args.facts) as handle:
         facts = json.load(handle)
     settings = facts["settings"]
+
+    # Pins in the order of another outline, after the macros
+    if args.phase == "pins":
+        with open(args.plan_json) as handle:
+            plan = json.load(handle)
+        pins = plan_pins(facts, plan, args.order_def)
+        write_pins_tcl(pins, args.order_def, args.plan_tcl)
+        counts = ", ".join(f"{edge} {sum(pin['edge'] == edge for pin in pins)}" for edge in ("west", "north", "east"))
+        print(f"floorplan: {len(pins)} pins in the order of {args.order_def} ({counts})")
+        return 0
 
     # Rows and sites for the starting utilization
     if args.phase == "size":

@@ -104,8 +104,14 @@ foreach inst [$block getInsts] {
 }
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# Place pins by side
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
+# Place pins by side, or in the order of another outline's pins where the settings name one
+if {[info exists pin_order_def]} {
+  puts [exec python3 $flow_dir/floorplan.py pins $stage_dir/facts.json $stage_dir/pins.tcl $stage_dir/plan.json \
+    --order-def $pin_order_def]
+  source $stage_dir/pins.tcl
+} else {
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
+}
 
 # Swap plain flops for scan flops
 source $flow_dir/scan_swap.tcl

@@ -172,8 +172,19 @@ def shape_text(row):
     return f"{row['edge']} {row['order']} on {row['layer']} at ({row['x_um']}, {row['y_um']}) {row['width_um']} x {row['height_um']} um"
 
 
+def order_text(rows):
+    """A pin's shapes without their places: each signal shape's edge, order, layer and size, and a supply net's
+    layers and strap widths, whose count follows the outline."""
+    if rows[0]["use"] in ("power", "ground"):
+        return [f"supply on {', '.join(sorted({row['layer'] for row in rows}))}, straps "
+                f"{', '.join(sorted({row['width_um'] for row in rows}))} um wide"]
+    return sorted(f"{row['edge']} {row['order']} on {row['layer']} {row['width_um']} x {row['height_um']} um"
+                  for row in rows)
+
+
 def compare(args):
-    """Fail unless both files list the same pins on the same edges, places, layers and centres."""
+    """Fail unless both files list the same pins on the same edges, places, layers and centres, or with
+    --order-only the same pins, edges, order, layers and sizes in outlines of their own."""
     tables = []
     for path in (args.first, args.second):
         shapes = {}
@@ -182,7 +193,10 @@ def compare(args):
         tables.append(shapes)
     differences = []
     for pin in sorted(set(tables[0]) | set(tables[1])):
-        shown = [sorted(shape_text(row) for row in table.get(pin, [])) for table in tables]
+        if args.order_only:
+            shown = [order_text(table[pin]) if pin in table else [] for table in tables]
+        else:
+            shown = [sorted(shape_text(row) for row in table.get(pin, [])) for table in tables]
         if shown[0] == shown[1]:
             continue
         lines = [f"  {pin}:"]
@@ -195,7 +209,8 @@ def compare(args):
         if len(differences) > args.show:
             print(f"  and {len(differences) - args.show} more pins")
         sys.exit(1)
-    print(f"pin order: {args.first} and {args.second} list the same {len(tables[0])} pins")
+    kept = "in the same order" if args.order_only else "in the same places"
+    print(f"pin order: {args.first} and {args.second} list the same {len(tables[0])} pins {kept}")
 
 
 def document(args):
@@ -220,6 +235,8 @@ def main():
     comparing.add_argument("first")
     comparing.add_argument("second")
     comparing.add_argument("--show", type=int, default=20, help="differences to print")
+    comparing.add_argument("--order-only", action="store_true",
+                           help="compare edges, order, layers and sizes, not places, for another outline")
     documenting = commands.add_parser("document", help="fail unless a document holds a generated table")
     documenting.add_argument("document")
     documenting.add_argument("rst")
