@@ -140,6 +140,7 @@ set grade [expr {[info exists ::env(FLOW_GRADE)] ? $::env(FLOW_GRADE) : ""}]
 # read data, and a port with no read data by the mean rule.
 set macro_clock_rule mean
 set macro_read_lead 0.0
+set macro_read_lead_min 0.0
 if {$grade eq "130"} {
   # The core period of the grade, which every stage's constraints then take
   set ::core_period 7.6923
@@ -151,6 +152,12 @@ if {$grade eq "130"} {
   # other logic +0.30 ns).
   set macro_clock_rule read
   set macro_read_lead 0.2
+  # Bounds of each lead. From below, 0.15 ns at the slow corner, so that the read paths keep most of the planned
+  # margin. From above, the lead at which the read paths' hold at the fast corner would fall to the hold margin,
+  # since an earlier macro clock brings its read data out earlier. The input side's hold does not bound the lead
+  # from above: an earlier macro clock gives the input side more hold and less setup, and its setup slack
+  # (over 3.8 ns) lies far beyond.
+  set macro_read_lead_min 0.15
 } elseif {$grade ne ""} {
   error "config: no speed grade $grade; the grades are the base (none) and 130"
 }

@@ -71,3 +71,16 @@ proc arrival_range {pin_names scene} {
   }
   return [list [tcl::mathfunc::min {*}$times] [expr {$sum / [llength $times]}] [llength $times]]
 }
+
+# Worst slack of the paths through or to a list of pins; empty when no path is constrained
+proc worst_slack_of {kind pins delay} {
+  if {![llength $pins]} {
+    return ""
+  }
+  set paths [find_timing_paths -$kind $pins -path_delay $delay -group_path_count 1 -endpoint_path_count 1 \
+    -sort_by_slack]
+  if {![llength $paths]} {
+    return ""
+  }
+  return [get_property [lindex $paths 0] slack]
+}

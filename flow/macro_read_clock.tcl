@@ -2,7 +2,8 @@
 #
 # A read path starts at a macro's clock pin and ends at the registers that capture its data-out pins. Each read
 # port's clock pin is hung on the tree net whose arrival at the pin lies nearest a lead (macro_read_lead) ahead of
-# the earliest of those registers, at the slow corner, and never later than that register. A port whose data-out
+# the earliest of those registers, at the slow corner, and never later than that register. The lead must reach
+# macro_read_lead_min at the slow corner and leave the read paths hold_margin of hold at the fast one. A port whose data-out
 # pins reach no register (the camera side of the pixel buffer, which only writes) is hung by the mean rule.
 # Sourced by flow/clock_tree.tcl, which gives it macro_read.tcl, tree_nets, sink_count and hang_by_mean, with the tree
 # built and the macros' clock pins off it.
@@ -45,12 +46,11 @@ proc read_clock_candidates {root iterm reach} {
 # Hang the read ports' clock pins, check each against its capturing registers, and move a pin that lands too late
 # to an earlier net; the others by the mean rule
 proc hang_read_clocks {macro_clock_pins} {
-  global macro_read_lead
+  global macro_read_lead macro_read_lead_min hold_margin
   # Wire and load delay from a net's nearest pin to a macro clock pin, per um, first guess; each pin then learns its
   # own. Nets are looked for within reach of the pin, so that the branch stays short and its slew low.
   set wire_per_um 0.0002
   set reach 250.0
-  set tolerance 0.05
   set max_slew 0.45
   set reads {}
   foreach entry $macro_clock_pins {
@@ -112,9 +112,12 @@ proc hang_read_clocks {macro_clock_pins} {
       set arrival [rising_clock_arrival $name slow]
       set slew [get_property [get_pins $name] slew_max]
       set lead [expr {$capture_min - $arrival}]
+      set letter [string index [[$iterm getMTerm] getName] 0]
+      set read_hold [worst_slack_of through [get_pins "[[$iterm getInst] getName]/${letter}_DOUT*"] min]
       set line [format "clock tree: %s on %s, %.1f um from its nearest pin, %.3f ns ahead of the earliest of its %d\
-        capturing registers, slew %.3f ns (attempt %d)" $name [$net getName] $distance $lead $count $slew $attempt]
-      if {$lead >= $macro_read_lead - $tolerance && $slew <= $max_slew} {
+        capturing registers, slew %.3f ns, read hold %.3f ns (attempt %d)" $name [$net getName] $distance $lead \
+        $count $slew $read_hold $attempt]
+      if {$lead >= $macro_read_lead_min && $read_hold >= $hold_margin && $slew <= $max_slew} {
         puts $line
         continue
       }

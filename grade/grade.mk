@@ -32,6 +32,9 @@ endef
 
 .PHONY: grade grade-final grade-place grade-clock-tree signoff-grade signoff-grade-run clean-grade grade-macro-clocks
 
+# The macro clock reports read the grade's settings, which give the read clock rule's bounds
+grade-macro-clocks grade-plan grade-plan-order: FLOW_GRADE := $(GRADE)
+
 # The base's netlist, floorplan and power grid first, in the base's folder; then the grade's stages in its own
 grade:
 	$(MAKE) --no-print-directory pdn
@@ -61,12 +64,14 @@ grade-clock-tree:
 	$(GRADE_MAKE) clock-tree
 
 # Each read port's clock pin against the registers that capture its data, and each macro's input side, on the
-# grade's layout and sign-off parasitics: slow corner (setup, and the clock order, which must hold) and fast (hold)
+# grade's layout and sign-off parasitics: slow corner (setup, the clock order and the lead's lower bound, which must
+# hold) and fast (hold, and the lead's upper bound, which must hold)
 GRADE_MACRO_REPORT := $(GRADE_BUILD)/macro_clocks
 grade-macro-clocks:
 	mkdir -p $(GRADE_MACRO_REPORT)
 	for corner in slow:slow_1p08V_125C:1 fast:fast_1p32V_m40C:0; do \
 	  IFS=: read name spef require <<< "$$corner"; \
+	  export MACRO_REQUIRE_BOUNDS=1; \
 	  $(call macro_clock_report,$(GRADE_FINAL)/$(TOP).def,build/signoff/$(GRADE_NAME)/parasitics/$$spef.spef,$$name,$(GRADE_MACRO_REPORT)/$$name.tsv,$$require,$(GRADE_MACRO_REPORT)/$$name.log); \
 	done
 
@@ -111,12 +116,30 @@ grade-plan:
 	grep -q "read ports are clocked later than the registers that capture their data" $(GRADE_PLAN)/selftest.log || \
 	  { echo "grade plan: the macro clock report failed on the base without naming late read clocks"; exit 1; }; \
 	echo "grade plan: the macro clock report failed on the base's late read clocks, as it must"
+	for bound in lower:slow:slow_1p08V_125C:: upper:fast:fast_1p32V_m40C:3.0; do \
+	  IFS=: read name corner spef margin <<< "$$bound"; \
+	  status=0; \
+	  $(MAKE) --no-print-directory grade-plan-bound BOUND_NAME=$$name BOUND_CORNER=$$corner BOUND_SPEF=$$spef \
+	    BOUND_MARGIN=$$margin > $(GRADE_PLAN)/bound_$$name.make.log 2>&1 || status=$$?; \
+	  if [ $$status -eq 0 ]; then echo "grade plan: the $$name lead bound passed the base"; exit 1; fi; \
+	  grep -q "read clocks lie outside the read clock rule's bounds" $(GRADE_PLAN)/bound_$$name.log || \
+	    { echo "grade plan: the $$name lead bound failed without naming its bound"; exit 1; }; \
+	  echo "grade plan: the $$name lead bound failed on the base, as it must: $$(grep -m1 'leads by' $(GRADE_PLAN)/bound_$$name.log)"; \
+	done
 	cat $(GRADE_PLAN)/limit.txt
 	column -t $(GRADE_PLAN)/macros_slow.tsv $(GRADE_PLAN)/macros_fast.tsv
 
 # The macro clock report on the base, required to find every read clock ahead of its capturing registers
 grade-plan-order:
 	$(call macro_clock_report,$(BUILD)/final/$(TOP).def,$(BASE_PARASITICS)/slow_1p08V_125C.spef,slow,$(GRADE_PLAN)/selftest.tsv,1,$(GRADE_PLAN)/selftest.log)
+
+# A lead bound of the read clock rule required on the base: the lower one at the slow corner, where the base's read
+# clocks lag; the upper one at the fast corner with a hold margin of 3.0 ns, beyond every read path's hold slack
+.PHONY: grade-plan-bound
+grade-plan-bound: FLOW_GRADE := $(GRADE)
+grade-plan-bound:
+	export MACRO_REQUIRE_BOUNDS=1 MACRO_HOLD_MARGIN=$(BOUND_MARGIN); \
+	$(call macro_clock_report,$(BUILD)/final/$(TOP).def,$(BASE_PARASITICS)/$(BOUND_SPEF).spef,$(BOUND_CORNER),$(GRADE_PLAN)/bound_$(BOUND_NAME).tsv,0,$(GRADE_PLAN)/bound_$(BOUND_NAME).log)
 
 # Picture of the grade's final layout, as committed in runs/layout_grade130.png
 .PHONY: grade-picture
