@@ -19,8 +19,8 @@ N64_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) BUILD=$
 N64_CHECKS = CHECK_NETLIST=$(N64_FINAL)/$(TOP).v CHECK_DEF=$(N64_FINAL)/$(TOP).def CHECK_GDS=$(N64_FINAL)/$(TOP).gds \
   CHECK_OUTLINE=$(N64_BUILD)/floorplan/outline.def CHECKS_BUILD=build/checks/n64
 
-.PHONY: n64 n64-final n64-place n64-clock-tree n64-ci-flow n64-check-floorplan signoff-n64 signoff-n64-run \
-  clean-n64 n64-picture
+.PHONY: n64 n64-final n64-place n64-clock-tree n64-check-floorplan signoff-n64 signoff-n64-run clean-n64 \
+  n64-picture
 
 # The base's floorplan first, for its pin order; then the derivative's stages in its own folder
 n64:
@@ -56,6 +56,30 @@ n64-check-floorplan:
 
 clean-n64:
 	rm -rf $(N64_BUILD)
+
+# Continuous integration of the derivative: the bench, mutants and coverage at 64 sites; synthesis through global
+# placement with the flow's checks; equivalence of that netlist; sign-off's early check on the placed DEF; and the
+# floorplan check on the derivative's placed design
+.PHONY: ci-n64-signoff ci-n64-flow ci-n64-equivalence ci-n64-early ci-n64-floorplan
+ci-n64-signoff:
+	signoff run $(N64_SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci-n64
+
+ci-n64-flow:
+	$(MAKE) --no-print-directory floorplan
+	$(N64_MAKE) ci-flow
+
+ci-n64-equivalence:
+	$(MAKE) --no-print-directory floorplan
+	$(N64_MAKE) ci-equivalence
+
+ci-n64-early:
+	$(MAKE) --no-print-directory floorplan
+	$(N64_MAKE) scan-stitch
+	signoff run $(N64_SIGNOFF_CONFIG) --early $(N64_BUILD)/scan/$(TOP).def --out build/signoff/early-n64
+
+ci-n64-floorplan:
+	$(MAKE) --no-print-directory floorplan
+	$(N64_MAKE) check-floorplan
 
 # Whole sign-off of the derivative and the own checks on its database; the layout is built first when asked alone
 signoff-n64:
