@@ -833,6 +833,44 @@ first synthesis (run record *First synthesis and the assignment size*).
      - 11,867
      - -1.20
 
+The base is built at N = 48 and the derivative ``ora_top-n64`` at N = 64. The macro
+``ORA_ASSIGN_SIZE`` sets the size, which is 48 when the macro is not defined. You can read
+the size in the size field of ID. The size sets how many sources and targets a run
+takes and how long its solve runs, as the table shows. Ports, pins, the 14 macros,
+clocks, resets, modes, scan, both maps and the imager are the same at every size, so a
+frame is imaged and ingested alike at 48 and 64. The bench reads the solve cases that the
+model writes for its size, from ``tests/cases/size48`` or ``tests/cases/size64``, and its
+run ``worst_solve`` fails unless ``near_worst`` is a full N x N load.
+
+.. list-table:: What follows the assignment size
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Quantity
+     - N = 48
+     - N = 64
+   * - Size field of ID (bits 15:8)
+     - 48
+     - 64
+   * - Row step, N/8 + 4 cycles
+     - 10
+     - 12
+   * - Cost words per row in each bank, N/8
+     - 6
+     - 8
+   * - Cost fill of a full load, N\ :sup:`2`/8 cycles
+     - 288
+     - 512
+   * - Worst-case solve, bound of the model (cycles)
+     - 14,944
+     - 30,224
+   * - Solve of ``near_worst``, measured by the bench (cycles)
+     - 13,605
+     - 28,051
+   * - Solve limit (cycles)
+     - 36,000
+     - 36,000
+
 
 Test
 ====

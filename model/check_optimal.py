@@ -7,10 +7,8 @@ import os
 import random
 import sys
 
-from make_cases import DESIGN_SIZE
+from make_cases import SIZES, case_folder
 from ora_model import GRID, compact, read_case, solve, survey_instances
-
-CASE_FOLDER = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 
 
 def squared_distance(first, second):
@@ -224,25 +222,26 @@ def main():
         else:
             passed += 1
 
-    # Check the solve cases
-    paths = sorted(glob.glob(os.path.join(CASE_FOLDER, "*.mem")))
-    print(f"dual certificate on {len(paths)} solve cases")
-    for path in paths:
-        case = read_case(path)
-        compaction = compact(case["occupancy"], case["target_map"], case["window"], size=DESIGN_SIZE)
-        cost = costs_of(compaction.row_sites, compaction.col_sites)
-        faults = check_large(cost) if cost else []
-        total = total_of(cost, solve(cost).col_of_row) if cost else 0
-        if total != case["total_cost"]:
-            faults.append(f"case total {case['total_cost']}, solved {total}")
-        if faults:
+    # Check the solve cases of each size
+    for size in SIZES:
+        paths = sorted(glob.glob(os.path.join(case_folder(size), "*.mem")))
+        print(f"dual certificate on {len(paths)} solve cases at N = {size}")
+        for path in paths:
+            case = read_case(path)
+            compaction = compact(case["occupancy"], case["target_map"], case["window"], size=size)
+            cost = costs_of(compaction.row_sites, compaction.col_sites)
+            faults = check_large(cost) if cost else []
+            total = total_of(cost, solve(cost).col_of_row) if cost else 0
+            if total != case["total_cost"]:
+                faults.append(f"case total {case['total_cost']}, solved {total}")
+            if faults:
+                failed += 1
+                print(f"  fail {os.path.basename(path)}: {faults[0]}")
+            else:
+                passed += 1
+        if not paths:
             failed += 1
-            print(f"  fail {os.path.basename(path)}: {faults[0]}")
-        else:
-            passed += 1
-    if not paths:
-        failed += 1
-        print("  fail: no solve cases found")
+            print(f"  fail: no solve cases found at N = {size}")
 
     print(f"{passed} passed, {failed} failed")
     return 0 if failed == 0 else 1

@@ -11,8 +11,12 @@ from ora_model import (GRID, Window, case_words, map_bit, map_from_sites, run, s
 
 CASE_FOLDER = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 
-# Assignment size of the design, ASSIGN_SIZE of ora_top
-DESIGN_SIZE = 48
+# Sizes that the design is built at, ASSIGN_SIZE of ora_top
+SIZES = (48, 64)
+
+
+def case_folder(size):
+    return os.path.join(CASE_FOLDER, f"size{size}")
 
 
 def all_sites():
@@ -152,35 +156,42 @@ def brute_force_total(result):
                for choice in itertools.permutations(range(len(cols)), len(rows)))
 
 
-def main():
-    parser = argparse.ArgumentParser(description="Write the solve cases")
-    parser.add_argument("--size", type=int, default=DESIGN_SIZE)
-    parser.add_argument("--out", default=CASE_FOLDER)
-    arguments = parser.parse_args()
-    os.makedirs(arguments.out, exist_ok=True)
-
+def write_cases(size, folder):
+    os.makedirs(folder, exist_ok=True)
+    print(f"writing the cases at N = {size} into {os.path.relpath(folder)}")
     print(f"{'case':24s} {'src':>4s} {'tgt':>4s} {'pairs':>5s} {'cost':>6s} {'steps':>5s} {'cycles':>6s}")
     for builder in CASES:
         name = builder.__name__
-        instance = builder(arguments.size)
+        instance = builder(size)
         if instance is None:
             print(f"{name:24s} skipped at this size")
             continue
         occupancy, target_map, window = instance
-        result = run(occupancy, target_map, window, arguments.size)
-        check_intent(name, occupancy, target_map, window, result, arguments.size)
+        result = run(occupancy, target_map, window, size)
+        check_intent(name, occupancy, target_map, window, result, size)
         if result.compaction.nc <= 7:
             assert brute_force_total(result) == result.total_cost, f"{name}: not optimal"
 
         # Write the case
         words = case_words(occupancy, target_map, window, result)
-        write_case(os.path.join(arguments.out, f"{name}.mem"), words)
+        write_case(os.path.join(folder, f"{name}.mem"), words)
         compaction = result.compaction
         print(f"{name:24s} {compaction.n_src:4d} {compaction.n_tgt:4d} {compaction.nr:5d} {result.total_cost:6d} "
               f"{result.solution.row_steps:5d} {result.cycles:6d}")
-
-    size = arguments.size
     print(f"row-step bound {size * (size + 1) // 2}, cycle bound {worst_cycles(size)}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the solve cases, each size into its own folder")
+    parser.add_argument("--size", type=int, help="one size only (default: every size)")
+    parser.add_argument("--out", help="folder for the one size (default: tests/cases/size<N>)")
+    arguments = parser.parse_args()
+    if arguments.out and not arguments.size:
+        parser.error("--out needs --size")
+
+    # Write each size
+    for size in [arguments.size] if arguments.size else SIZES:
+        write_cases(size, arguments.out or case_folder(size))
     return 0
 
 

@@ -268,11 +268,15 @@ def test_cycle_estimate_follows_size():
     difference = solve_cycles(4, phase_steps, size=64) - solve_cycles(4, phase_steps, size=48)
     assert difference == 4 * (8 - 6) + 2 * sum(phase_steps)
 
-    # Bound the bench's worst solve of the near-worst case at N = 48
+    # Bound the bench's worst solve of the near-worst case at N = 48 and 64
     occupancy, target_map, window = make_cases.near_worst(48)
     result = run(occupancy, target_map, window, size=48)
     assert result.cycles == worst_cycles(48)
     assert 13605 <= result.cycles <= 36000
+    occupancy, target_map, window = make_cases.near_worst(64)
+    result = run(occupancy, target_map, window, size=64)
+    assert result.compaction.nr == result.compaction.nc == 64
+    assert result.cycles == worst_cycles(64) <= 36000
 
 
 def test_potential_bounds():
@@ -312,22 +316,44 @@ def test_descriptor_packing():
     assert flags == [0] * (len(flags) - 1) + [1]
 
 
-def test_case_files():
-    paths = sorted(glob.glob(os.path.join(CASE_FOLDER, "*.mem")))
+def case_file_faults(folder, size):
+    faults = []
+    paths = sorted(glob.glob(os.path.join(folder, "*.mem")))
     names = {os.path.splitext(os.path.basename(path))[0] for path in paths}
-    assert names == {builder.__name__ for builder in make_cases.CASES}, f"case files {sorted(names)}"
+    if names != {builder.__name__ for builder in make_cases.CASES}:
+        faults.append(f"case files {sorted(names)}")
+    bound = size * (size + 1) // 2
     for path in paths:
         with open(path) as handle:
             lines = handle.read().split("\n")
-        assert lines[-1] == "" and len(lines) == CASE_WORDS + 1
-        assert all(len(line) == 8 and int(line, 16) >= 0 for line in lines[:-1])
+        assert lines[-1] == "" and len(lines) == CASE_WORDS + 1, path
+        assert all(len(line) == 8 and int(line, 16) >= 0 for line in lines[:-1]), path
+
+        # Run the case at this size
         case = read_case(path)
-        result = run(case["occupancy"], case["target_map"], case["window"], size=make_cases.DESIGN_SIZE)
+        result = run(case["occupancy"], case["target_map"], case["window"], size=size)
         words = case_words(case["occupancy"], case["target_map"], case["window"], result)
-        assert words == [int(line, 16) for line in lines[:-1]], path
-        assert case["row_steps"] <= make_cases.DESIGN_SIZE * (make_cases.DESIGN_SIZE + 1) // 2
-    bound = make_cases.DESIGN_SIZE * (make_cases.DESIGN_SIZE + 1) // 2
-    assert read_case(os.path.join(CASE_FOLDER, "near_worst.mem"))["row_steps"] == bound
+        if words != [int(line, 16) for line in lines[:-1]]:
+            faults.append(f"{os.path.basename(path)} differs from the model at N = {size}")
+        if case["row_steps"] > bound:
+            faults.append(f"{os.path.basename(path)} has {case['row_steps']} row steps, over {bound}")
+        if os.path.basename(path) == "near_worst.mem" and case["row_steps"] != bound:
+            faults.append(f"near_worst has {case['row_steps']} row steps, not {bound}")
+    return faults
+
+
+def test_case_files():
+    folders = sorted(glob.glob(os.path.join(CASE_FOLDER, "size*")))
+    assert folders == sorted(make_cases.case_folder(size) for size in make_cases.SIZES), f"case folders {folders}"
+    for size in make_cases.SIZES:
+        faults = case_file_faults(make_cases.case_folder(size), size)
+        assert not faults, faults
+
+
+def test_case_files_at_another_size():
+    for size, other in zip(make_cases.SIZES, reversed(make_cases.SIZES)):
+        faults = case_file_faults(make_cases.case_folder(size), other)
+        assert any(fault.startswith("near_worst") for fault in faults), f"N = {size} cases pass at N = {other}"
 
 
 TESTS = [value for name, value in list(globals().items()) if name.startswith("test_")]

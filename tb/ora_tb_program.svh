@@ -643,12 +643,12 @@ package ora_tb_runs;
     logic [31:0] case_words [0:132];
     bit [31:0] case_targets [32];
 
-    // read one case and plan its frame
+    // read one case of the design's size and plan its frame
     task load_case(input string name, output bit usable);
       string path;
       int handle;
       usable = 1'b0;
-      path = {"tests/cases/", name, ".mem"};
+      path = $sformatf("tests/cases/size%0d/%s.mem", assign_size, name);
       handle = $fopen(path, "r");
       if (handle == 0) begin
         fail($sformatf("case file %s is missing", path));
@@ -880,6 +880,13 @@ package ora_tb_runs;
       run_case("near_worst", 0);
       if (last_solve_cycles >= 0) begin
         judge_solve_time(last_solve_cycles, "near_worst");
+      end
+
+      // check for a full N x N load
+      note($sformatf("near_worst: %0d rows, %0d columns at ASSIGN_SIZE %0d", reference.row_count,
+                     reference.column_count, assign_size));
+      if (reference.row_count != assign_size || reference.column_count != assign_size) begin
+        fail($sformatf("near_worst is not a full %0d x %0d load", assign_size, assign_size));
       end
       verdict.solve_cycles = last_solve_cycles;
       verdict.solve_valid = 1'b1;
