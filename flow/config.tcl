@@ -87,6 +87,8 @@ set signal_layers Metal1-Metal5
 set track_pitch_x 0.48
 set track_pitch_y 0.42
 set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+# Lowest layer of detailed routes
+set detail_route_bottom_layer Metal1
 
 # Clock tree
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
@@ -158,6 +160,10 @@ if {$grade eq "130"} {
   # from above: an earlier macro clock gives the input side more hold and less setup, and its setup slack
   # (over 3.8 ns) lies far beyond.
   set macro_read_lead_min 0.15
+  # Keep detailed routes off Metal1, which then holds only the vias onto the cells' pins. A Metal1 route of the
+  # first build ran beside and across its own pin, and sign-off's routing check misread the patches that closed the
+  # slot between them as a spacing error.
+  set detail_route_bottom_layer Metal2
 } elseif {$grade ne ""} {
   error "config: no speed grade $grade; the grades are the base (none) and 130"
 }
@@ -174,6 +180,8 @@ if {$variant eq "n64"} {
   # Pins keep the base's edges, order, layers and sizes, each at its base distance along the edge from the die's
   # lower left corner, read from the base's floorplan
   set pin_order_def $::env(FLOW_PIN_ORDER_DEF)
+  # Keep detailed routes off Metal1, as in the grade
+  set detail_route_bottom_layer Metal2
 } elseif {$variant ne ""} {
   error "config: no variant $variant; the variants are the base (none) and n64"
 }

@@ -39,8 +39,9 @@ check_placement -verbose
 # Fill the rows before detailed routing, where fill is clean; decaps break Metal1 rules
 filler_placement $fill_cells
 
-# Detailed routing on Metal1 to Metal5
-detailed_route -output_drc $stage_dir/route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5
+# Detailed routing up to Metal5
+detailed_route -output_drc $stage_dir/route_drc.rpt -bottom_routing_layer $detail_route_bottom_layer \
+  -top_routing_layer Metal5
 
 # Repair setup and hold again on extracted wires, then route the changed nets
 # Estimates on global routes miss some long nets into the macros by over 0.1 ns of hold.
@@ -52,7 +53,8 @@ repair_timing -hold -hold_margin $routed_hold_margin
 detailed_placement
 global_route -end_incremental
 filler_placement $fill_cells
-detailed_route -output_drc $stage_dir/route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5
+detailed_route -output_drc $stage_dir/route_drc.rpt -bottom_routing_layer $detail_route_bottom_layer \
+  -top_routing_layer Metal5
 
 # Repair what antenna checks still find on the detailed routes, then route those nets again
 # Bridges serve the first round; a net that a bridge left short of the rule gets diodes in the later ones.
@@ -70,7 +72,8 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
   }
   detailed_placement
   filler_placement $fill_cells
-  detailed_route -output_drc $stage_dir/route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5
+  detailed_route -output_drc $stage_dir/route_drc.rpt -bottom_routing_layer $detail_route_bottom_layer \
+    -top_routing_layer Metal5
 }
 puts "route: [check_antennas -report_file $stage_dir/antenna.rpt] nets break an antenna rule at the end"
 global_connect

@@ -10,11 +10,10 @@ GRADE_BUILD := build/grade$(GRADE)
 GRADE_PERIOD := 7.6923
 GRADE_NAME := $(TOP)-grade$(GRADE)
 GRADE_SIGNOFF_CONFIG := signoff/$(GRADE_NAME).toml
-# The route stage writes final/; the route repair then gives new wires to the nets of its list, in repaired/, which is
-# the layout that sign-off judges
+# The route stage writes final/; the route repair then reroutes the nets that the router's check on the routed layout
+# finds, in repaired/, which is the layout that sign-off judges
 GRADE_ROUTED := $(GRADE_BUILD)/final
 GRADE_FINAL := $(GRADE_BUILD)/repaired
-GRADE_REPAIR_LIST := grade/route_repair.txt
 GRADE_CPUS ?= $(CPUS)
 GRADE_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) BUILD=$(GRADE_BUILD) \
   SYNTH_NETLIST=$(SYNTH_NETLIST) FLOORPLAN_DB=$(FLOORPLAN_DB) PDN_DB=$(PDN_DB) FLOW_GRADE=$(GRADE) CPUS=$(GRADE_CPUS)
@@ -43,13 +42,12 @@ grade:
 # Route repair on the grade's routed database, then its GDS; made inside the grade's build, whose settings it takes
 grade-final: $(GRADE_FINAL)/$(TOP).gds
 
-$(GRADE_FINAL)/$(TOP).def $(GRADE_FINAL)/$(TOP).v &: $(GRADE_BUILD)/route/$(TOP).odb grade/route_repair.tcl \
-  $(GRADE_REPAIR_LIST) flow/timing_report.tcl $(FLOW_COMMON)
+$(GRADE_FINAL)/$(TOP).def $(GRADE_FINAL)/$(TOP).v &: $(GRADE_BUILD)/route/$(TOP).odb flow/route_repair.tcl \
+  flow/timing_report.tcl $(FLOW_COMMON)
 	rm -rf $(GRADE_FINAL)
 	mkdir -p $(GRADE_FINAL)
-	export REPAIR_START=$(abspath $(GRADE_BUILD))/route/$(TOP).odb REPAIR_LIST=$(abspath $(GRADE_REPAIR_LIST)) \
-	  REPAIR_DIR=$(abspath $(GRADE_FINAL)); \
-	$(call run_router,grade/route_repair.tcl,$(GRADE_FINAL)/route_repair.log)
+	export REPAIR_START=$(abspath $(GRADE_BUILD))/route/$(TOP).odb REPAIR_DIR=$(abspath $(GRADE_FINAL)); \
+	$(call run_router,flow/route_repair.tcl,$(GRADE_FINAL)/route_repair.log)
 
 $(GRADE_FINAL)/$(TOP).gds: $(GRADE_FINAL)/$(TOP).def flow/gds.py
 	$(call timed,gds,python3 flow/gds.py $< $@ --macros $(MACROS) 2>&1 | tee $(dir $@)gds.log)

@@ -126,6 +126,72 @@ clean checkout: the grade's routed DEF came out byte for byte as in the first bu
 whole sign-off passed 29 checks with the figures of the first run (setup +0.285 ns at
 7.6923 ns, hold +0.080 ns; the repair left timing unchanged) and its routing check clean.
 
+The spacing error, read again (release 1.2)
+-------------------------------------------
+
+The diagnosis above missed a second patch. On the grade's routed DEF the net's Metal1
+runs down at x 738.68 to 738.84 um, 0.06 um beside the pin's vertical bar, and crosses the
+bar's foot at y 376.52 to 376.68 um. Wire and bar enclose a slot 0.06 um wide from y 376.68
+to 377.36 um, and the router fills all of it: one patch from 376.68 to 376.86 um, the one
+named above from 376.86 to 377.335 um, and the via's Metal1 pad from 377.335 to
+377.545 um. The merged Metal1 of the GDS is one polygon there, with no gap, which is why
+the kit's DRC passed, and the router's own check on the database and on the DEF read
+back counts 0 errors on the whole die.
+
+The marker depends on the grid that a check of the detailed router cuts the die into. An
+OpenROAD session that reads the DEF and runs the router's check over a box around the
+pin reports the same Metal1 spacing on ``net4827`` with the gcell grid reset to 3.0, 3.6,
+4.157, 5.285, 6.0 or 6.571 um from the die's origin, and nothing at 4.8, 7.2 (the DEF's
+own grid, at twelve shifts), 8.4, 10 or 14.4 um, or at 4.157 um shifted by 0.5 to 3.5 um.
+With the two patches removed it reports the error at every grid. Over the whole die the
+same session gives 63 markers at 7.2 um, 379 at 4.157 um and 243 at 5.285 um, all on
+single nets, and ``net4827`` is the only one common to the last two. The error is
+therefore no fault of the layout: a patched slot between a wire and its own pin reads as
+a spacing error on some grids.
+
+Fix at the cause. The grade and the derivative now keep their detailed routes off
+Metal1 (``detail_route_bottom_layer Metal2`` in their settings; the base keeps Metal1,
+so its route is unchanged). Metal1 then holds only the vias onto the cells' pins, and no
+wire can run beside its own pin there. On copies of the grade's and the derivative's
+clock-tree databases, routed with the setting:
+
+.. list-table:: Routes with and without Metal1
+   :header-rows: 1
+   :widths: 22 20 20 20 18
+
+   * - Layout
+     - Final DEF
+     - Setup (flow)
+     - Hold (flow)
+     - Sign-off routing
+   * - Grade, Metal1 allowed
+     - c9bac4e59a75
+     - +0.285 ns
+     - +0.086 ns
+     - 5 of 6, ``net4827``
+   * - Grade, from Metal2
+     - 36fc5f2b0acb
+     - +0.282 ns
+     - +0.082 ns
+     - 6 of 6
+   * - Derivative, from Metal2
+     - edbf2c9bae40
+     - +1.285 ns
+     - +0.090 ns
+     - 6 of 6
+
+Metal1 routing of the grade went from 86,658 um to none, with 0 router errors and 0
+antenna faults. The route repair stage no longer reads a list: ``flow/route_repair.tcl``
+runs the router's check on the routed database, frees and reroutes the nets that its
+markers name, checks again, and stops when an error or an antenna fault is left. On the
+grade's routed database it found no error and passed the layout unchanged; with the two
+patches of ``net4827`` removed it found the net, rerouted it and left no error (sign-off's
+routing check then passed 6 of 6); with a VSS Metal1 stripe planted over ``A1`` of
+``_51675_`` it found 2 errors on 1 net, rerouted it, found 2 left and stopped with
+"route repair: errors are left". The stage cannot find a marker of the kind above, since
+the router's check is right about that layout. Sign-off's routing check stands as the
+judge of the final layout.
+
 Attempts
 --------
 
