@@ -297,3 +297,98 @@ more cases. L1 changed the RTL after freeze.
        at N = 48 and 30,224 at N = 64.
      - ``test_cycle_estimate_follows_size``, *Occupancy imager and rearrangement
        assigner*, sections Solve time and Size and ASSIGN_SIZE
+
+The plan of the 64-site derivative was reviewed against the implemented project, and
+the review of release 1.1 read the grade's scripts and records. Their findings changed
+the plan as the table gives. D2 is the one RTL change that the derivative brings.
+
+.. list-table:: Findings on the 64-site derivative and on release 1.1
+   :header-rows: 1
+   :widths: 6 30 9 27 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - D1
+     - The bench compares its counts with those written in each case file. The cases
+       ``near_worst``, ``overflow`` and ``partly_loaded_targets`` were written at 48
+       with both overflow flags set, so at 64 the runs ``worst_solve`` and ``masking``
+       fail, and the same cases written at 64 fail the 48-site bench.
+     - Serious
+     - One case folder per size (``tests/cases/size48``, ``tests/cases/size64``),
+       picked by the bench from the size in ID. The model's tests check each folder at
+       its own size and require each to fail at the other. ``worst_solve`` fails unless
+       ``near_worst`` is a full N x N load.
+     - The bench at 48 (every figure as in release 1.1) and at 64 (worst full
+       64 x 64 solve 28,051 cycles), ``test_case_files`` and
+       ``test_case_files_at_another_size``, run record *The 64-site derivative*
+   * - D2
+     - ``ora_top`` fixed ``ASSIGN_SIZE`` at 48 and read no macro, and the sign-off
+       bench may not set parameters, so bench, coverage, mutants and the RTL
+       equivalence would run at 48 against a 64-site netlist.
+     - Serious
+     - ``ora_top`` takes its default from ``ORA_ASSIGN_SIZE``, 48 when undefined. The
+       derivative's design file defines it as 64, and its synthesis and equivalence
+       reference read the same definition.
+     - The 48-site netlist keeps its SHA-256 (beginning 62910a4cd0d9), and sign-off's
+       rtl check passes on the derivative, run record *The 64-site derivative*
+   * - D3
+     - The flow fixed 411 rows of 4,590 sites and one synthesized netlist for every
+       size, so a 64-site build could reuse the 48-site netlist, and in the base's core
+       it would start near 59.5%, outside the floorplan check's 55.0% to 56.1%.
+     - Serious
+     - The derivative has its own build folder (``build/n64``), design file and
+       outline, chosen by the variant's name, and its synthesis depends on the design
+       file.
+     - ``make n64-check-floorplan``: 55.92% at the floorplan, die ratio 1.4000
+   * - D4
+     - The pin placer orders pins by the placement, and the hand-off's pin comparison
+       includes pin centres, which must differ in a new outline.
+     - Moderate
+     - The derivative's pins are placed from the base's floorplan: same edge, order,
+       layer and size, each at its base distance along the edge from the die's lower
+       left corner, checked against the derivative's own pin regions. The hand-off
+       compares names, edges, order, layers and sizes.
+     - ``make handoff`` (``pin_order.py compare --order-only``), run record
+       *Release 1.2*
+   * - D5
+     - A router setting changed for the grade's spacing error (G1) would reroute the
+       base, since the route stage has no branch by build.
+     - Serious
+     - A setting for G1 applies only to the builds that name it.
+     - The base's final DEF hash in the release build, run record *Release 1.2*
+   * - G1
+     - The grade's route repair rerouted nets named in a hand-kept list, taken from one
+       sign-off run, so an upstream change would move the error past it, and the
+       derivative would need a list of its own.
+     - Moderate
+     - The error was a slot between a Metal1 wire and its own pin, closed by the
+       router's patches, which sign-off's routing check reads as a spacing error on some
+       of the router checker's grids. The grade and the derivative keep detailed routes
+       off Metal1, a setting that the base does not name. The repair stage finds its
+       nets by the router's check on the routed database and stops if an error is left.
+     - Sign-off's routing check on the grade and the derivative, ``flow/route_repair.tcl``
+       on a planted fault (stops with errors left), run record *The 130 MHz grade*,
+       section The spacing error, read again
+   * - G2
+     - The grade's read clock rule bounded each lead from below only (0.15 ns), while
+       several macros' input-side hold sat at the repair margin.
+     - Moderate
+     - The input side's hold grows with the lead, so it bounds the lead from below.
+       The hold that an earlier macro clock takes away is that of the read paths, so
+       the upper bound is the lead at which their hold at the fast corner would fall to
+       the hold margin. The tree stage accepts a net only within both bounds, and the
+       macro clock report shows and requires both.
+     - ``make grade-macro-clocks`` (bounds required), ``make grade-plan`` (each bound
+       fails on the base)
+   * - G3
+     - ``flow/clock_limit.tcl`` classed the row-step loop by instance-name patterns of
+       each end's worst path, so its count moved between layouts (52 ends in the base,
+       49 in the grade).
+     - Minor
+     - The loop is timed from the lanes' minimum registers to the solver's registers
+       that take the merged winner, as the RTL names them, one path an end.
+     - ``make timing-summary``: 37 ends in the base and the grade, and the derivative's
+       loop classed the same way
