@@ -32,6 +32,10 @@ release 1.1, base      6a25eca  sign-off          +1.346    0        +0.077     
 release 1.1, 115 MHz   6a25eca  sign-off          +0.950    0        +0.077     0         0      1,096,279     release_1_1.rst
 release 1.1, 130 MHz   6a25eca  sign-off          +0.285    0        +0.080     0         0      1,096,057     release_1_1.rst
 release bars, 130 MHz  6a25eca  sign-off          +0.285    0        +0.080     0         0      1,096,057     release_1_1.rst
+n64 first route        9a1e531  GDS               +1.280    0        +0.093     0         0      n/a           n64.rst
+n64 first whole run    9a1e531  sign-off          +1.309    0        +0.086     0         0      1,204,497     n64.rst
+grade, routes from M2  e11311b  sign-off routing  +0.282    0        +0.082     0         0      n/a           grade130.rst
+n64, routes from M2    e11311b  sign-off routing  +1.285    0        +0.090     0         0      n/a           grade130.rst
 =====================  =======  ================  ========  =======  =========  ========  =====  ============  ===============================
 
 The synthesis figure of the first run is synthesis's own estimate before placement. The
@@ -44,3 +48,8 @@ the release-1.0 base timed at that period. The grade's tree runs 1 and 2 stopped
 clock-tree stage and the first whole run failed on one routing error (record
 *The 130 MHz grade*); the route-repair row is sign-off's routing check alone on the
 repaired layout.
+
+The n64 rows are the 64-site derivative at 9.0909 ns; its first whole run judged the
+routed layout before the route repair stage and failed only on the record check, which
+wants a recorded run. The rows "routes from M2" are the flow's own slack with sign-off's
+routing check alone on the layouts routed with detailed routes off Metal1.
