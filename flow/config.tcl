@@ -158,7 +158,7 @@ if {$grade eq "130"} {
   # margin. From above, the lead at which the read paths' hold at the fast corner would fall to the hold margin,
   # since an earlier macro clock brings its read data out earlier. The input side's hold does not bound the lead
   # from above: an earlier macro clock gives the input side more hold and less setup, and its setup slack
-  # (over 3.8 ns) lies far beyond.
+  # (over 3.5 ns) lies far beyond.
   set macro_read_lead_min 0.15
   # Keep detailed routes off Metal1, which then holds only the vias onto the cells' pins. A Metal1 route of the
   # first build ran beside and across its own pin, and sign-off's routing check misread the patches that closed the

@@ -203,3 +203,15 @@ The row-step loop, whose column-to-row lookup grows from 48 to 64 ways, lost 0.2
 against the base (+1.659 ns) and now sits beside the SRAM read, 0.09 ns above it. The
 worst hold paths are the camera side's write data into the high pixel buffer (+0.086 ns,
 behind a hold buffer) and the row table's write data (+0.088 ns).
+
+Routes off Metal1 and the release build
+---------------------------------------
+
+After the first whole run, the derivative took the grade's routing setting
+(``detail_route_bottom_layer Metal2``, run record *The 130 MHz grade*, section The
+spacing error, read again) and the route repair stage. Its layout then routed with 0
+router markers, the repair stage's check found no error, and the flow's slack was
++1.285 ns setup and +0.090 ns hold (final DEF edbf2c9bae40). The release build of commit
+1a0da7b rebuilt that DEF byte for byte and signed it off: SIGNOFF PASS with 29 checks,
+setup +1.324 ns, hold +0.082 ns, no Metal1 wire (run record *Release 1.2*). The core
+clock's limits by class on that layout are in run record *Worst paths of each database*.

@@ -36,6 +36,10 @@ n64 first route        9a1e531  GDS               +1.280    0        +0.093     
 n64 first whole run    9a1e531  sign-off          +1.309    0        +0.086     0         0      1,204,497     n64.rst
 grade, routes from M2  e11311b  sign-off routing  +0.282    0        +0.082     0         0      n/a           grade130.rst
 n64, routes from M2    e11311b  sign-off routing  +1.285    0        +0.090     0         0      n/a           grade130.rst
+release 1.2, base      1a0da7b  sign-off          +1.346    0        +0.077     0         0      1,096,279     release_1_2.rst
+release 1.2, 115 MHz   1a0da7b  sign-off          +0.950    0        +0.077     0         0      1,096,279     release_1_2.rst
+release 1.2, 130 MHz   1a0da7b  sign-off          +0.287    0        +0.077     0         0      1,096,041     release_1_2.rst
+release 1.2, n64       1a0da7b  sign-off          +1.324    0        +0.082     0         0      1,204,587     release_1_2.rst
 =====================  =======  ================  ========  =======  =========  ========  =====  ============  ===============================
 
 The synthesis figure of the first run is synthesis's own estimate before placement. The

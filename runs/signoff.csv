@@ -31,16 +31,31 @@ ora_top-eco115,timed_endpoints,64872
 ora_top-eco115,wire_length_um,3.37157e+06
 ora_top-grade130,bench_ingest_pixels_per_cycle,3.9983
 ora_top-grade130,bench_solve_cycles,10108
-ora_top-grade130,cell_area_um2,1.09606e+06
+ora_top-grade130,cell_area_um2,1.09604e+06
 ora_top-grade130,core_area_um2,2.95647e+06
 ora_top-grade130,die_area_um2,3.69072e+06
 ora_top-grade130,excepted_endpoints,1082
 ora_top-grade130,exceptions,22
-ora_top-grade130,hold_slack_ns,0.080254
+ora_top-grade130,hold_slack_ns,0.077182
 ora_top-grade130,max_delays_ns,47.6923
 ora_top-grade130,period_ns,7.6923
-ora_top-grade130,power_mw,35.1753
-ora_top-grade130,setup_slack_ns,0.285258
+ora_top-grade130,power_mw,35.0816
+ora_top-grade130,setup_slack_ns,0.286754
 ora_top-grade130,synth_cells,42001
 ora_top-grade130,timed_endpoints,64872
-ora_top-grade130,wire_length_um,3.37855e+06
+ora_top-grade130,wire_length_um,3.36812e+06
+ora_top-n64,bench_ingest_pixels_per_cycle,3.9983
+ora_top-n64,bench_solve_cycles,22316
+ora_top-n64,cell_area_um2,1.20459e+06
+ora_top-n64,core_area_um2,3.1126e+06
+ora_top-n64,die_area_um2,3.86437e+06
+ora_top-n64,excepted_endpoints,1082
+ora_top-n64,exceptions,22
+ora_top-n64,hold_slack_ns,0.082342
+ora_top-n64,max_delays_ns,49.0909
+ora_top-n64,period_ns,9.0909
+ora_top-n64,power_mw,38.8987
+ora_top-n64,setup_slack_ns,1.32387
+ora_top-n64,synth_cells,45274
+ora_top-n64,timed_endpoints,72360
+ora_top-n64,wire_length_um,3.7318e+06
