@@ -4,74 +4,78 @@
 sites hold an atom, and computes the moves that bring the loaded atoms onto a target
 pattern at the least total squared distance. Pixels arrive as four 12-bit pixels a beat on
 the camera clock, each site's region of interest is summed and compared with its
-threshold, and a shortest-augmenting-path Hungarian solve assigns up to 48 loaded sites to
-48 targets. Each pair leaves as a 32-bit move descriptor over a valid/ready stream. The
-block is configured over a daisy-chained register ring. It is one flat block in IHP SG13G2
-with 14 SRAM macros and about 40,000 logic cells. It comes as three databases with the
-same pins, outline and macro places: the 110 MHz base, which ships; a 115 MHz revision
-made from the routed base by timing ECO rounds; and a 130 MHz grade, laid out again from
-the base's netlist, floorplan and pins at its own period.
+threshold, and a shortest-augmenting-path Hungarian solve assigns up to `ASSIGN_SIZE`
+loaded sites to as many targets. Each pair leaves as a 32-bit move descriptor over a
+valid/ready stream. The block is configured over a daisy-chained register ring. It is
+one flat block in IHP SG13G2 with 14 SRAM macros. The 48-site design, about 40,000 logic
+cells, comes as three databases with the same pins, outline and macro places: the
+110 MHz base, which ships; a 115 MHz revision made from the routed base by timing ECO
+rounds; and a 130 MHz grade, laid out again from the base's netlist, floorplan and pins
+at its own period. The 64-site derivative, about 42,000 logic cells, is the same RTL at
+`ASSIGN_SIZE` 64 in an outline of its own at 110 MHz, with the base's pins in the base's
+order.
 
-<img src="runs/layout.png" width="480" alt="Routed layout of ora_top">
+<img src="runs/layout.png" width="400" alt="Routed layout of ora_top"> <img src="runs/layout_n64.png" width="410" alt="Routed layout of the 64-site derivative">
 
-The routed layout of the base: the eight cost banks along the south edge, the pixel
-buffer pair at the west edge, the site tables and the row table along the north edge, and
-the move buffer at the east edge.
+Left, the routed layout of the base: the eight cost banks along the south edge, the pixel
+buffer pair at the west edge, the site tables and the row table along the north edge,
+and the move buffer at the east edge. Right, the 64-site derivative, 2.3% wider and
+taller, with the same arrangement on its own core (release-1.2 build, `make n64-picture`).
 
-<img src="runs/layout_grade130.png" width="480" alt="Routed layout of the 130 MHz grade">
+<img src="runs/layout_grade130.png" width="400" alt="Routed layout of the 130 MHz grade">
 
 The routed layout of the 130 MHz grade, with the base's outline, macro places and pins
-(release-1.1 build, `make grade-picture`).
+(release-1.2 build, `make grade-picture`).
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit 6a25eca. It adds the 130 MHz grade to the two databases of release
-1.0 and leaves those unchanged. Its figures come from one build of that commit from a
-clean checkout with an empty build folder: `make signoff SIGNOFF_FLAGS=--record` (the
-base, its ECO and the 115 MHz revision, and the grade, each with its own checks, figures
-recorded in `runs/signoff.csv`), `make grade-plan`, `make handoff` and
-`make timing-summary`, then `signoff run --release` on the grade's configuration. The run record is *Release 1.1* in `runs/`. The base rebuilt to the
-final DEF of release 1.0 (SHA-256 beginning 72449dc4481a).
+Release 1.2 is commit 1a0da7b. It adds the 64-site derivative `ora_top-n64`, and
+lays out the 130 MHz grade again with its detailed routes off Metal1 (*Design review*
+G1). Its figures come from one build of that commit from a clean checkout with an empty
+build folder: `make signoff SIGNOFF_FLAGS=--record` (the base, its ECO and the 115 MHz
+revision, the grade, and the derivative, each with its own checks, figures recorded in
+`runs/signoff.csv`), `make grade-plan`, `make handoff` and `make timing-summary`, then
+`signoff run --release` on the grade's and the derivative's configurations. The run
+record is *Release 1.2* in `runs/`. The base rebuilt to the final DEF of release 1.0
+(SHA-256 beginning 72449dc4481a).
 
-| | 110 MHz base | 115 MHz revision | 130 MHz grade |
-|---|---|---|---|
-| `make signoff` | SIGNOFF PASS (29 checks), own checks pass | SIGNOFF OPEN (29 checks passed, frozen open), own checks pass | SIGNOFF PASS (29 checks), own checks pass |
-| `signoff run --release` | SIGNOFF PASS (30 checks, release 1.0) | SIGNOFF FAIL: 30 checks passed, frozen failed (release 1.0) | SIGNOFF PASS (30 checks) |
-| Signed off | yes | no: open on the frozen check alone | yes |
+| | 110 MHz base | 115 MHz revision | 130 MHz grade | 64-site derivative |
+|---|---|---|---|---|
+| `make signoff` | SIGNOFF PASS (29 checks), own checks pass | SIGNOFF OPEN (29 checks passed, frozen open), own checks pass | SIGNOFF PASS (29 checks), own checks pass | SIGNOFF PASS (29 checks), own checks pass |
+| `signoff run --release` | SIGNOFF PASS (30 checks, release 1.0) | SIGNOFF FAIL: 30 checks passed, frozen failed (release 1.0) | SIGNOFF PASS (30 checks) | SIGNOFF PASS (30 checks) |
+| Signed off | yes | no: open on the frozen check alone | yes | yes |
 
-Release 1.0 is commit f1b06a0 (run record *Release 1.0*); the release bars of
-`signoff run --release` gave SIGNOFF PASS for the base and SIGNOFF FAIL for the 115 MHz
-revision on its frozen row alone. Release 1.1 did not run them again on those two
-layouts, which are unchanged.
+Release 1.0 is commit f1b06a0 and release 1.1 commit 6a25eca (run records *Release 1.0*
+and *Release 1.1*). The release bars were not run again on the base and the 115 MHz
+revision, whose layouts are unchanged since release 1.0.
 
 ## Targets and results
 
-Each figure is from the release-1.1 build above, at commit 6a25eca, unless the row names
-another run. The base's and the 115 MHz revision's figures are those of release 1.0,
-which the release-1.1 build gave again.
+Each figure is from the release-1.2 build above, at commit 1a0da7b, unless the row names
+another run.
 
-| Target | Specification | 110 MHz base | 115 MHz revision | 130 MHz grade |
-|---|---|---|---|---|
-| Core clock, setup at the slow corner with 5% OCV | 110 MHz, then 115 MHz; the grade 130 MHz | +1.346 ns at 9.0909 ns | +0.950 ns at 8.6957 ns | +0.285 ns at 7.6923 ns |
-| Hold at the fast corner, 50 ps uncertainty | slack at least 0 | +0.077 ns (`shift`), +0.082 ns (`func`) | +0.077 ns (`shift`), +0.082 ns (`func`) | +0.080 ns (`shift`), +0.087 ns (`func`) |
-| Camera clock and ring clock | 85 MHz and 25 MHz | in the setup slack above | in the setup slack above | in the setup slack above |
-| Scan shift, all clocks at 25 MHz | 40 ns | +16.438 ns setup slack | +16.438 ns setup slack | +17.155 ns setup slack |
-| Port budgets (pixels 40%, moves 50%, sequencer and ring 45%) | as specified | met at every corner; port registers within 0.150 ns of the clock's mean arrival | met at every corner; 0.150 ns | met at every corner; 0.146 ns |
-| What limits the core clock (`make timing-summary`, on sign-off's parasitics without OCV) | | the pixel buffer's SRAM read, +1.33 ns (zero near 7.76 ns); row-step loop +1.66 ns; other logic +1.69 ns; port budget +1.85 ns | SRAM read +0.94 ns; row-step loop +1.26 ns; other logic +1.30 ns; port budget +1.65 ns | the pixel buffer's SRAM read, +0.28 ns (zero near 7.42 ns, 135 MHz); other logic +0.64 ns; row-step loop +0.75 ns; port budget +1.02 ns |
-| SRAM read clocks against the registers that capture their data, slow corner | the grade: no later | 0.012 to 0.132 ns later (all 14 read ports) | the base's | 0.159 to 0.432 ns earlier (all 14) |
-| Clock skew of `clk_core`, slow corner: sign-off's clocks check; own check over all sinks; own check over registers | | 0.255 ns; 0.406 ns; 0.406 ns | the base's | 0.289 ns; 0.592 ns; 0.345 ns |
-| Full N x N solve | at most 36,000 cycles | 13,605 cycles at N = 48 (bench run `worst_solve`), 123.7 us; model bound 14,944 at 48 and 30,224 at 64 | 13,605 cycles, 118.3 us | 13,605 cycles, 104.7 us |
-| Pixel intake with the camera at the core rate | at least 3.99 pixels a cycle | 3.9983 (bench run `ingest`) | 3.9983 | 3.9983 |
-| Power in the workload run, typical corner | | 30.95 mW | 31.82 mW | 35.18 mW |
-| Static IR drop per rail | at most 3% | 0.065% (0.78 mV) | 0.068% (0.82 mV) | 0.066% (0.79 mV) |
-| Outline and utilization | 1.4:1, 56% at the start, die at most 3,690,723 um2 | 2,273.2 x 1,623.58 um (1.4001:1), 3,690,722 um2; 55.8% at the floorplan, 59.0% final | the base's layout | the base's outline; 58.99% final |
-| Logic cells | about 40,000 at `ASSIGN_SIZE` 48 (the estimate of 31,000 was corrected after the first synthesis: 39,150) | 39,235; 54,399 placed cells | the same | the same netlist; 53,570 placed cells |
-| Routing layers | signals on Metal1 to Metal5, nothing on TopMetal2 | as specified, 0 TopMetal2 shapes | as specified, 0 TopMetal2 shapes | as specified, 0 TopMetal2 shapes |
-| DRC and LVS | clean | 0 DRC markers, LVS clean | 0 DRC markers, LVS clean | 0 DRC markers, LVS clean |
-| Line and branch coverage | at least 90% | 100% and 100% | 100% and 100% | 100% and 100% |
-| Mutants caught, all and control logic | at least 85% and 70% | 30 of 30 and 19 of 20 (the survivor is equivalent at N = 48) | 30 of 30 and 19 of 20 | 30 of 30 and 19 of 20 |
-| Instances touched by the ECO | at most 4% | | 0 of 54,413 | |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, also with the release bars (release 1.0) | SIGNOFF OPEN, 29 checks passed, frozen open; FAIL with the release bars on frozen alone (release 1.0) | SIGNOFF PASS, also with the release bars |
+| Target | Specification | 110 MHz base | 115 MHz revision | 130 MHz grade | 64-site derivative |
+|---|---|---|---|---|---|
+| Core clock, setup at the slow corner with 5% OCV | 110 MHz, then 115 MHz; the grade 130 MHz; the derivative 110 MHz | +1.346 ns at 9.0909 ns | +0.950 ns at 8.6957 ns | +0.287 ns at 7.6923 ns | +1.324 ns at 9.0909 ns |
+| Hold at the fast corner, 50 ps uncertainty | slack at least 0 | +0.077 ns (`shift`), +0.082 ns (`func`) | +0.077 ns (`shift`), +0.082 ns (`func`) | +0.077 ns (`shift`), +0.087 ns (`func`) | +0.082 ns (both modes) |
+| Camera clock and ring clock | 85 MHz and 25 MHz | in the setup slack above | in the setup slack above | in the setup slack above | in the setup slack above |
+| Scan shift, all clocks at 25 MHz | 40 ns | +16.438 ns setup slack | +16.438 ns setup slack | +17.288 ns setup slack | +16.154 ns setup slack |
+| Port budgets (pixels 40%, moves 50%, sequencer and ring 45%) | as specified | met at every corner; port registers within 0.150 ns of the clock's mean arrival | met at every corner; 0.150 ns | met at every corner; 0.133 ns | met at every corner; 0.164 ns |
+| What limits the core clock (`make timing-summary`, on sign-off's parasitics without OCV) | | the pixel buffer's SRAM read, +1.33 ns (zero near 7.76 ns); row-step loop +1.66 ns; other logic +1.69 ns; port budget +1.85 ns | SRAM read +0.94 ns; row-step loop +1.26 ns; other logic +1.30 ns; port budget +1.65 ns | the pixel buffer's SRAM read, +0.28 ns (zero near 7.41 ns, 135 MHz); other logic +0.72 ns; row-step loop +0.88 ns; port budget +1.05 ns | the pixel buffer's SRAM read, +1.30 ns (zero near 7.79 ns); row-step loop with its 64-way lookup +1.41 ns; other logic +1.48 ns; port budget +1.64 ns |
+| SRAM read clocks against the registers that capture their data, slow corner | the grade: 0.15 ns ahead at least, and no further than leaves the read paths 0.1 ns of hold at the fast corner | 0.012 to 0.132 ns later (all 14 read ports) | the base's | 0.156 to 0.423 ns earlier (all 14); upper bounds 1.65 to 2.13 ns at the fast corner | the base's rule |
+| Clock skew of `clk_core`, slow corner: sign-off's clocks check; own check over all sinks; own check over registers | | 0.255 ns; 0.406 ns; 0.406 ns | the base's | 0.253 ns; 0.592 ns; 0.345 ns | 0.263 ns; 0.440 ns; 0.334 ns |
+| Full N x N solve | at most 36,000 cycles | 13,605 cycles at N = 48 (bench run `worst_solve`), 123.7 us | 13,605 cycles, 118.3 us | 13,605 cycles, 104.7 us | 28,051 cycles at N = 64, a full 64 x 64 load (bench run `worst_solve`), 255.0 us; model bound 30,224 |
+| Pixel intake with the camera at the core rate | at least 3.99 pixels a cycle | 3.9983 (bench run `ingest`) | 3.9983 | 3.9983 | 3.9983 |
+| Power in the workload run, typical corner | | 30.95 mW | 31.82 mW | 35.08 mW | 38.90 mW |
+| Static IR drop per rail | at most 3% | 0.065% (0.78 mV) | 0.068% (0.82 mV) | 0.065% (0.79 mV) | 0.050% (0.60 mV) |
+| Outline and utilization | 1.4:1, 56% at the start; die at most 3,690,723 um2 (base), 3,864,370 um2 (derivative) | 2,273.2 x 1,623.58 um (1.4001:1), 3,690,722 um2; 55.8% at the floorplan, 59.0% final | the base's layout | the base's outline | 2,326.00 x 1,661.38 um (1.4000:1), 3,864,370 um2; 55.9% at the floorplan |
+| Logic cells | about 40,000 at `ASSIGN_SIZE` 48 (the estimate of 31,000 was corrected after the first synthesis: 39,150); about 44,000 at 64 | 39,235; 54,399 placed cells | the same | the same netlist; 53,568 placed cells | 42,437 (first synthesis at 64: 43,406); 58,468 placed cells |
+| Routing layers | signals on Metal1 to Metal5, nothing on TopMetal2 | as specified, 0 TopMetal2 shapes | as specified, 0 TopMetal2 shapes | Metal2 to Metal5 routes, Metal1 vias only; 0 TopMetal2 shapes | Metal2 to Metal5 routes, Metal1 vias only; 0 TopMetal2 shapes |
+| DRC and LVS | clean | 0 DRC markers, LVS clean | 0 DRC markers, LVS clean | 0 DRC markers, LVS clean | 0 DRC markers, LVS clean |
+| Line and branch coverage | at least 90% | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% (at 64) |
+| Mutants caught, all and control logic | at least 85% and 70% | 30 of 30 and 19 of 20 (the survivor is equivalent at N = 48) | 30 of 30 and 19 of 20 | 30 of 30 and 19 of 20 | 30 of 30 and 19 of 20 (at 64) |
+| Instances touched by the ECO | at most 4% | | 0 of 54,413 | | |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, also with the release bars (release 1.0) | SIGNOFF OPEN, 29 checks passed, frozen open; FAIL with the release bars on frozen alone (release 1.0) | SIGNOFF PASS, also with the release bars | SIGNOFF PASS, also with the release bars |
 
 Which clock skew is which: sign-off's clocks check reports one skew figure per layout
 (`clock_skew_ns`, 0.255 ns for the base); the project's own clock check measures the
@@ -79,27 +83,40 @@ spread of the rising-edge arrivals over every sink of each clock at each corner,
 gives it twice, over all sinks with the 14 macro clock pins included and over the
 registers alone. In the base the macros sit inside the registers' spread, so both own
 figures read 0.406 ns; in the grade the read clocks are hung ahead of their registers on
-purpose, so its spread over all sinks (0.592 ns) is wider than over its registers
-(0.345 ns). The own check's tables at every corner and for every clock are in the run
-record *Release 1.1*. Clock-pin slew is sign-off's figure (`clock_slew_ps`: 112 ps in the
-base, 59 ps in the grade) and its electrical check judges every pin against its limit;
-the project does not measure it again.
+purpose, so its spread over all sinks is wider than over its registers. The own check's
+tables at every corner and for every clock are in the run records. Clock-pin slew is
+sign-off's figure (`clock_slew_ps`) and its electrical check judges every pin against its
+limit; the project does not measure it again.
 
 ## What is closed and what is open
 
 Closed:
-- The 110 MHz base is signed off: SIGNOFF PASS from its whole run in the release-1.1
+- The 110 MHz base is signed off: SIGNOFF PASS from its whole run in the release-1.2
   build (and in release 1.0, also with the release bars), in the `func` and `shift` modes
   at the slow, typical and fast corners, and the project's own checks passed on its
   database (scan shift through all ten chains, a four-state reset simulation of the final
   netlist, utilization over the core, clock skew and insertion delay at each corner,
   TopMetal2 spacing). It rebuilds to the final DEF of release 1.0.
-- The 130 MHz grade is signed off: SIGNOFF PASS from its whole run in the release-1.1
-  build and again with the release bars, with the locked limits and a goal of 7.6923 ns on the core period, and the own
-  checks passed on its database. Every SRAM read port's clock pin arrives ahead of the
-  registers that capture its data at the slow corner, which `make signoff` checks
-  (`flow/macro_clocks.tcl`). Its plan, clock-tree runs, first sign-off and route repair
-  are in the run records *Plan of the 130 MHz grade* and *The 130 MHz grade*.
+- The 130 MHz grade is signed off: SIGNOFF PASS from its whole run in the release-1.2
+  build and again with the release bars, with the locked limits and a goal of 7.6923 ns
+  on the core period, and the own checks passed on its database. Every SRAM read port's
+  clock pin arrives at least 0.15 ns ahead of the registers that capture its data at the
+  slow corner and no further ahead than leaves its read paths the 0.1 ns hold margin at
+  the fast corner, which `make signoff` checks (`flow/macro_clocks.tcl`). Its plan,
+  clock-tree runs, first sign-off and route repair are in the run records *Plan of the
+  130 MHz grade* and *The 130 MHz grade*.
+- The 64-site derivative is signed off: SIGNOFF PASS from its whole run in the
+  release-1.2 build and again with the release bars, with its locked limits (the base's
+  at 110 MHz with a ceiling of 88,000 cells) and its die-area goal, and the own checks
+  and the floorplan check passed on its database. The bench at 64 measured a full
+  64 x 64 solve of 28,051 cycles. Its pins match the base's in name, edge, order, layer
+  and size, which `make handoff` checks (run record *The 64-site derivative*).
+- The grade's and the derivative's detailed routes stay off Metal1, which holds only
+  the vias onto the cells' pins. The grade's one routing error of release 1.1 was a
+  patched slot between a wire and its own pin that sign-off's routing check reads as a
+  spacing error on some of the router checker's grids; the route repair stage now finds
+  its nets by the router's check and stops when an error is left (run record *The
+  130 MHz grade*, section The spacing error, read again). The base keeps its route.
 - The ECO stage has been exercised on a change: a trial round at 7.0 ns closed all 20
   ends within its reach with 361 instances touched, rerouted 649 nets with no router
   marker or antenna fault, passed its equivalence proof, and its budget check failed on a
@@ -107,11 +124,18 @@ Closed:
 - The equivalence proof is exact: the reference has no undefined read since the lanes'
   arrays were completed (an RTL change after freeze, *Design review* L1), and the job
   requires agreement for every value of an x. It fails on a netlist with one gate changed.
-- RTL freeze was declared at commit 501f226. The one change since is that of finding L1.
+- RTL freeze was declared at commit 501f226. Two changes followed: that of finding L1,
+  and `ora_top`'s `ASSIGN_SIZE` default taken from the macro `ORA_ASSIGN_SIZE` (48 when
+  undefined) for the derivative (*Design review* D2), which left the 48-site netlist
+  unchanged by hash.
 - The outline is fixed and locked: a 2,273.2 x 1,623.58 um die with a 2,203.2 x
-  1,553.58 um core inset 35 um on every side, 411 rows of 4,590 sites.
-- The hand-off views of all three databases build with `make handoff`, which checks that
-  each comes from the layout that its sign-off judged and that all have the base's pins.
+  1,553.58 um core inset 35 um on every side, 411 rows of 4,590 sites. The derivative's
+  outline was fixed before its first route: a 2,326.00 x 1,661.38 um die, 421 rows of
+  4,700 sites, its die-area goal in its sign-off configuration.
+- The hand-off views of all four databases build with `make handoff`, which checks that
+  each comes from the layout that its sign-off judged, that the 115 MHz revision and the
+  grade have the base's pins in the same places, and that the derivative has them in the
+  same order on the same edges.
 
 Open:
 - The 115 MHz revision is not signed off. Its whole run passed 29 checks, including
@@ -125,10 +149,12 @@ Open:
   base database signed off at 115 MHz. No instance is touched to give the check a
   difference to judge; the round's own record, which compares the databases cell by
   cell, stands in (run record *Timing ECO to 115 MHz*).
-- The grade's route repair names the net it gives new wires in a list
-  (`grade/route_repair.txt`), taken from the grade's first sign-off run: a layout change
-  upstream of the grade's routing can move the error that it repairs to another net,
-  which sign-off's routing check would then report.
+- The route repair stage cannot find a marker of the kind that sign-off's routing check
+  gave on the grade in release 1.1, since the router's check is right about that layout.
+  Keeping routes off Metal1 removes the construct, and sign-off's routing check remains
+  the judge of each final layout.
+- The derivative's twelve bench runs take 37.7 s of processor time at 64 against the
+  bench's budget of 40 s (25 s at 48), so a further run at 64 must be short.
 - The reference of the equivalence proof still holds 24 constant x: each is the default
   of a parallel multiplexer that the reference writes for a register that no branch of
   an if or case chain assigns, and a hold multiplexer always overrides it. The proof
@@ -147,24 +173,34 @@ layout flow through global placement (failing on an unconstrained endpoint, a co
 that matches nothing, an illegal macro or an unconnected supply), an equivalence proof of
 that netlist against the RTL and the same proof failing on a netlist with one gate
 changed, the sign-off command's early check on the placed design, and the own floorplan
-and scan check with its planted faults. It ends with a count of passed and failed steps.
+and scan check with its planted faults. It then takes the 64-site derivative through the
+sign-off command's bench, mutant and coverage checks at 64, its flow through global
+placement, the equivalence proof of that netlist, the early check and the floorplan
+check. It ends with a count of passed and failed steps: 14 passed in 16 minutes on a
+fresh clone of commit f3aeed5, with two sign-off runs sharing the machine.
 
 Other targets:
 - `make gds` runs synthesis, floorplan, power grid, placement, scan stitching, clock tree,
   routing and the GDS. Each stage saves a database and a DEF under `build/flow/`.
 - `make signoff` rebuilds everything from a clean tree to GDS and signs off every
-  delivered database: after the base's layout, the base's whole sign-off and own checks,
-  the timing ECO rounds and the 115 MHz revision's sign-off and own checks run on cores
-  0 to 6, while the 130 MHz grade's layout, whole sign-off, own checks and macro clock
-  report run on cores 7 to 13 (logs in `build/signoff_logs/`). `make signoff-base`,
-  `make signoff-eco` and `make signoff-grade` run each part alone.
+  delivered database: after the base's layout, three parts run side by side, the base's
+  whole sign-off and own checks followed by the timing ECO rounds and the 115 MHz
+  revision's sign-off and own checks on cores 0 to 4, the 130 MHz grade's layout, whole
+  sign-off, own checks and macro clock report on cores 5 to 9, and the 64-site
+  derivative's layout, whole sign-off, own checks and floorplan check on cores 10 to 14
+  (logs in `build/signoff_logs/`). `make signoff-base`, `make signoff-eco`,
+  `make signoff-grade` and `make signoff-n64` run each part alone.
 - `make grade` lays out the 130 MHz grade in `build/grade130/` from the base's power-grid
   database, `make grade-place` and `make grade-clock-tree` stop at placement and after
   the tree, and `make grade-plan` times the base's layout at the grade's period by path
   class (run record *Plan of the 130 MHz grade*).
-- `make handoff` writes the views of the three databases into `build/handoff/base/`,
-  `build/handoff/eco115/` and `build/handoff/grade130/`: GDS, LEF abstract, Liberty at
-  three corners, netlist, SPEF, SDC of both modes, the pin order and the site-table map.
+- `make n64` lays out the 64-site derivative in `build/n64/` from its own design file
+  (`design-n64.json`), and `make n64-place`, `make n64-clock-tree` and
+  `make n64-check-floorplan` stop earlier.
+- `make handoff` writes the views of the four databases into `build/handoff/base/`,
+  `build/handoff/eco115/`, `build/handoff/grade130/` and `build/handoff/n64/`: GDS, LEF
+  abstract, Liberty at three corners, netlist, SPEF, SDC of both modes, the pin order and
+  the site-table map.
 - `make eco` runs the ECO rounds alone, and `make eco-trial` the trial round at 7.0 ns
   with its budget check (*ora_top timing ECO*).
 - `make timing-summary` lists each database's worst paths and its core clock's limit by
@@ -184,11 +220,12 @@ kit under `$PDK_ROOT`. Only SIGNOFF PASS from `signoff` counts as signed off.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the Python reference model, optimality check and case generator |
-| `tests/` | solve cases, unit benches and the own checks' bad inputs |
+| `tests/` | solve cases of each assignment size, unit benches and the own checks' bad inputs |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | the layout stages, hand-off views and their settings |
 | `eco/` | the timing ECO stage |
-| `grade/` | the 130 MHz grade's build rules and route repair |
+| `grade/` | the 130 MHz grade's build rules |
+| `n64/` | the 64-site derivative's build rules |
 | `checks/` | the project's own checks of the final layout |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `tools/` | tool-specific scripts and notes |
