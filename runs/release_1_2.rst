@@ -219,7 +219,8 @@ is open.
 
 Continuous integration ran ``.ci/run`` on a fresh clone of commit f3aeed5, whose code is
 that of the release commit: "14 passed, 0 failed" in 947 s, with the two sign-off runs of
-the grade and the derivative sharing the machine. The derivative's steps (its bench,
+the grade and the derivative sharing the machine; and again on commit f2d1664, which adds
+these records, with the machine otherwise idle: "14 passed, 0 failed" in 733 s. The derivative's steps (its bench,
 mutants and coverage at 64, flow to global placement, equivalence, early check and
 floorplan check) were timed alone before: 70 s for the flow, proof, early check and
 floorplan check together.

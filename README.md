@@ -176,8 +176,8 @@ changed, the sign-off command's early check on the placed design, and the own fl
 and scan check with its planted faults. It then takes the 64-site derivative through the
 sign-off command's bench, mutant and coverage checks at 64, its flow through global
 placement, the equivalence proof of that netlist, the early check and the floorplan
-check. It ends with a count of passed and failed steps: 14 passed in 16 minutes on a
-fresh clone of commit f3aeed5, with two sign-off runs sharing the machine.
+check. It ends with a count of passed and failed steps: 14 passed in 12 minutes 13 s on
+a fresh clone of commit f2d1664 with the machine otherwise idle.
 
 Other targets:
 - `make gds` runs synthesis, floorplan, power grid, placement, scan stitching, clock tree,
