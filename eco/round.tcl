@@ -227,7 +227,8 @@ dict set figures nets_rerouted $rerouted
 
 # Route the freed nets
 global_route -end_incremental
-detailed_route -output_drc $eco_dir/route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5
+detailed_route -output_drc $eco_dir/route_drc.rpt -bottom_routing_layer $detail_route_bottom_layer \
+  -top_routing_layer Metal5
 
 # Repair antenna faults of the new wires as the route stage does, bridges first and diodes after
 for {set round 1} {$round <= $antenna_rounds} {incr round} {
@@ -240,7 +241,8 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
     repair_antennas $antenna_cell -ratio_margin $antenna_margin -diode_only
   }
   detailed_placement
-  detailed_route -output_drc $eco_dir/route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5
+  detailed_route -output_drc $eco_dir/route_drc.rpt -bottom_routing_layer $detail_route_bottom_layer \
+    -top_routing_layer Metal5
 }
 dict set figures antenna_violations [check_antennas -report_file $eco_dir/antenna.rpt]
 set drc_file [open $eco_dir/route_drc.rpt]

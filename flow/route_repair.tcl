@@ -15,7 +15,6 @@ set_routing_layers -signal $signal_layers
 foreach {layer share} $route_adjustments {
   set_global_routing_layer_adjustment $layer $share
 }
-set block [ord::get_db_block]
 
 # Check the whole layout and return its markers
 proc check_layout {name} {
