@@ -29,7 +29,9 @@ SCAN_DB := $(BUILD)/scan/$(TOP).odb
 PLACED_DB := $(BUILD)/detail_place/$(TOP).odb
 CI_NETLIST := $(BUILD)/scan/$(TOP).v
 PLACED_NETLIST := $(BUILD)/detail_place/$(TOP).v
-FLOW_COMMON := flow/config.tcl flow/views.tcl
+# Settings, views, the modes of the stages from the clock tree on and the row fill
+SHIFT_SDC := constraints/ora_top.shift.sdc
+FLOW_COMMON := flow/config.tcl flow/views.tcl flow/modes.tcl flow/fill.tcl $(SHIFT_SDC)
 # Speed grade of a build: empty for the base; the 130 MHz grade's rules in grade/grade.mk set it
 FLOW_GRADE ?=
 # Assignment-size variant of a build: empty for the base; the 64-site derivative's rules in n64/n64.mk set it, and
@@ -37,6 +39,7 @@ FLOW_GRADE ?=
 FLOW_VARIANT ?=
 FLOW_PIN_ORDER_DEF ?=
 FLOW_ENV = FLOW_BUILD=$(abspath $(BUILD)) FLOW_NETLIST=$(abspath $(SYNTH_NETLIST)) FLOW_SDC=$(abspath $(SDC)) \
+  FLOW_SHIFT_SDC=$(abspath $(SHIFT_SDC)) \
   FLOW_PDN_DB=$(abspath $(PDN_DB)) FLOW_GRADE=$(FLOW_GRADE) FLOW_VARIANT=$(FLOW_VARIANT) \
   FLOW_PIN_ORDER_DEF=$(abspath $(FLOW_PIN_ORDER_DEF)) THREADS=$(THREADS)
 
@@ -101,6 +104,25 @@ $(CTS_DB): $(PLACED_DB) flow/clock_tree.tcl flow/macro_read.tcl flow/macro_read_
   $(FLOW_COMMON)
 	mkdir -p $(dir $@)
 	$(call run_router,flow/clock_tree.tcl,$(dir $@)clock_tree.log)
+
+# The stages' hold check of both modes on its planted fault: one scan chain's hold shortened on the clock tree
+# stage's database; it passes only if the check stops and names shift
+HOLD_FAULT_DIR := $(BUILD)/hold_fault
+
+.PHONY: hold-check-selftest
+hold-check-selftest: $(CTS_DB) flow/hold_fault.tcl $(FLOW_COMMON)
+	rm -rf $(HOLD_FAULT_DIR)
+	mkdir -p $(HOLD_FAULT_DIR)
+	status=0; \
+	export HOLD_FAULT_DB=$(abspath $(CTS_DB)) HOLD_FAULT_DIR=$(abspath $(HOLD_FAULT_DIR)); \
+	$(FLOW_ENV) taskset -c $(CPUS) laypnr -exit flow/hold_fault.tcl > $(HOLD_FAULT_DIR)/hold_fault.log 2>&1 || status=$$?; \
+	if [ $$status -eq 0 ]; then echo "hold check self-test: the check passed its planted fault"; exit 1; fi; \
+	grep -q "^hold fault: scan link" $(HOLD_FAULT_DIR)/hold_fault.log || \
+	  { echo "hold check self-test: no fault was planted, see $(HOLD_FAULT_DIR)/hold_fault.log"; exit 1; }; \
+	grep -q "^Error: .*hold: planted fault on .*under the floor.*shift" $(HOLD_FAULT_DIR)/hold_fault.log || \
+	  { echo "hold check self-test: the check did not stop on shift hold, see $(HOLD_FAULT_DIR)/hold_fault.log"; exit 1; }; \
+	grep "^hold fault: \|^Error: " $(HOLD_FAULT_DIR)/hold_fault.log; \
+	echo "hold check self-test: the check stopped on the shortened scan link, as it must"
 
 # Routing, antenna repair and fill, with the final database and DEF for sign-off
 ROUTED_DB := $(BUILD)/route/$(TOP).odb
@@ -258,6 +280,21 @@ timing-summary:
 	  $(call run_router,flow/clock_limit.tcl,$(TIMING_SUMMARY)/$$name.limit.log); \
 	done
 	cat $(TIMING_SUMMARY)/*.limit.txt
+	$(MAKE) --no-print-directory hold-summary
+
+# Worst hold at the fast corner in both modes, by layout step, of each database
+.PHONY: hold-summary
+hold-summary:
+	mkdir -p $(TIMING_SUMMARY)
+	python3 flow/hold_summary.py \
+	  --database $(TOP) $(BUILD)/clock_tree/hold_modes.tsv $(BUILD)/route/hold_modes.tsv \
+	  --database $(basename $(notdir $(ECO_SIGNOFF_CONFIG))) $$(ls $(ECO_BUILD)/round*/hold_modes.tsv | sort -V) \
+	  --database $(GRADE_NAME) $(GRADE_BUILD)/clock_tree/hold_modes.tsv $(GRADE_BUILD)/route/hold_modes.tsv \
+	    $(GRADE_FINAL)/hold_modes.tsv \
+	  --database $(N64_NAME) $(N64_BUILD)/clock_tree/hold_modes.tsv $(N64_BUILD)/route/hold_modes.tsv \
+	    $(N64_FINAL)/hold_modes.tsv \
+	  > $(TIMING_SUMMARY)/hold_modes.rst
+	cat $(TIMING_SUMMARY)/hold_modes.rst
 
 # Layout picture and congestion map
 picture: $(BUILD)/picture/$(TOP).png
@@ -267,6 +304,35 @@ $(BUILD)/picture/$(TOP).png: $(PLACED_DB) flow/picture.tcl flow/congestion.tcl
 	$(call run_router,flow/congestion.tcl,$(dir $@)congestion.log)
 	PICTURE_DEF=$(BUILD)/detail_place/$(TOP).def PICTURE_PNG=$@ PICTURE_CONGESTION=$(dir $@)congestion.rpt \
 	  QT_QPA_PLATFORM=offscreen $(FLOW_ENV) openroad -exit flow/picture.tcl 2>&1 | tee $(dir $@)picture.log
+
+# Trial of decoupling cells placed after the detailed route, on a database routed with fill cells alone
+# (DECAP_TRIAL_START), with the GDS of each layout for sign-off's DRC
+DECAP_TRIAL_DIR := build/decap_trial
+
+.PHONY: decap-trial
+decap-trial: flow/decap_trial.tcl flow/gds.py $(FLOW_COMMON)
+	test -n "$(DECAP_TRIAL_START)" || { echo "decap trial: set DECAP_TRIAL_START to a routed database"; exit 1; }
+	rm -rf $(DECAP_TRIAL_DIR)
+	mkdir -p $(DECAP_TRIAL_DIR)
+	export DECAP_TRIAL_START=$(abspath $(DECAP_TRIAL_START)) DECAP_TRIAL_DIR=$(abspath $(DECAP_TRIAL_DIR)); \
+	$(call run_router,flow/decap_trial.tcl,$(DECAP_TRIAL_DIR)/decap_trial.log)
+	for layout in after forced; do \
+	  python3 flow/gds.py $(DECAP_TRIAL_DIR)/$$layout/$(TOP).def $(DECAP_TRIAL_DIR)/$$layout/$(TOP).gds --macros $(MACROS) \
+	    > $(DECAP_TRIAL_DIR)/$$layout/gds.log 2>&1; \
+	done
+
+# Global routing of the clock tree stage's database, as the route stage starts it, without and with the rows filled
+# with decoupling cells: the per-layer use and the tightest area of each, for the choice of the lowest routing layer
+.PHONY: congestion-fill
+congestion-fill: $(CTS_DB) flow/congestion.tcl
+	for fill in 0 1; do \
+	  mkdir -p $(BUILD)/congestion_fill/fill$$fill; \
+	  export CONGESTION_START=$(abspath $(CTS_DB)) CONGESTION_DIR=$(abspath $(BUILD))/congestion_fill/fill$$fill \
+	    CONGESTION_FILL=$$fill; \
+	  $(call run_router,flow/congestion.tcl,$(BUILD)/congestion_fill/fill$$fill/congestion.log); \
+	done
+	grep -h -A10 "Final congestion report" $(BUILD)/congestion_fill/fill*/congestion.log
+	grep -h "GRT-9011" $(BUILD)/congestion_fill/fill*/congestion.log
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(PLACED_DB)

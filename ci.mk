@@ -2,6 +2,7 @@
 
 SIGNOFF_CONFIG := signoff/ora_top.toml
 CI_STEPS := ci-model ci-signoff ci-unit ci-flow ci-equivalence equivalence-selftest ci-early check-floorplan check-floorplan-mutants \
+  hold-check-selftest \
   ci-n64-signoff ci-n64-flow ci-n64-equivalence ci-n64-early ci-n64-floorplan
 
 .PHONY: ci ci-model ci-signoff ci-unit ci-early

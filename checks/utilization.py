@@ -73,17 +73,23 @@ def measure(args):
     print(f"utilization: core ({left:.2f}, {bottom:.2f}) to ({right:.2f}, {top:.2f}), {core_area:,.0f} um2, "
           f"rows {row_area:,.0f} um2")
 
-    # Add up every instance but fill
+    # Add up every instance but the row fill: fill cells and the decoupling cells in the free sites, whose area is
+    # told apart
     masters = read_instances(args.def_file)
     unknown = sorted({master for master in masters if master not in sizes})
     if unknown:
         raise ValueError(f"masters without a LEF size: {', '.join(unknown[:10])}")
-    counted = [master for master in masters if not master.startswith("sg13g2_fill_")]
+    spacers = ("sg13g2_fill_", "sg13g2_decap_")
+    counted = [master for master in masters if not master.startswith(spacers)]
+    decaps = [master for master in masters if master.startswith("sg13g2_decap_")]
     macros = [master for master in counted if not master.startswith("sg13g2_")]
     macro_area = sum(sizes[master][0] * sizes[master][1] for master in macros)
     cell_area = sum(sizes[master][0] * sizes[master][1] for master in counted) - macro_area
+    decap_area = sum(sizes[master][0] * sizes[master][1] for master in decaps)
     print(f"utilization: {len(counted) - len(macros)} cells of {cell_area:,.0f} um2, {len(macros)} macros of "
-          f"{macro_area:,.0f} um2, {len(masters) - len(counted)} fill cells left out")
+          f"{macro_area:,.0f} um2; left out: {len(decaps)} decoupling cells of {decap_area:,.0f} um2 "
+          f"({100.0 * decap_area / core_area:.2f}% of the core) and {len(masters) - len(counted) - len(decaps)} "
+          f"fill cells")
     utilization = 100.0 * (cell_area + macro_area) / core_area
     if not 0.0 < utilization <= 100.0:
         raise ValueError(f"{utilization:.2f}% is no possible utilization, so the core or the sizes are wrong")

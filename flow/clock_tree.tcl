@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] config.tcl]
 source $flow_dir/views.tcl
 source $flow_dir/macro_read.tcl
+source $flow_dir/modes.tcl
 set stage_dir $build_dir/clock_tree
 file mkdir $stage_dir
 
@@ -157,15 +158,15 @@ if {$macro_clock_rule eq "mean"} {
   hang_read_clocks $macro_clock_pins
 }
 
-# Read the constraints again behind the tree, so port delays follow its mean arrival
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
+# Read the constraints again behind the tree, so port delays follow its mean arrival, and the shift mode beside them
+read_modes
 
-# Repair setup, then hold at both corners with room for the macros' input hold
+# Repair setup, then hold at both corners with room for the macros' input hold, and hold in shift at the fast corner
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
+settle_hold_modes $hold_margin "clock tree, placement estimates" {estimate_parasitics -placement} {detailed_placement}
 check_placement -verbose
 global_connect
 

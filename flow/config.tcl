@@ -7,6 +7,10 @@ set root_dir [file dirname $flow_dir]
 set build_dir $::env(FLOW_BUILD)
 set netlist $::env(FLOW_NETLIST)
 set sdc_file $::env(FLOW_SDC)
+# Scan shift constraints, whose hold at the fast corner every stage from the clock tree on repairs beside the
+# functional constraints (flow/modes.tcl)
+set shift_sdc_file [expr {[info exists ::env(FLOW_SHIFT_SDC)] ? $::env(FLOW_SHIFT_SDC) :
+  "$root_dir/constraints/ora_top.shift.sdc"}]
 # Power-grid database that global placement starts from: the build's own, or the base's for a speed grade
 set pdn_db [expr {[info exists ::env(FLOW_PDN_DB)] && $::env(FLOW_PDN_DB) ne "" ? $::env(FLOW_PDN_DB) :
   "$build_dir/pdn/ora_top.odb"}]
@@ -87,8 +91,11 @@ set signal_layers Metal1-Metal5
 set track_pitch_x 0.48
 set track_pitch_y 0.42
 set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
-# Lowest layer of detailed routes
-set detail_route_bottom_layer Metal1
+# Lowest layer of detailed routes: Metal1 holds only the vias onto the cells' pins. With the rows full of
+# decoupling cells, whose supply fingers cross Metal1, routes there gave the router 16,939 faults in its first pass
+# against 339 from Metal2 up, at the same wire length (base, release 1.3 trial); and a Metal1 route of the grade's
+# first build had run beside its own pin, which sign-off's routing check misread as a spacing error.
+set detail_route_bottom_layer Metal2
 
 # Clock tree
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
@@ -99,8 +106,12 @@ set clock_max_skew 0.3
 set hold_margin 0.1
 set routed_hold_margin 0.03
 
-# Fill cells
-set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# Row fill: the kit's decoupling cells (7 and 4 sites wide) in the free sites before each detailed route, where they
+# fit and no wire runs, and fill cells in the rest (flow/fill.tcl). The filler takes the widest cell that fits, so the
+# 8-site fill cell would take the place of the 7-site decoupling cell, and the 4-site one ties with the other:
+# both are left out.
+set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
+set fill_cells {sg13g2_fill_2 sg13g2_fill_1}
 
 # Antenna repair: margin below the ratios in percent, and rounds on detailed routes
 set antenna_cell sg13g2_antennanp
@@ -160,10 +171,6 @@ if {$grade eq "130"} {
   # from above: an earlier macro clock gives the input side more hold and less setup, and its setup slack
   # (over 3.5 ns) lies far beyond.
   set macro_read_lead_min 0.15
-  # Keep detailed routes off Metal1, which then holds only the vias onto the cells' pins. A Metal1 route of the
-  # first build ran beside and across its own pin, and sign-off's routing check misread the patches that closed the
-  # slot between them as a spacing error.
-  set detail_route_bottom_layer Metal2
 } elseif {$grade ne ""} {
   error "config: no speed grade $grade; the grades are the base (none) and 130"
 }
@@ -180,8 +187,6 @@ if {$variant eq "n64"} {
   # Pins keep the base's edges, order, layers and sizes, each at its base distance along the edge from the die's
   # lower left corner, read from the base's floorplan
   set pin_order_def $::env(FLOW_PIN_ORDER_DEF)
-  # Keep detailed routes off Metal1, as in the grade
-  set detail_route_bottom_layer Metal2
 } elseif {$variant ne ""} {
   error "config: no variant $variant; the variants are the base (none) and n64"
 }

@@ -2,14 +2,14 @@
 
 source [file join [file dirname [info script]] config.tcl]
 source $flow_dir/views.tcl
+source $flow_dir/fill.tcl
+source $flow_dir/modes.tcl
 set stage_dir $build_dir/route
 set final_dir $build_dir/final
 file mkdir $stage_dir $final_dir
 
 read_db $build_dir/clock_tree/ora_top.odb
-set ::clock_tree_built 1
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
+read_modes
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers
@@ -21,13 +21,15 @@ foreach {layer share} $route_adjustments {
 }
 global_route -congestion_report_file $stage_dir/congestion.rpt -verbose
 
-# Repair setup and hold at both corners on the global routes
+# Repair setup and hold at both corners on the global routes, and hold in shift at the fast corner
 estimate_parasitics -global_routing
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
+settle_hold_modes $hold_margin "route, global routes" {estimate_parasitics -global_routing} \
+  {global_route -start_incremental; detailed_placement; global_route -end_incremental}
 
 # Put diodes on long nets while the routes are still global
 global_route -start_incremental
@@ -36,8 +38,9 @@ detailed_placement
 global_route -end_incremental
 check_placement -verbose
 
-# Fill the rows before detailed routing, where fill is clean; decaps break Metal1 rules
-filler_placement $fill_cells
+# Fill the rows with decoupling cells before detailed routing, so that the router routes round their Metal1
+fill_rows
+write_fill_report $stage_dir/fill_first.txt "route stage before its first detailed route"
 
 # Detailed routing up to Metal5
 detailed_route -output_drc $stage_dir/route_drc.rpt -bottom_routing_layer $detail_route_bottom_layer \
@@ -52,7 +55,7 @@ repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $routed_hold_margin
 detailed_placement
 global_route -end_incremental
-filler_placement $fill_cells
+fill_rows
 detailed_route -output_drc $stage_dir/route_drc.rpt -bottom_routing_layer $detail_route_bottom_layer \
   -top_routing_layer Metal5
 
@@ -71,12 +74,13 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
     repair_antennas $antenna_cell -ratio_margin $antenna_margin -diode_only
   }
   detailed_placement
-  filler_placement $fill_cells
+  fill_rows
   detailed_route -output_drc $stage_dir/route_drc.rpt -bottom_routing_layer $detail_route_bottom_layer \
     -top_routing_layer Metal5
 }
 puts "route: [check_antennas -report_file $stage_dir/antenna.rpt] nets break an antenna rule at the end"
 global_connect
+write_fill_report $stage_dir/fill.txt "routed database"
 
 # Final database and DEF, before extraction drops the router's patches
 write_db $stage_dir/ora_top.odb
@@ -86,6 +90,8 @@ write_db $final_dir/ora_top.odb
 write_def $final_dir/ora_top.def
 write_verilog $final_dir/ora_top.v
 
-# Routed timing on extracted wires
+# Routed timing on extracted wires, and hold in both modes against the routed margin
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 source $flow_dir/timing_report.tcl
+check_hold_modes $routed_hold_margin "route, extracted"
+

@@ -6,9 +6,8 @@ set repair_dir $::env(REPAIR_DIR)
 file mkdir $repair_dir
 
 read_db $::env(REPAIR_START)
-set ::clock_tree_built 1
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
+source $flow_dir/modes.tcl
+read_modes
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers
@@ -59,7 +58,8 @@ write_db $repair_dir/ora_top.odb
 write_def $repair_dir/ora_top.def
 write_verilog $repair_dir/ora_top.v
 
-# Routed timing on extracted wires
+# Routed timing on extracted wires, and hold in both modes against the routed margin
 set stage_dir $repair_dir
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 source $flow_dir/timing_report.tcl
+check_hold_modes $routed_hold_margin "route repair, extracted"

@@ -17,6 +17,16 @@ foreach corner $corners {
   report_checks -path_delay min -scenes $corner -group_path_count 1 -format slack_only >> $stage_dir/timing.rpt
 }
 
+# Hold in scan shift at the fast corner, where the stage reads both modes
+if {[info exists ::shift_scene]} {
+  puts "timing: hold slack in shift at the fast corner"
+  report_checks -path_delay min -scenes $::shift_scene -group_path_count 1 -format slack_only
+  set report [open $stage_dir/timing.rpt a]
+  puts $report "worst shift hold slack [format %.3f [sta::worst_slack -min -scene $::shift_scene]] ns"
+  close $report
+  report_checks -path_delay min -scenes $::shift_scene -group_path_count 1 -format slack_only >> $stage_dir/timing.rpt
+}
+
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 >> $stage_dir/timing.rpt
 report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 3 >> $stage_dir/timing.rpt
 report_checks -path_delay max -group_path_count 200 -format end >> $stage_dir/timing.rpt
