@@ -2,6 +2,8 @@
 
 source [file join [file dirname [info script]] .. flow config.tcl]
 source $flow_dir/views.tcl
+source $flow_dir/fill.tcl
+source $flow_dir/modes.tcl
 set eco_dir $::env(ECO_DIR)
 file mkdir $eco_dir
 set started [clock seconds]
@@ -55,6 +57,19 @@ proc cell_states {block} {
   return $states
 }
 
+# Record the master, place and orientation of every decoupling cell
+proc decap_states {block} {
+  global decap_cells
+  set states [dict create]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master in $decap_cells} {
+      dict set states [$inst getName] [list $master {*}[$inst getLocation] [$inst getOrient]]
+    }
+  }
+  return $states
+}
+
 # List the pins of every signal net with the state of their cells
 proc net_pins {block states} {
   set pins [dict create]
@@ -95,13 +110,13 @@ if {[file extension $start] eq ".def"} {
 set block [ord::get_db_block]
 dict set figures start $start
 
-# Constrain behind the built tree at the ECO's period
+# Constrain behind the built tree at the ECO's period, with the shift mode beside the functional one
 if {[info exists ::env(ECO_PERIOD)] && $::env(ECO_PERIOD) ne ""} {
   set ::core_period $::env(ECO_PERIOD)
 }
-set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC)
-set_propagated_clock [all_clocks]
+set sdc_file $::env(ECO_SDC)
+set stage_dir $eco_dir
+read_modes
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers
@@ -125,6 +140,8 @@ if {[dict size $signoff_spef] == [llength $corners]} {
   dict for {corner file} $signoff_spef {
     read_spef -corner $corner $file
   }
+  # The shift scene is timed at the fast corner, on the same wires
+  read_spef -corner $shift_scene [dict get $signoff_spef fast]
   dict set figures parasitics "sign-off, [join [dict values $signoff_spef] {, }]"
 } else {
   extract_wires $eco_dir/start.spef
@@ -159,6 +176,7 @@ foreach inst [$block getInsts] {
 set start_cells [cell_states $block]
 set start_pins [net_pins $block $start_cells]
 write_cells $eco_dir/start_cells.tsv $start_cells $roles
+set start_decaps [decap_states $block]
 
 # Open an incremental route without the fill
 remove_fillers
@@ -183,11 +201,12 @@ if {[info exists ::env(ECO_REPAIR_SETTINGS)] && $::env(ECO_REPAIR_SETTINGS) ne "
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_last_gasp \
   -skip_size_down
 
-# Repair hold where it is under the margin that the route stage keeps on extracted wires
+# Repair hold in both modes where it is under the margin that the route stage keeps on extracted wires
 # The repair otherwise pads ends that already meet that margin.
 if {[sta::worst_slack -min] < $routed_hold_margin} {
   repair_timing -hold -hold_margin $routed_hold_margin
 }
+check_hold_modes $routed_hold_margin "eco round, global routes"
 measure repaired
 step_done repair
 
@@ -225,8 +244,9 @@ dict for {name pins} $placed_pins {
 }
 dict set figures nets_rerouted $rerouted
 
-# Route the freed nets
+# Route the freed nets, with the rows filled first as the route stage fills them
 global_route -end_incremental
+fill_rows
 detailed_route -output_drc $eco_dir/route_drc.rpt -bottom_routing_layer $detail_route_bottom_layer \
   -top_routing_layer Metal5
 
@@ -240,7 +260,9 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
   } else {
     repair_antennas $antenna_cell -ratio_margin $antenna_margin -diode_only
   }
+  remove_fillers
   detailed_placement
+  fill_rows
   detailed_route -output_drc $eco_dir/route_drc.rpt -bottom_routing_layer $detail_route_bottom_layer \
     -top_routing_layer Metal5
 }
@@ -250,22 +272,36 @@ dict set figures drc_violations [regexp -all -line {^violation type} [read $drc_
 close $drc_file
 step_done route
 
-# Fill and connect the supplies
-filler_placement $fill_cells
+# Connect the supplies, and count the decoupling cells that stand where the start had them
 global_connect
+write_fill_report $eco_dir/fill.txt "ECO round"
+set end_decaps [decap_states $block]
+set start_places [dict create]
+dict for {name state} $start_decaps {
+  dict set start_places $state 1
+}
+set kept 0
+dict for {name state} $end_decaps {
+  if {[dict exists $start_places $state]} {
+    incr kept
+  }
+}
+dict set figures decaps_start [dict size $start_decaps]
+dict set figures decaps_end [dict size $end_decaps]
+dict set figures decaps_kept $kept
 
 # Write the round's database, layout and netlist
 write_db $eco_dir/ora_top.odb
 write_def $eco_dir/ora_top.def
-write_verilog -remove_cells $fill_cells $eco_dir/ora_top.v
+write_verilog -remove_cells [concat $decap_cells $fill_cells] $eco_dir/ora_top.v
 write_cells $eco_dir/end_cells.tsv [cell_states $block] $roles
 
-# Time the routed round on its own extraction
+# Time the routed round on its own extraction, with hold in both modes against the routed margin
 extract_wires $eco_dir/ora_top.spef
 measure end
 write_failing $eco_dir/failing_end.tsv
-set stage_dir $eco_dir
 source $flow_dir/timing_report.tcl
+check_hold_modes $routed_hold_margin "eco round, extracted"
 step_done timing
 
 # Write the figures for the round's record
