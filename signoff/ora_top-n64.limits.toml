@@ -91,3 +91,7 @@ max = 36000
 figure = "bench_min_ingest_pixels_per_cycle"
 min = 3.99
 
+# Outline fixed before the first route: 2,326.00 x 1,661.38 um die, 1.4:1, for 56% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 3864370

@@ -22,11 +22,6 @@ sdc = ["constraints/ora_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/ora_top.shift.sdc"]
 
-# Outline fixed before the first route: 2,326.00 x 1,661.38 um die, 1.4:1, for 56% starting utilization
-[[goal]]
-figure = "die_area_um2"
-max = 3864370
-
 [power]
 mode = "func"
 workload = "test=workload"
