@@ -75,8 +75,8 @@ check-topmetal2:
 	mkdir -p $(CHECKS_BUILD)
 	$(PYTHON_EXE) checks/topmetal2.py $(CHECK_GDS) --report $(CHECKS_BUILD)/topmetal2.txt
 
-# Every check on its planted fault
-checks-selftest: $(CELL_MODELS) selftest-reset-x
+# Every check on its planted fault, the layout stages' hold check of both modes among them
+checks-selftest: $(CELL_MODELS) selftest-reset-x hold-check-selftest
 	$(call expect_failure,scan_shift,python3 checks/scan_shift.py tests/cases/checks/scan_enable_tied_low.v \
 	  --work $(CHECKS_BUILD)/selftest/scan_shift --models $(SCAN_MODELS) --threads $(CHECK_THREADS),chain 5. 2 flops. [0-9]* of [0-9]* bits wrong)
 	$(call expect_failure,utilization,python3 checks/utilization.py --def tests/cases/checks/outline_without_rows.def \
