@@ -49,7 +49,7 @@ timed = start=$$(date +%s); $(2); echo "$(1) $$(( $$(date +%s) - start )) s" >> 
 include tools/tools.mk
 
 .PHONY: synth floorplan pdn global-place scan-stitch place clock-tree route gds handoff signoff signoff-base signoff-base-run \
-  signoff-eco picture \
+  signoff-eco picture final-picture \
   check-floorplan \
   check-floorplan-mutants ci-flow ci-checks ci clean-flow
 
@@ -333,6 +333,14 @@ congestion-fill: $(CTS_DB) flow/congestion.tcl
 	done
 	grep -h -A10 "Final congestion report" $(BUILD)/congestion_fill/fill*/congestion.log
 	grep -h "GRT-9011" $(BUILD)/congestion_fill/fill*/congestion.log
+
+# Picture of the base's routed layout, as runs/layout.png shows it
+.PHONY: final-picture
+final-picture:
+	test -f $(FINAL_DEF) || { echo "final picture: $(FINAL_DEF) is missing, run make gds"; exit 1; }
+	mkdir -p $(BUILD)/picture_final
+	PICTURE_WIDTH=770 PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(BUILD)/picture_final/layout.png \
+	  QT_QPA_PLATFORM=offscreen $(FLOW_ENV) openroad -exit flow/picture.tcl 2>&1 | tee $(BUILD)/picture_final/picture.log
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(PLACED_DB)
