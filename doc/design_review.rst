@@ -392,3 +392,60 @@ the plan as the table gives. D2 is the one RTL change that the derivative brings
        that take the merged winner, as the RTL names them, one path an end.
      - ``make timing-summary``: 37 ends in the base and the grade, and the derivative's
        loop classed the same way
+
+Two plans for release 1.3 were withdrawn on what reading them against the requirements
+and the project showed: a derivative of the base's netlist in a die at 85% of the
+base's, which would start near 66% utilization against the specification's 56% and
+whose eight cost banks, with their gaps and halos, need 2,074 um of core row against its
+2,023 um; and a power recovery of the base by its clock tree and sizing, whose levers
+reach an estimated 1 to 2 mW (the registers' clock pins follow the frozen RTL's gating,
+the macros are out of reach) and which would leave the timing ECO to 115 MHz more ends
+than its 4% instance budget can close. The plan carried out, decoupling cells and hold
+in scan shift, has the findings below.
+
+.. list-table:: Findings on the release-1.3 plans
+   :header-rows: 1
+   :widths: 6 30 9 27 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - E1
+     - The route stage filled the rows with fill cells alone, on a statement that the
+       kit's decoupling cells break Metal1 rules, which no run supported.
+     - Moderate
+     - Placed over routed Metal1 they do break M1.b and M1.a; placed before the
+       detailed route they are obstructions that the router keeps clear of. The route
+       stage fills the free sites with decoupling cells before each detailed route and
+       fill cells in what they leave (``flow/fill.tcl``), and every database now routes
+       from Metal2 up, chosen for the base from the router's first pass and the
+       congestion map with the cells in.
+     - ``make decap-trial``: after the route 0 markers by the filler's choice, 16,911
+       forced over wires (each listed), before it 0; sign-off DRC of every database;
+       fill report of each database, run records *Decoupling cells in the rows* and
+       *Release 1.3*
+   * - H1
+     - The ECO round took the fill out before its incremental route and put it back
+       after the detailed route, so decoupling cells would land on rerouted Metal1 or
+       be left out where the route stage had put them.
+     - Moderate
+     - The round fills before its detailed route, and again around antenna diodes,
+       with the route stage's cells, and counts the start's decoupling cells that stand
+       in the same place at its end.
+     - The ECO trial at 7.0 ns with DRC on its result and the 115 MHz revision's DRC,
+       run record *Release 1.3*
+   * - H2
+     - No layout stage or ECO round read the shift constraints, so nothing repaired or
+       checked hold in ``shift``, the block's worst hold (+0.077 ns at the fast corner).
+     - Serious
+     - From the clock tree on, each stage and each ECO round reads both modes with a
+       shift scene at the fast corner, repairs hold of both, and stops when either stays
+       under its margin. The layout tool times the scan inputs' hold in ``func`` as well,
+       so the paths that only shift adds were the reset ports' removal checks at the
+       synchronizers, which ``scan_mode`` bypasses; they were the worst shift ends of
+       every database.
+     - ``make hold-check-selftest`` (a shortened scan link stops the check in
+       ``shift``), ``make hold-summary``, shift hold in each database's sign-off, run
+       records *Hold in scan shift* and *Release 1.3*
