@@ -60,16 +60,24 @@ The round script is ``eco/round.tcl``. Before the repair it marks every clock ne
 cell that drives one, every register and every macro as not to be touched. The setup
 repair may size cells up and insert buffers. It swaps no pins, copies no gates, removes
 no buffer (so the base's hold cells stay), sizes no cell down and leaves the clock tree
-alone. Hold is repaired only where the fast corner falls below the route stage's hold
-margin of 0.03 ns. The repair works on wires estimated from the incremental global
-routes, and aims 0.05 ns past zero to cover the spread between those wires and
-sign-off's extraction.
+alone. The round reads the ``func`` and ``shift`` constraints, with a shift scene at the
+fast corner, and hold of both modes is repaired only where the fast corner falls below
+the route stage's hold margin of 0.03 ns. The repair works on wires estimated from the
+incremental global routes, and aims 0.05 ns past zero to cover the spread between those
+wires and sign-off's extraction. Hold of both modes is checked against the margin after
+the repair and again on the round's own extraction at the end; the round stops with an
+error if either is short.
 
 After the repair, every cell that kept its master and place is locked, detailed
 placement legalizes only the new and resized cells, and the locks are lifted again. The
-wires of each net whose pins changed or moved are removed, and the router routes those
-nets alone. Antenna faults on the new wires are repaired as in the route stage. The fill
-is placed again and the supplies are connected.
+wires of each net whose pins changed or moved are removed. The rows are then filled as
+the route stage fills them, decoupling cells first and fill cells in what they leave,
+and the router routes the freed nets alone, round the decoupling cells. On routed rows
+the filler puts no decoupling cell where a wire runs, so the cells come back where the
+route stage had them, except where a new or moved cell now stands. Antenna faults on the
+new wires are repaired as in the route stage, with the fill taken out and put back
+around the diodes. The supplies are connected, and the round's figures count the
+start's decoupling cells, its own, and those that stand in the same place.
 
 
 Reading a round
@@ -79,7 +87,9 @@ Each round folder holds the database, DEF, GDS and netlist of the round, the par
 it extracted (``ora_top.spef``), the cell tables before and after (``start_cells.tsv``,
 ``end_cells.tsv``), the setup ends that miss before and after (``failing_start.tsv``,
 ``failing_end.tsv``), the router's DRC report, the antenna reports, the timing report,
-its log, and ``record.txt``. The table of all rounds is ``final/rounds.txt``.
+the row fill (``fill.txt``), the hold checks of both modes (``hold_modes.tsv``), the
+round's figures (``figures.txt``, with the decoupling cells kept in place), its log, and
+``record.txt``. The table of all rounds is ``final/rounds.txt``.
 
 .. list-table:: Lines of ``record.txt``
    :header-rows: 1
