@@ -207,12 +207,14 @@ SIGNOFF_JOBS ?= 4
 
 # Every delivered database runs to the end, so that one build gives a verdict for each: the base, its 115 MHz
 # revision, the 130 MHz grade and the 64-site derivative. The base's layout comes first, since the grade starts from
-# its power grid and the derivative takes its pin order. Then three parts run side by side on their own cores: the
-# base's sign-off and the ECO, which reads the base's sign-off parasitics; the grade's layout and sign-off; and the
-# derivative's layout and sign-off. Each part writes its own log, and the verdicts are printed at the end.
-SIGNOFF_BASE_CPUS ?= 0-4
-SIGNOFF_GRADE_CPUS ?= 5-9
-SIGNOFF_N64_CPUS ?= 10-14
+# its power grid and the derivative takes its pin order. Then two parts run side by side on their own cores: the
+# base's sign-off and the ECO, which reads the base's sign-off parasitics; and the grade's layout and sign-off
+# followed by the derivative's. Each database writes its own log, and the verdicts are printed at the end. Three
+# sign-offs side by side, as until release 1.2, ran the build machine's 47 GB out of memory once the rows held
+# decoupling cells: the first release-1.3 build lost the derivative's run to the kernel's out-of-memory killer.
+SIGNOFF_BASE_CPUS ?= 0-6
+SIGNOFF_GRADE_CPUS ?= 7-14
+SIGNOFF_N64_CPUS ?= $(SIGNOFF_GRADE_CPUS)
 SIGNOFF_LOGS := build/signoff_logs
 
 signoff:
@@ -225,12 +227,11 @@ signoff:
 	  $(MAKE) --no-print-directory signoff-eco CPUS=$(SIGNOFF_BASE_CPUS) || part=1; \
 	  exit $$part ) > $(SIGNOFF_LOGS)/base_and_eco.log 2>&1 & base=$$!; \
 	$(MAKE) --no-print-directory signoff-grade CPUS=$(SIGNOFF_GRADE_CPUS) GRADE_CPUS=$(SIGNOFF_GRADE_CPUS) \
-	  > $(SIGNOFF_LOGS)/grade.log 2>&1 & grade=$$!; \
+	  > $(SIGNOFF_LOGS)/grade.log 2>&1 || status=1; \
 	$(MAKE) --no-print-directory signoff-n64 CPUS=$(SIGNOFF_N64_CPUS) N64_CPUS=$(SIGNOFF_N64_CPUS) \
 	  > $(SIGNOFF_LOGS)/n64.log 2>&1 || status=1; \
-	wait $$grade || status=1; \
 	wait $$base || status=1; \
-	grep -h "^SIGNOFF \|FAIL\|: timing not met" $(SIGNOFF_LOGS)/base_and_eco.log $(SIGNOFF_LOGS)/grade.log \
+	grep -h "^SIGNOFF \|FAIL\|: timing not met\|Killed" $(SIGNOFF_LOGS)/base_and_eco.log $(SIGNOFF_LOGS)/grade.log \
 	  $(SIGNOFF_LOGS)/n64.log || true; \
 	exit $$status
 
