@@ -26,21 +26,20 @@ Revisions
    * - Base
      - 110 MHz (9.0909 ns)
      - ``base``
-     - SIGNOFF PASS, run record *Release 1.0*
+     - SIGNOFF PASS, run record *Release 1.3*
    * - 115 MHz
      - 115 MHz (8.6957 ns)
      - ``eco115``
      - SIGNOFF OPEN: 29 checks passed, the frozen check cannot judge a layout equal to
-       its start, run records *Release 1.0* and *Timing ECO to 115 MHz*
+       its start, run records *Release 1.3* and *Timing ECO to 115 MHz*
    * - 130 MHz grade
      - 130 MHz (7.6923 ns)
      - ``grade130``
-     - SIGNOFF PASS, also with the release bars, run records *Release 1.1* and *The
-       130 MHz grade*
+     - SIGNOFF PASS, run records *Release 1.3* and *The 130 MHz grade*
    * - 64-site derivative
      - 110 MHz (9.0909 ns)
      - ``n64``
-     - SIGNOFF PASS, run records *Release 1.2* and *The 64-site derivative*
+     - SIGNOFF PASS, run records *Release 1.3* and *The 64-site derivative*
 
 Use each database with its own core clock only: the base's with ``clk_core`` at
 9.0909 ns or slower, the 115 MHz revision's at 8.6957 ns or slower, and the 130 MHz
@@ -56,7 +55,7 @@ pins and power grid as the base, but its own placement, scan order, clock tree, 
 and routing, so its netlist differs from the base's in buffers, sizes and the order of
 its scan chains: the chains keep their ports, but its eight core chains hold 1,304 to
 1,310 flops where the base's hold 1,307 each (the camera and ring chains keep 141 and
-115), so the grade needs its own scan patterns. It clocks each SRAM's read port 0.16 to 0.43 ns ahead of the registers that
+115), so the grade needs its own scan patterns. It clocks each SRAM's read port 0.16 to 0.44 ns ahead of the registers that
 capture the read data, at the slow corner, which the base does not. A full 48 x 48 solve
 of 13,605 cycles takes 104.7 us at 130 MHz, against 123.7 us at 110 MHz.
 
@@ -170,42 +169,51 @@ against ``clk_core``.
 
 .. list-table:: Timing as signed off
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 32 17 17 17 17
 
    * - Figure
      - Base, 110 MHz
      - 115 MHz revision
      - 130 MHz grade
+     - 64-site derivative
    * - Setup slack, ``func``, slow corner
-     - +1.346 ns
-     - +0.950 ns
-     - +0.285 ns
+     - +1.356 ns
+     - +0.960 ns
+     - +0.289 ns
+     - +1.327 ns
    * - Hold slack, ``func``, fast corner
-     - +0.082 ns
-     - +0.082 ns
-     - +0.087 ns
-   * - Hold slack, ``shift``, fast corner
-     - +0.077 ns
-     - +0.077 ns
      - +0.080 ns
+     - +0.080 ns
+     - +0.088 ns
+     - +0.081 ns
+   * - Hold slack, ``shift``, fast corner
+     - +0.080 ns
+     - +0.080 ns
+     - +0.088 ns
+     - +0.081 ns
    * - Setup slack, ``shift``, slow corner
-     - +16.438 ns
-     - +16.438 ns
-     - +17.155 ns
+     - +15.845 ns
+     - +15.845 ns
+     - +16.662 ns
+     - +15.966 ns
    * - Registers on port paths, largest distance from their clock's mean arrival
-     - 0.150 ns
-     - 0.150 ns
-     - 0.146 ns
+     - 0.118 ns
+     - 0.118 ns
+     - 0.131 ns
+     - 0.162 ns
    * - Clock skew as sign-off's clocks check gives it
-     - 0.255 ns
-     - 0.255 ns
-     - 0.289 ns
+     - 0.230 ns
+     - 0.230 ns
+     - 0.246 ns
+     - 0.261 ns
 
-The figures come from the sign-off runs of the release builds (run records *Release
-1.0* for the base and the 115 MHz revision, *Release 1.1* for the grade). Sign-off checked every port budget above in
-both modes at the slow, typical and fast corners with 5% OCV and found none missed. The
-registers behind the ports of a clock sit within 0.150 ns of that clock's mean arrival,
-so the mean arrival that the budgets count from stands for every port register.
+The figures come from the sign-off runs of the release-1.3 build (run record *Release
+1.3*). Sign-off checked every port budget above in both modes at the slow, typical and
+fast corners with 5% OCV and found none missed. The registers behind the ports of a
+clock sit within 0.162 ns of that clock's mean arrival, so the mean arrival that the
+budgets count from stands for every port register. Every layout stage from the clock
+tree on repairs hold in both modes, so the reset ports' removal checks in ``shift`` meet
+the same margin as the rest.
 
 
 Resets
@@ -689,12 +697,13 @@ the chip.
 Static drop is limited to 3% of each rail from the chip's supply to any cell of the
 block, and the drops of the two levels add. The block takes 0.5% of it, from its
 TopMetal1 pins to its cells, and leaves 2.5% to the chip, from its supplies down to the
-block's TopMetal1 pins. Sign-off measured 0.065% (0.78 mV) at 110 MHz, 0.068%
-(0.82 mV) at 115 MHz and 0.066% (0.79 mV) in the 130 MHz grade inside the block with the
-supply applied along every TopMetal1 pin shape (run records *Release 1.0* and *Release
-1.1*), so the block keeps most of its share in reserve. The grade draws 35.18 mW in the
-workload at 130 MHz, against 30.95 mW for the base at 110 MHz. That figure does not include
-the drop along a TopMetal1 strap between the chip's vias, so count it in the chip's
+block's TopMetal1 pins. Sign-off measured 0.096% (1.16 mV) at 110 MHz, 0.101%
+(1.21 mV) at 115 MHz, 0.090% (1.08 mV) in the 130 MHz grade and 0.061% (0.74 mV) in the
+64-site derivative inside the block with the supply applied along every TopMetal1 pin
+shape (run record *Release 1.3*), so the block keeps most of its share in reserve. The
+grade draws 35.14 mW in the workload at 130 MHz and the derivative 38.97 mW at 110 MHz,
+against 30.94 mW for the base at 110 MHz; the decoupling cells' leakage is about
+0.07 mW of each. The drop figures do not include the drop along a TopMetal1 strap between the chip's vias, so count it in the chip's
 share, or feed each strap at short intervals.
 
 Where the chip runs TopMetal2 over the block, including its own straps and rings, it
@@ -703,13 +712,53 @@ run side by side for more than 50 um (the kit's rule TM2.bR). The block adds no
 TopMetal2 shape to any such pair, and its own check found none in its layout.
 
 
-Fill and density
-================
+Row fill, decoupling cells and density
+======================================
 
-The block carries no metal fill on any layer. Its rows hold filler cells, but no fill
-shapes, so the metal and active density over the block is left to the chip. Run the
-chip's fill over the block's area together with the rest of the die, on the merged GDS.
-Sign-off did not check density (run record *Release 1.0*).
+From release 1.3 the free sites of every database's rows hold the kit's decoupling cells
+``sg13g2_decap_8`` (7 sites) and ``sg13g2_decap_4`` (4 sites), placed before the
+detailed route so that the router keeps clear of their Metal1 supply fingers, and 2- and
+1-site fill cells where no decoupling cell fits: in gaps under 4 sites and in the
+remainder of wider ones. No rule kept them out of a gap where one fits, and DRC and LVS
+are clean with them in. They hang on the one supply pair of the rows, ``VDD`` and
+``VSS``. Their leakage is in the power figures (0.08 mW in the base's workload run,
+against 0.02 mW without them), and they are left out of the utilization figures and of
+the hand-off netlist, as the fill cells are.
+
+.. list-table:: Decoupling cells of each database (route stage's fill report, release-1.3 build)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Figure
+     - 110 MHz base
+     - 115 MHz revision
+     - 130 MHz grade
+     - 64-site derivative
+   * - Decoupling cells (7-site, 4-site)
+     - 89,904 (79,661, 10,243)
+     - the base's, all in place
+     - 90,208 (80,148, 10,060)
+     - 93,792 (82,617, 11,175)
+   * - Area
+     - 1,086,098 um2
+     - 1,086,098 um2
+     - 1,090,955 um2
+     - 1,130,406 um2
+   * - Share of the free sites (supply pair ``VDD``/``VSS``)
+     - 94.12% of 635,983
+     - 94.12% of 635,983
+     - 94.38% of 637,054
+     - 94.00% of 662,776
+   * - Free sites left to fill cells: gaps under 4 sites; remainders
+     - 13,822; 23,562
+     - the base's
+     - 13,081; 22,697
+     - 14,594; 25,163
+
+The block carries no metal fill on any layer, so the metal and active density over the
+block is left to the chip. Run the chip's fill over the block's area together with the
+rest of the die, on the merged GDS. Sign-off did not check density (run record *Release
+1.0*).
 
 
 Site-table map

@@ -40,6 +40,17 @@ release 1.2, base      1a0da7b  sign-off          +1.346    0        +0.077     
 release 1.2, 115 MHz   1a0da7b  sign-off          +0.950    0        +0.077     0         0      1,096,279     release_1_2.rst
 release 1.2, 130 MHz   1a0da7b  sign-off          +0.287    0        +0.077     0         0      1,096,041     release_1_2.rst
 release 1.2, n64       1a0da7b  sign-off          +1.324    0        +0.082     0         0      1,204,587     release_1_2.rst
+decap trial, after     fb85dd8  sign-off DRC      n/a       n/a      n/a        n/a       0      n/a           decap.rst
+decap trial, forced    fb85dd8  sign-off DRC      n/a       n/a      n/a        n/a       16911  n/a           decap.rst
+decaps first, from M1  none     sign-off DRC      +1.335    0        +0.091     0         0      n/a           decap.rst
+decaps first, from M2  fb85dd8  GDS               +1.344    0        +0.081     0         0      n/a           decap.rst
+ECO trial on fill      dc98b39  ECO round         -0.745    -98.65   +0.081     n/a       0      n/a           decap.rst
+first 1.3 build        156fe65  sign-off          +1.356    0        +0.080     0         0      1,096,894     release_1_3.rst
+release 1.3, base      5808fe5  sign-off          +1.356    0        +0.080     0         0      1,096,894     release_1_3.rst
+release 1.3, 115 MHz   5808fe5  sign-off          +0.960    0        +0.080     0         0      1,096,894     release_1_3.rst
+release 1.3, 130 MHz   5808fe5  sign-off          +0.289    0        +0.088     0         0      1,094,950     release_1_3.rst
+release 1.3, n64       5808fe5  sign-off          +1.327    0        +0.081     0         0      1,204,410     release_1_3.rst
+release 1.3, ECO trial 5808fe5  ECO round         -0.744    -98.52   +0.081     n/a       0      n/a           release_1_3.rst
 =====================  =======  ================  ========  =======  =========  ========  =====  ============  ===============================
 
 The synthesis figure of the first run is synthesis's own estimate before placement. The
@@ -57,3 +68,13 @@ The n64 rows are the 64-site derivative at 9.0909 ns; its first whole run judged
 routed layout before the route repair stage and failed only on the record check, which
 wants a recorded run. The rows "routes from M2" are the flow's own slack with sign-off's
 routing check alone on the layouts routed with detailed routes off Metal1.
+
+The rows "decap trial" judge the release-1.2 base's routed layout with decoupling cells
+placed after its detailed route, by the filler's choice and forced over the wires; the
+rows "decaps first" are the base's route stage with the cells placed before the detailed
+route, from Metal1 (the base's setting until then, not committed) and from Metal2 (record
+*Decoupling cells in the rows*). The first 1.3 build's row is the base's; its grade passed
+too, and its derivative's sign-off was ended by the out-of-memory killer (record *Release
+1.3*). The ECO trial rows at 7.0 ns give the router's extraction after the round; the
+release row's DRC column is the router's, and sign-off's DRC of that result is in the
+record.

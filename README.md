@@ -13,72 +13,80 @@ cells, comes as three databases with the same pins, outline and macro places: th
 rounds; and a 130 MHz grade, laid out again from the base's netlist, floorplan and pins
 at its own period. The 64-site derivative, about 42,000 logic cells, is the same RTL at
 `ASSIGN_SIZE` 64 in an outline of its own at 110 MHz, with the base's pins in the base's
-order.
+order. Every database's rows hold the kit's decoupling cells in their free sites, and every
+layout stage from the clock tree on repairs and checks hold in scan shift as well as in
+function.
 
 <img src="runs/layout.png" width="400" alt="Routed layout of ora_top"> <img src="runs/layout_n64.png" width="410" alt="Routed layout of the 64-site derivative">
 
 Left, the routed layout of the base: the eight cost banks along the south edge, the pixel
 buffer pair at the west edge, the site tables and the row table along the north edge,
 and the move buffer at the east edge. Right, the 64-site derivative, 2.3% wider and
-taller, with the same arrangement on its own core (release-1.2 build, `make n64-picture`).
+taller, with the same arrangement on its own core (release-1.3 build, `make final-picture`
+and `make n64-picture`).
 
 <img src="runs/layout_grade130.png" width="400" alt="Routed layout of the 130 MHz grade">
 
 The routed layout of the 130 MHz grade, with the base's outline, macro places and pins
-(release-1.2 build, `make grade-picture`).
+(release-1.3 build, `make grade-picture`).
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is commit 1a0da7b. It adds the 64-site derivative `ora_top-n64`, and
-lays out the 130 MHz grade again with its detailed routes off Metal1 (*Design review*
-G1). Its figures come from one build of that commit from a clean checkout with an empty
-build folder: `make signoff SIGNOFF_FLAGS=--record` (the base, its ECO and the 115 MHz
-revision, the grade, and the derivative, each with its own checks, figures recorded in
-`runs/signoff.csv`), `make grade-plan`, `make handoff` and `make timing-summary`, then
-`signoff run --release` on the grade's and the derivative's configurations. The run
-record is *Release 1.2* in `runs/`. The base rebuilt to the final DEF of release 1.0
-(SHA-256 beginning 72449dc4481a).
+Release 1.3 is commit 5808fe5. It fills the free sites of every database's rows with the
+kit's decoupling cells before the detailed route, routes every database from Metal2 up,
+has the timing ECO round fill its rows the same way, and has every layout stage from the
+clock tree on, and every ECO round, repair and check hold at the fast corner in both
+`func` and `shift` (*Design review* E1, H1, H2). The RTL, netlists, floorplans, macro
+places, pins and power grids are those of release 1.2. Its figures come from one build of
+that commit from a clean checkout with an empty build folder: `make signoff
+SIGNOFF_FLAGS=--record` (the base, its ECO and the 115 MHz revision, the grade, and the
+derivative, each with its own checks, figures recorded in `runs/signoff.csv`), then
+`make checks-selftest`, `make grade-plan`, `make handoff` and `make timing-summary`. The
+run record is *Release 1.3* in `runs/`, with the runs that decided the changes in
+*Decoupling cells in the rows* and *Hold in scan shift*.
 
 | | 110 MHz base | 115 MHz revision | 130 MHz grade | 64-site derivative |
 |---|---|---|---|---|
-| `make signoff` | SIGNOFF PASS (29 checks), own checks pass | SIGNOFF OPEN (29 checks passed, frozen open), own checks pass | SIGNOFF PASS (29 checks), own checks pass | SIGNOFF PASS (29 checks), own checks pass |
-| `signoff run --release` | SIGNOFF PASS (30 checks, release 1.0) | SIGNOFF FAIL: 30 checks passed, frozen failed (release 1.0) | SIGNOFF PASS (30 checks) | SIGNOFF PASS (30 checks) |
+| `make signoff` | SIGNOFF PASS (29 checks), own checks pass | SIGNOFF OPEN (29 checks passed, frozen open), own checks pass | SIGNOFF PASS (29 checks), own checks pass | SIGNOFF PASS (29 checks), own checks and floorplan check pass |
 | Signed off | yes | no: open on the frozen check alone | yes | yes |
 
-Release 1.0 is commit f1b06a0 and release 1.1 commit 6a25eca (run records *Release 1.0*
-and *Release 1.1*). The release bars were not run again on the base and the 115 MHz
-revision, whose layouts are unchanged since release 1.0.
+The release bars (`signoff run --release`) were not run in release 1.3; they last passed
+on the base in release 1.0 and on the grade and the derivative in release 1.2, on layouts
+that this release replaced. Releases 1.0 (commit f1b06a0), 1.1 (commit 6a25eca) and 1.2
+(commit 1a0da7b) stay buildable from their commits, each with the configurations, pending
+row and run records of its own tree (run records *Release 1.0* to *Release 1.2*).
 
 ## Targets and results
 
-Each figure is from the release-1.2 build above, at commit 1a0da7b, unless the row names
+Each figure is from the release-1.3 build above, at commit 5808fe5, unless the row names
 another run.
 
 | Target | Specification | 110 MHz base | 115 MHz revision | 130 MHz grade | 64-site derivative |
 |---|---|---|---|---|---|
-| Core clock, setup at the slow corner with 5% OCV | 110 MHz, then 115 MHz; the grade 130 MHz; the derivative 110 MHz | +1.346 ns at 9.0909 ns | +0.950 ns at 8.6957 ns | +0.287 ns at 7.6923 ns | +1.324 ns at 9.0909 ns |
-| Hold at the fast corner, 50 ps uncertainty | slack at least 0 | +0.077 ns (`shift`), +0.082 ns (`func`) | +0.077 ns (`shift`), +0.082 ns (`func`) | +0.077 ns (`shift`), +0.087 ns (`func`) | +0.082 ns (both modes) |
+| Core clock, setup at the slow corner with 5% OCV | 110 MHz, then 115 MHz; the grade 130 MHz; the derivative 110 MHz | +1.356 ns at 9.0909 ns | +0.960 ns at 8.6957 ns | +0.289 ns at 7.6923 ns | +1.327 ns at 9.0909 ns |
+| Hold at the fast corner, 50 ps uncertainty, `func` and `shift` | slack at least 0 | +0.080 ns in both modes | +0.080 ns in both modes | +0.088 ns in both modes | +0.081 ns in both modes |
 | Camera clock and ring clock | 85 MHz and 25 MHz | in the setup slack above | in the setup slack above | in the setup slack above | in the setup slack above |
-| Scan shift, all clocks at 25 MHz | 40 ns | +16.438 ns setup slack | +16.438 ns setup slack | +17.288 ns setup slack | +16.154 ns setup slack |
-| Port budgets (pixels 40%, moves 50%, sequencer and ring 45%) | as specified | met at every corner; port registers within 0.150 ns of the clock's mean arrival | met at every corner; 0.150 ns | met at every corner; 0.133 ns | met at every corner; 0.164 ns |
-| What limits the core clock (`make timing-summary`, on sign-off's parasitics without OCV) | | the pixel buffer's SRAM read, +1.33 ns (zero near 7.76 ns); row-step loop +1.66 ns; other logic +1.69 ns; port budget +1.85 ns | SRAM read +0.94 ns; row-step loop +1.26 ns; other logic +1.30 ns; port budget +1.65 ns | the pixel buffer's SRAM read, +0.28 ns (zero near 7.41 ns, 135 MHz); other logic +0.72 ns; row-step loop +0.88 ns; port budget +1.05 ns | the pixel buffer's SRAM read, +1.30 ns (zero near 7.79 ns); row-step loop with its 64-way lookup +1.41 ns; other logic +1.48 ns; port budget +1.64 ns |
-| SRAM read clocks against the registers that capture their data, slow corner | the grade: 0.15 ns ahead at least, and no further than leaves the read paths 0.1 ns of hold at the fast corner | 0.012 to 0.132 ns later (all 14 read ports) | the base's | 0.156 to 0.423 ns earlier (all 14); upper bounds 1.65 to 2.13 ns at the fast corner | the base's rule |
-| Clock skew of `clk_core`, slow corner: sign-off's clocks check; own check over all sinks; own check over registers | | 0.255 ns; 0.406 ns; 0.406 ns | the base's | 0.253 ns; 0.592 ns; 0.345 ns | 0.263 ns; 0.440 ns; 0.334 ns |
+| Scan shift, all clocks at 25 MHz | 40 ns | +15.845 ns setup slack | +15.845 ns setup slack | +16.662 ns setup slack | +15.966 ns setup slack |
+| Port budgets (pixels 40%, moves 50%, sequencer and ring 45%) | as specified | met at every corner; port registers within 0.118 ns of the clock's mean arrival | met at every corner; 0.118 ns | met at every corner; 0.131 ns | met at every corner; 0.162 ns |
+| What limits the core clock (`make timing-summary`, on sign-off's parasitics without OCV) | | the pixel buffer's SRAM read, +1.34 ns (zero near 7.75 ns); row-step loop +1.87 ns; port budget +1.88 ns; other logic +1.97 ns | SRAM read +0.95 ns; row-step loop +1.47 ns; other logic +1.57 ns; port budget +1.68 ns | the pixel buffer's SRAM read, +0.28 ns (zero near 7.41 ns, 135 MHz); other logic +0.73 ns; row-step loop +0.85 ns; port budget +1.10 ns | the pixel buffer's SRAM read, +1.30 ns (zero near 7.79 ns); row-step loop with its 64-way lookup +1.60 ns; port budget +1.83 ns; other logic +1.84 ns |
+| SRAM read clocks against the registers that capture their data, slow corner | the grade: 0.15 ns ahead at least, and no further than leaves the read paths 0.1 ns of hold at the fast corner | 0.005 to 0.122 ns later (all 14 read ports) | the base's | 0.161 to 0.437 ns earlier (all 14); upper bounds 1.65 to 2.14 ns at the fast corner | the base's rule |
+| Clock skew of `clk_core`, slow corner: sign-off's clocks check; own check over all sinks; own check over registers | | 0.230 ns; 0.406 ns; 0.406 ns | the base's | 0.246 ns; 0.592 ns; 0.345 ns | 0.261 ns; 0.440 ns; 0.334 ns |
 | Full N x N solve | at most 36,000 cycles | 13,605 cycles at N = 48 (bench run `worst_solve`), 123.7 us | 13,605 cycles, 118.3 us | 13,605 cycles, 104.7 us | 28,051 cycles at N = 64, a full 64 x 64 load (bench run `worst_solve`), 255.0 us; model bound 30,224 |
 | Pixel intake with the camera at the core rate | at least 3.99 pixels a cycle | 3.9983 (bench run `ingest`) | 3.9983 | 3.9983 | 3.9983 |
-| Power in the workload run, typical corner | | 30.95 mW | 31.82 mW | 35.08 mW | 38.90 mW |
-| Static IR drop per rail | at most 3% | 0.065% (0.78 mV) | 0.068% (0.82 mV) | 0.065% (0.79 mV) | 0.050% (0.60 mV) |
-| Outline and utilization | 1.4:1, 56% at the start; die at most 3,690,723 um2 (base), 3,864,370 um2 (derivative) | 2,273.2 x 1,623.58 um (1.4001:1), 3,690,722 um2; 55.8% at the floorplan, 59.0% final | the base's layout | the base's outline | 2,326.00 x 1,661.38 um (1.4000:1), 3,864,370 um2; 55.9% at the floorplan |
-| Logic cells | about 40,000 at `ASSIGN_SIZE` 48 (the estimate of 31,000 was corrected after the first synthesis: 39,150); about 44,000 at 64 | 39,235; 54,399 placed cells | the same | the same netlist; 53,568 placed cells | 42,437 (first synthesis at 64: 43,406); 58,468 placed cells |
-| Routing layers | signals on Metal1 to Metal5, nothing on TopMetal2 | as specified, 0 TopMetal2 shapes | as specified, 0 TopMetal2 shapes | Metal2 to Metal5 routes, Metal1 vias only; 0 TopMetal2 shapes | Metal2 to Metal5 routes, Metal1 vias only; 0 TopMetal2 shapes |
+| Power in the workload run, typical corner | | 30.94 mW | 31.80 mW | 35.14 mW | 38.97 mW |
+| Static IR drop per rail | at most 3% | 0.096% (1.16 mV) | 0.101% (1.21 mV) | 0.090% (1.08 mV) | 0.061% (0.74 mV) |
+| Outline and utilization | 1.4:1, 56% at the start; die at most 3,690,723 um2 (base), 3,864,370 um2 (derivative) | 2,273.2 x 1,623.58 um (1.4001:1), 3,690,722 um2; 55.8% at the floorplan, 59.0% final | the base's layout | the base's outline; 59.0% final | 2,326.00 x 1,661.38 um (1.4000:1), 3,864,370 um2; 55.9% at the floorplan, 59.3% final |
+| Logic cells | about 40,000 at `ASSIGN_SIZE` 48 (the estimate of 31,000 was corrected after the first synthesis: 39,150); about 44,000 at 64 | 39,235; 54,544 placed cells | the same | the same netlist; 53,430 placed cells | 42,437 (first synthesis at 64: 43,406); 58,452 placed cells |
+| Routing layers | signals on Metal1 to Metal5, nothing on TopMetal2 | Metal2 to Metal5 routes, Metal1 vias only; 0 TopMetal2 shapes | the base's layout | Metal2 to Metal5 routes, Metal1 vias only; 0 TopMetal2 shapes | Metal2 to Metal5 routes, Metal1 vias only; 0 TopMetal2 shapes |
 | DRC and LVS | clean | 0 DRC markers, LVS clean | 0 DRC markers, LVS clean | 0 DRC markers, LVS clean | 0 DRC markers, LVS clean |
+| Decoupling cells in the rows' free sites (route stage's fill report) | in the free sites, where the kit's rules allow | 89,904, 1,086,098 um2, 94.12% of the free sites | the base's, all in place | 90,208, 1,090,955 um2, 94.38% | 93,792, 1,130,406 um2, 94.00% |
 | Line and branch coverage | at least 90% | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% (at 64) |
 | Mutants caught, all and control logic | at least 85% and 70% | 30 of 30 and 19 of 20 (the survivor is equivalent at N = 48) | 30 of 30 and 19 of 20 | 30 of 30 and 19 of 20 | 30 of 30 and 19 of 20 (at 64) |
-| Instances touched by the ECO | at most 4% | | 0 of 54,413 | | |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, also with the release bars (release 1.0) | SIGNOFF OPEN, 29 checks passed, frozen open; FAIL with the release bars on frozen alone (release 1.0) | SIGNOFF PASS, also with the release bars | SIGNOFF PASS, also with the release bars |
+| Instances touched by the ECO | at most 4% | | 0 of 54,558 | | |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF OPEN, 29 checks passed, frozen open | SIGNOFF PASS | SIGNOFF PASS |
 
 Which clock skew is which: sign-off's clocks check reports one skew figure per layout
-(`clock_skew_ns`, 0.255 ns for the base); the project's own clock check measures the
+(`clock_skew_ns`, 0.230 ns for the base); the project's own clock check measures the
 spread of the rising-edge arrivals over every sink of each clock at each corner, and
 gives it twice, over all sinks with the 14 macro clock pins included and over the
 registers alone. In the base the macros sit inside the registers' spread, so both own
@@ -91,36 +99,44 @@ limit; the project does not measure it again.
 ## What is closed and what is open
 
 Closed:
-- The 110 MHz base is signed off: SIGNOFF PASS from its whole run in the release-1.2
-  build (and in release 1.0, also with the release bars), in the `func` and `shift` modes
-  at the slow, typical and fast corners, and the project's own checks passed on its
-  database (scan shift through all ten chains, a four-state reset simulation of the final
-  netlist, utilization over the core, clock skew and insertion delay at each corner,
-  TopMetal2 spacing). It rebuilds to the final DEF of release 1.0.
-- The 130 MHz grade is signed off: SIGNOFF PASS from its whole run in the release-1.2
-  build and again with the release bars, with the locked limits and a goal of 7.6923 ns
-  on the core period, and the own checks passed on its database. Every SRAM read port's
-  clock pin arrives at least 0.15 ns ahead of the registers that capture its data at the
-  slow corner and no further ahead than leaves its read paths the 0.1 ns hold margin at
-  the fast corner, which `make signoff` checks (`flow/macro_clocks.tcl`). Its plan,
-  clock-tree runs, first sign-off and route repair are in the run records *Plan of the
-  130 MHz grade* and *The 130 MHz grade*.
+- The 110 MHz base is signed off: SIGNOFF PASS from its whole run in the release-1.3
+  build, in the `func` and `shift` modes at the slow, typical and fast corners, and the
+  project's own checks passed on its database (scan shift through all ten chains, a
+  four-state reset simulation of the final netlist, utilization over the core, clock skew
+  and insertion delay at each corner, TopMetal2 spacing).
+- The 130 MHz grade is signed off: SIGNOFF PASS from its whole run in the release-1.3
+  build, with the locked limits and a goal of 7.6923 ns on the core period, and the own
+  checks passed on its database. Every SRAM read port's clock pin arrives at least
+  0.15 ns ahead of the registers that capture its data at the slow corner and no further
+  ahead than leaves its read paths the 0.1 ns hold margin at the fast corner, which
+  `make signoff` checks (`flow/macro_clocks.tcl`). Its plan, clock-tree runs, first
+  sign-off and route repair are in the run records *Plan of the 130 MHz grade* and *The
+  130 MHz grade*.
 - The 64-site derivative is signed off: SIGNOFF PASS from its whole run in the
-  release-1.2 build and again with the release bars, with its locked limits (the base's
-  at 110 MHz with a ceiling of 88,000 cells) and its die-area goal, and the own checks
-  and the floorplan check passed on its database. The bench at 64 measured a full
-  64 x 64 solve of 28,051 cycles. Its pins match the base's in name, edge, order, layer
-  and size, which `make handoff` checks (run record *The 64-site derivative*).
-- The grade's and the derivative's detailed routes stay off Metal1, which holds only
-  the vias onto the cells' pins. The grade's one routing error of release 1.1 was a
-  patched slot between a wire and its own pin that sign-off's routing check reads as a
-  spacing error on some of the router checker's grids; the route repair stage now finds
-  its nets by the router's check and stops when an error is left (run record *The
-  130 MHz grade*, section The spacing error, read again). The base keeps its route.
-- The ECO stage has been exercised on a change: a trial round at 7.0 ns closed all 20
-  ends within its reach with 361 instances touched, rerouted 649 nets with no router
-  marker or antenna fault, passed its equivalence proof, and its budget check failed on a
-  budget below that count (run record *Trial of the ECO stage at 7.0 ns*).
+  release-1.3 build, with its locked limits (the base's at 110 MHz with a ceiling of
+  88,000 cells, and its die-area goal), and the own checks and the floorplan check passed
+  on its database. The bench at 64 measured a full 64 x 64 solve of 28,051 cycles. Its
+  pins match the base's in name, edge, order, layer and size, which `make handoff`
+  checks (run record *The 64-site derivative*).
+- Decoupling cells: every database's free sites hold the kit's `sg13g2_decap_8` and
+  `sg13g2_decap_4` (94.0% to 94.4% of the free sites, about 1.09 to 1.13 mm2), placed
+  before the detailed route; fill cells take only the gaps too narrow for one. Placed
+  over routed Metal1 they break rules M1.b and M1.a, which a trial showed with 16,911
+  markers; placed before the route, none (run record *Decoupling cells in the rows*).
+  Every database routes from Metal2 up, chosen for the base from the router's first
+  pass and the congestion map with the cells in. The ECO round fills its rows the same
+  way before its detailed route.
+- Hold in scan shift: from the clock tree on, each layout stage and each ECO round
+  repairs and checks hold at the fast corner in `func` and `shift` against its margin
+  and stops when either is short; the check fails on a planted shortened scan link
+  (`make hold-check-selftest`, also in `make ci`). The shift-only paths, the reset ports'
+  removal checks, were the block's worst hold; sign-off's worst hold is now the same in
+  both modes in every database (run record *Hold in scan shift*).
+- The ECO stage has been exercised on a change: the trial round at 7.0 ns on the
+  release-1.3 base closed all 17 ends within its reach with 1,266 instances touched,
+  rerouted 2,302 nets with no router marker or antenna fault, left 88,128 of the base's
+  89,904 decoupling cells in place, and its budget check failed on a budget below that
+  count (run records *Release 1.3* and *Trial of the ECO stage at 7.0 ns*).
 - The equivalence proof is exact: the reference has no undefined read since the lanes'
   arrays were completed (an RTL change after freeze, *Design review* L1), and the job
   requires agreement for every value of an x. It fails on a netlist with one gate changed.
@@ -131,7 +147,7 @@ Closed:
 - The outline is fixed and locked: a 2,273.2 x 1,623.58 um die with a 2,203.2 x
   1,553.58 um core inset 35 um on every side, 411 rows of 4,590 sites. The derivative's
   outline was fixed before its first route: a 2,326.00 x 1,661.38 um die, 421 rows of
-  4,700 sites, its die-area goal in its sign-off configuration.
+  4,700 sites; its die-area goal is now in its locked limits.
 - The hand-off views of all four databases build with `make handoff`, which checks that
   each comes from the layout that its sign-off judged, that the 115 MHz revision and the
   grade have the base's pins in the same places, and that the derivative has them in the
@@ -139,20 +155,23 @@ Closed:
 
 Open:
 - The 115 MHz revision is not signed off. Its whole run passed 29 checks, including
-  setup at 8.6957 ns (+0.950 ns), hold, power and drop at that period, DRC and LVS, and
-  the own checks passed on its database. The verdict is SIGNOFF OPEN on one row: the
-  frozen check stops with "frozen.start is the final layout itself" (`signoff/pending`,
-  a fault of the command; tried again with signoff 1.6d in this release, unchanged).
-  Under the release bars, which let no row stay open, the same row makes it SIGNOFF
-  FAIL, with the other 30 checks passing (release 1.0). The base meets 115 MHz with
-  0.94 ns to spare, so the ECO round touched no instance, and the 115 MHz revision is the
-  base database signed off at 115 MHz. No instance is touched to give the check a
-  difference to judge; the round's own record, which compares the databases cell by
-  cell, stands in (run record *Timing ECO to 115 MHz*).
-- The route repair stage cannot find a marker of the kind that sign-off's routing check
-  gave on the grade in release 1.1, since the router's check is right about that layout.
-  Keeping routes off Metal1 removes the construct, and sign-off's routing check remains
-  the judge of each final layout.
+  setup at 8.6957 ns (+0.960 ns), hold in both modes, power and drop at that period, DRC
+  and LVS, and the own checks passed on its database. The verdict is SIGNOFF OPEN on one
+  row: the frozen check stops with "frozen.start is the final layout itself"
+  (`signoff/pending`, a fault of the command, which refuses a final layout equal to its
+  start; tried again with signoff 1.6d in this release, unchanged). The base meets
+  115 MHz with 0.95 ns to spare, so the ECO round touched no instance and rerouted no
+  net, and the revision's final DEF is byte for byte the base's. No instance is touched
+  to give the check a difference to judge; the round's own record, which compares the
+  databases cell by cell, stands in (run record *Timing ECO to 115 MHz*).
+- The release bars (`signoff run --release`) were not run on the release-1.3 layouts.
+- `make signoff` takes 2 h 17 min: with decoupling cells in the rows, three sign-offs
+  side by side ran the build machine's 47 GB out of memory, so it now runs two parts
+  side by side.
+- Sign-off's static IR figure rose by 0.01 to 0.03 percentage points with the decoupling
+  cells in, while the current and the grid stayed the same; the rise is read as a change
+  of the analysis's mesh of the rails with the cells' supply fingers, and was not traced
+  further (run record *Release 1.3*).
 - The derivative's twelve bench runs take 37.7 s of processor time at 64 against the
   bench's budget of 40 s (25 s at 48), so a further run at 64 must be short.
 - The reference of the equivalence proof still holds 24 constant x: each is the default
@@ -173,22 +192,24 @@ layout flow through global placement (failing on an unconstrained endpoint, a co
 that matches nothing, an illegal macro or an unconnected supply), an equivalence proof of
 that netlist against the RTL and the same proof failing on a netlist with one gate
 changed, the sign-off command's early check on the placed design, and the own floorplan
-and scan check with its planted faults. It then takes the 64-site derivative through the
-sign-off command's bench, mutant and coverage checks at 64, its flow through global
-placement, the equivalence proof of that netlist, the early check and the floorplan
-check. It ends with a count of passed and failed steps: 14 passed in 12 minutes 13 s on
-a fresh clone of commit f2d1664 with the machine otherwise idle.
+and scan check with its planted faults, and the layout stages' hold check of both modes
+on its planted fault (the base laid out through the clock tree, one scan link's hold
+shortened). It then takes the 64-site derivative through the sign-off command's bench,
+mutant and coverage checks at 64, its flow through global placement, the equivalence
+proof of that netlist, the early check and the floorplan check. It ends with a count of
+passed and failed steps: 15 passed in 13 minutes 31 s on a fresh clone of commit
+5808fe5, with the release build sharing the machine.
 
 Other targets:
 - `make gds` runs synthesis, floorplan, power grid, placement, scan stitching, clock tree,
   routing and the GDS. Each stage saves a database and a DEF under `build/flow/`.
 - `make signoff` rebuilds everything from a clean tree to GDS and signs off every
-  delivered database: after the base's layout, three parts run side by side, the base's
+  delivered database: after the base's layout, two parts run side by side, the base's
   whole sign-off and own checks followed by the timing ECO rounds and the 115 MHz
-  revision's sign-off and own checks on cores 0 to 4, the 130 MHz grade's layout, whole
-  sign-off, own checks and macro clock report on cores 5 to 9, and the 64-site
-  derivative's layout, whole sign-off, own checks and floorplan check on cores 10 to 14
-  (logs in `build/signoff_logs/`). `make signoff-base`, `make signoff-eco`,
+  revision's sign-off and own checks on cores 0 to 6, and on cores 7 to 14 the 130 MHz
+  grade's layout, whole sign-off, own checks and macro clock report, followed by the
+  64-site derivative's layout, whole sign-off, own checks and floorplan check (logs in
+  `build/signoff_logs/`). `make signoff-base`, `make signoff-eco`,
   `make signoff-grade` and `make signoff-n64` run each part alone.
 - `make grade` lays out the 130 MHz grade in `build/grade130/` from the base's power-grid
   database, `make grade-place` and `make grade-clock-tree` stop at placement and after
@@ -204,7 +225,15 @@ Other targets:
 - `make eco` runs the ECO rounds alone, and `make eco-trial` the trial round at 7.0 ns
   with its budget check (*ora_top timing ECO*).
 - `make timing-summary` lists each database's worst paths and its core clock's limit by
-  path class.
+  path class, and `make hold-summary` the worst hold at the fast corner in both modes by
+  layout step.
+- `make hold-check-selftest` plants a shortened scan link on the clock tree stage's
+  database and passes only if the stages' hold check stops on it in `shift`;
+  `make checks-selftest` runs it with the own checks' planted faults.
+- `make decap-trial DECAP_TRIAL_START=...` places decoupling cells after the detailed
+  route of a database routed with fill cells alone, and `make congestion-fill` maps the
+  global routes of the clock tree stage's database without and with them (run record
+  *Decoupling cells in the rows*). `make final-picture` draws the base's routed layout.
 - `make bench` runs the twelve bench runs in Verilator, `make unit-benches` the unit
   benches, and `make checks` the own checks.
 
