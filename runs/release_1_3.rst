@@ -65,8 +65,8 @@ on the build machine's 15 cores, with these steps in order:
    * - ``make eco-trial ECO_TRIAL_BUILD=build/eco_trial_early``, then
        ``signoff run signoff/ora_top.toml --only drc`` on its result (3 jobs), beside the
        end of ``make signoff``
-     - 40 s and (see below)
-     - The trial round at 7.0 ns on the release base (below)
+     - 40 s and 37 min
+     - The trial round at 7.0 ns on the release base; DRC PASS, 0 markers (below)
 
 The first build of release 1.3 (commit 156fe65, the same flow with three sign-offs side
 by side as in release 1.2) gave the base and the grade SIGNOFF PASS with the figures
@@ -140,6 +140,19 @@ Decoupling cells
 No rule kept a decoupling cell out of a gap where one fits; the only free sites without
 one are gaps narrower than the 4-site cell and the remainders that the filler, taking the
 widest cell first, leaves in wider gaps.
+
+The ECO round's fill
+--------------------
+
+The trial round at 7.0 ns on the release base (sign-off's parasitics of the base; *Design
+review*, H1) touched 1,266 instances (223 added, 959 resized, 84 moved; 2.32% of the
+budget), closed all 17 ends behind logic, rerouted 2,302 nets with 0 router markers and
+0 antenna faults, and left 88,128 of the base's 89,904 decoupling cells in the same
+place; the round's rows hold 89,491, 94.03% of the free sites, with no gap kept from
+them. Hold in both modes stayed +0.081 ns on its extraction. Sign-off's DRC on all 862
+rules of the round's GDS (final DEF SHA-256 9a5d59609c01): PASS, 0 markers. Its budget
+check failed on a budget of 0.5%, as it must. The 115 MHz round touched nothing, kept
+all 89,904 cells in place, and its layout passed sign-off's DRC with the revision.
 
 Hold in both modes
 ------------------

@@ -135,8 +135,8 @@ Closed:
 - The ECO stage has been exercised on a change: the trial round at 7.0 ns on the
   release-1.3 base closed all 17 ends within its reach with 1,266 instances touched,
   rerouted 2,302 nets with no router marker or antenna fault, left 88,128 of the base's
-  89,904 decoupling cells in place, and its budget check failed on a budget below that
-  count (run records *Release 1.3* and *Trial of the ECO stage at 7.0 ns*).
+  89,904 decoupling cells in place, passed sign-off's DRC on all 862 rules with no
+  marker, and its budget check failed on a budget below that count (run records *Release 1.3* and *Trial of the ECO stage at 7.0 ns*).
 - The equivalence proof is exact: the reference has no undefined read since the lanes'
   arrays were completed (an RTL change after freeze, *Design review* L1), and the job
   requires agreement for every value of an x. It fails on a netlist with one gate changed.
