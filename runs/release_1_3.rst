@@ -28,7 +28,8 @@ on the build machine's 15 cores, with these steps in order:
    * - ECO round at 8.6957 ns with its equivalence proof, then the whole sign-off of the
        115 MHz revision and its own checks
      - about 1 h 5 min
-     - Timing met (+0.949 ns on the round's extraction), 0 instances touched, 0 nets
+     - Timing met (setup WNS +0.949 ns, TNS 0, hold +0.081 ns on the round's extraction),
+       0 instances touched, 0 nets
        rerouted, all 89,904 decoupling cells in place, proof passed; final DEF equal to
        the base's; SIGNOFF OPEN, 29 checks passed, frozen open; own checks pass
    * - beside them on cores 7 to 14: layout of the grade, route repair and GDS, whole
