@@ -18,6 +18,10 @@ define run_router
 	$(call timed,$(notdir $(1)),$(FLOW_ENV) taskset -c $(CPUS) laypnr -exit $(1) 2>&1 | tee $(2))
 endef
 
+# Run a router script whose failure is the expected outcome, as one command whose exit status is the router's:
+# $(1) script, $(2) log
+run_router_status = $(FLOW_ENV) taskset -c $(CPUS) laypnr -exit $(1) > $(2) 2>&1
+
 # Equivalence of a netlist of the flow against the RTL: $(1) netlist, $(2) folder
 # Every x of the reference must agree for each of its values (golden_x free), so the proof is exact.
 define run_equivalence
