@@ -115,7 +115,7 @@ hold-check-selftest: $(CTS_DB) flow/hold_fault.tcl $(FLOW_COMMON)
 	mkdir -p $(HOLD_FAULT_DIR)
 	status=0; \
 	export HOLD_FAULT_DB=$(abspath $(CTS_DB)) HOLD_FAULT_DIR=$(abspath $(HOLD_FAULT_DIR)); \
-	$(FLOW_ENV) taskset -c $(CPUS) laypnr -exit flow/hold_fault.tcl > $(HOLD_FAULT_DIR)/hold_fault.log 2>&1 || status=$$?; \
+	$(call run_router_status,flow/hold_fault.tcl,$(HOLD_FAULT_DIR)/hold_fault.log) || status=$$?; \
 	if [ $$status -eq 0 ]; then echo "hold check self-test: the check passed its planted fault"; exit 1; fi; \
 	grep -q "^hold fault: scan link" $(HOLD_FAULT_DIR)/hold_fault.log || \
 	  { echo "hold check self-test: no fault was planted, see $(HOLD_FAULT_DIR)/hold_fault.log"; exit 1; }; \
