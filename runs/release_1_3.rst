@@ -390,4 +390,6 @@ is open.
 Continuous integration ran ``.ci/run`` on a fresh clone of commit 5808fe5, the release
 commit, while the release build shared the machine: "15 passed, 0 failed" in 13 min
 31 s. The new step ``hold-check-selftest`` builds the base through the clock tree and
-plants the shortened scan link.
+plants the shortened scan link. Commit dedf167, which moves that step's router call into
+``tools/tools.mk`` and adds these records, passed again on a fresh clone with the machine
+otherwise idle: "15 passed, 0 failed" in 12 min 57 s.
