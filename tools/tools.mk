@@ -13,14 +13,17 @@ define run_synthesis
 	  taskset -c $(CPUS) gatesyn tools/synth.tcl 2>&1 | tee $(2))
 endef
 
+# The router on one script, with the flow's settings and cores: $(1) script
+router_command = $(FLOW_ENV) taskset -c $(CPUS) laypnr -exit $(1)
+
 # Run one router stage: $(1) script, $(2) log
 define run_router
-	$(call timed,$(notdir $(1)),$(FLOW_ENV) taskset -c $(CPUS) laypnr -exit $(1) 2>&1 | tee $(2))
+	$(call timed,$(notdir $(1)),$(call router_command,$(1)) 2>&1 | tee $(2))
 endef
 
 # Run a router script whose failure is the expected outcome, as one command whose exit status is the router's:
 # $(1) script, $(2) log
-run_router_status = $(FLOW_ENV) taskset -c $(CPUS) laypnr -exit $(1) > $(2) 2>&1
+run_router_status = $(call router_command,$(1)) > $(2) 2>&1
 
 # Equivalence of a netlist of the flow against the RTL: $(1) netlist, $(2) folder
 # Every x of the reference must agree for each of its values (golden_x free), so the proof is exact.
