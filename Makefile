@@ -297,6 +297,22 @@ hold-summary:
 	  > $(TIMING_SUMMARY)/hold_modes.rst
 	cat $(TIMING_SUMMARY)/hold_modes.rst
 
+# One path in full between named registers on a routed layout, at the slow corner on sign-off's parasitics:
+# PATH_PAIRS="START_INSTANCE END_PIN;...", PATH_LAYOUT (a folder with the DEF), PATH_SPEF, PATH_PERIOD, PATH_REPORT
+PATH_LAYOUT ?= $(BUILD)/final
+PATH_SPEF ?= build/signoff/$(TOP)/parasitics/slow_1p08V_125C.spef
+PATH_REPORT ?= $(TIMING_SUMMARY)/path_detail.txt
+
+.PHONY: path-detail
+path-detail:
+	test -n '$(value PATH_PAIRS)' || { echo "path-detail: set PATH_PAIRS"; exit 1; }
+	mkdir -p $(dir $(PATH_REPORT))
+	export PATH_DEF=$(abspath $(PATH_LAYOUT))/$(TOP).def PATH_SDC=$(abspath constraints/ora_top.func.sdc) \
+	  PATH_SPEF=$(abspath $(PATH_SPEF)) PATH_PERIOD=$(PATH_PERIOD) PATH_PAIRS='$(value PATH_PAIRS)' \
+	  PATH_REPORT=$(abspath $(PATH_REPORT)); \
+	$(call run_router,flow/path_detail.tcl,$(basename $(PATH_REPORT)).log)
+	grep -A1 "^path " $(PATH_REPORT)
+
 # Layout picture and congestion map
 picture: $(BUILD)/picture/$(TOP).png
 
