@@ -101,8 +101,83 @@ The 115 MHz revision's only open row is still the ``tool:`` row of its frozen ch
 (``signoff/pending``): the command stops with "frozen.start is the final layout itself".
 It still refuses a final layout equal to its start, and this one is: the base meets
 115 MHz with 0.95 ns to spare, the round touched no instance and rerouted no net, and its
-final DEF is byte for byte the base's (SHA-256 7ae66747e31e for both). The release bars
-(``signoff run --release``) were not run in this release.
+final DEF is byte for byte the base's (SHA-256 7ae66747e31e for both). The frozen check
+alone (``signoff run signoff/ora_top-eco115.toml --only frozen``, its own output folder)
+was tried again after the release with signoff 1.6d: "frozen.start is the final layout
+itself", as before, in 7 s.
+
+Release bars
+------------
+
+After the release, ``signoff run --release`` judged the release build's layouts of the
+base, the grade and the derivative, each with 7 jobs and its own output folder: the base
+(cores 0 to 6) and the grade (cores 7 to 13) side by side, then the derivative on cores
+0 to 6, with a continuous-integration run of a fresh clone on cores 7 to 14 beside it.
+The checkout was commit c229a56, whose sign-off configurations, pending list, RTL, bench
+and constraints are those of 5808fe5 and whose ``runs/signoff.csv`` holds the figures
+that the release build recorded; its build folder was the release build's. Each run read
+the same 30 input files, with the same SHA-256, as the release build's sign-off of that
+database (the lists of inputs in the two runs' ``report.json``), among them the final DEFs
+7ae66747e31e, 5189233ad789 and 99e60a3734b4, so the layouts judged are those that ship.
+The 115 MHz revision was not judged with the release bars: its frozen row is open, and
+the bars let no open row stand.
+
+.. list-table:: Release bars on the release-1.3 layouts
+   :header-rows: 1
+   :widths: 18 58 24
+
+   * - Database
+     - Verdict
+     - Wall time
+   * - Base
+     - ``SIGNOFF PASS ora_top: 30 passed; not applicable: frozen, rebuilt, levels, faults``
+     - 26 min 54 s
+   * - 130 MHz grade
+     - ``SIGNOFF PASS ora_top-grade130: 30 passed; not applicable: frozen, rebuilt, levels,
+       faults``
+     - 27 min 3 s
+   * - 64-site derivative
+     - ``SIGNOFF PASS ora_top-n64: 30 passed; not applicable: frozen, rebuilt, levels,
+       faults``
+     - 32 min 34 s
+
+The record check, which the recording runs of ``make signoff`` leave out, now compared
+the 15 figures that each of them had written to ``runs/signoff.csv`` and passed all 17
+items in each run (the 15 figures, none missing from the file, none recorded but not
+measured): every figure equal to the one recorded (setup +1.3557, +0.28922 and +1.327 ns; hold +0.079845,
++0.088158 and +0.081234 ns; power 30.939, 35.139 and 38.965 mW; wire, cell area, cell
+counts, end and exception counts). Against the release build's sign-off of the same
+layout, every other check gave the same items, the same verdicts and the same notes, but
+for DRC:
+
+* DRC: under the release bars it ran the kit's 590 main rules, with 0 markers, and noted
+  "the kit's extra rules were not run: this is a release of over 10,000 cells". The
+  release build's sign-off ran all 862 rules on the same GDS files, with 0 markers. Both
+  note "density was not checked" (metal density is left to the chip) and that the SRAM
+  macros are black boxes, not checked inside.
+* The other notes, the same in both runs: the equivalence and RTL comparisons ran with
+  ``scan_en`` and ``scan_mode`` at 0 and without the ten ``scan_out`` outputs (the own
+  scan-shift check covers the chains); the RTL comparison is no full proof, 46 of 34,293
+  compare points resting on 20,000 random cycles (41 of 37,941 at 64), registers of
+  the compactor's row and column counts, the imager's sum stage and the solver's lanes
+  as listed in the run's ``rtl/points.txt``; crossings inside the two-port macro, which takes
+  unrelated clocks, are not seen, the ``shift`` mode was not searched, an input timed
+  against a clock is taken as synchronous unless a crossing entry names it, and
+  crossings are judged by structure only;
+  coverage left out 3 of 683 points in the solver (684 at 64), each with its reason;
+  the extraction rules are nominal only, with the maximum and minimum RC at 1.12 and 0.88
+  times the capacitance; LVS holds the SRAM macros as black boxes; power's activity comes
+  from a run without cell delays, so glitch power is left out; the routing check skips
+  some LEF58_ENCLOSURE rules and holds nets with a non-default rule to the LEF's spacing;
+  the IR drop is static, fed at the block's supply pins on TopMetal1; the mutant check
+  set aside 101 control mutants by rule (99 at 64) and drew others, and one control
+  mutant survived (``u_solver.step_count[1]`` inverted).
+* The derivative's bench note: "the runs took 40 s in all; over 40 s makes gatesim and
+  mutants slow", in both runs (40.289 s in the release build's sign-off, 40.475 s under
+  the release bars, each with other runs on the machine); the base's runs took 25.9 and
+  29.5 s. The command asks that the bench runs stay under 40 s together; at 64 they are
+  at that bound. This is a note, not a failed item, and the bench was not changed in
+  this release.
 
 Decoupling cells
 ----------------

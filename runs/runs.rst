@@ -5,53 +5,56 @@ One row for each run that decided something. Slack is sign-off's where the sourc
 so, else the flow's own report at the slow corner; hold is at the fast corner. Area is the
 standard-cell area without macros (923,192 um2 of macros on top).
 
-=====================  =======  ================  ========  =======  =========  ========  =====  ============  ===============================
-Run                    Commit   Stage reached     WNS (ns)  TNS      Hold (ns)  Overflow  DRC    Area (um2)    Record
-=====================  =======  ================  ========  =======  =========  ========  =====  ============  ===============================
-first synthesis        15f1e85  synthesis         -1.30     -113.8   n/a        n/a       n/a    n/a           first_synthesis.rst
-placement, N = 48      8474b56  detailed place    +1.502    0        n/a        0         n/a    about 1.12 M  placement.rst
-first route            ba3d1a6  GDS               +1.494    0        n/a        0         13     n/a           first_route.rst
-route trial 3          none     GDS               +1.434    0        +0.076     0         0      n/a           first_route.rst
-route trial 6          none     GDS               +1.376    0        +0.080     0         0      n/a           first_route.rst
-first whole run        fb8f6ae  sign-off          +1.463    0        +0.073     0         0      1,101,232     signoff_110.rst
-recorded sign-off      fb8f6ae  sign-off          +1.463    0        +0.073     0         0      1,101,232     signoff_110.rst
-ECO round 1, 115 MHz   fb8f6ae  sign-off          +1.068    0        +0.073     0         0      1,101,232     eco115.rst
-ECO trial, 7.0 ns      3fa6c9f  ECO round         -0.756    -98.28   +0.087     n/a       0      n/a           eco_trial.rst
-rehearsal, base        3fa6c9f  sign-off          +1.346    0        +0.077     0         0      1,096,279     release_1_0.rst
-release 1.0, base      f1b06a0  sign-off          +1.346    0        +0.077     0         0      1,096,279     release_1_0.rst
-release 1.0, 115 MHz   f1b06a0  sign-off          +0.950    0        +0.077     0         0      1,096,279     eco115.rst
-release bars, base     f1b06a0  sign-off          +1.346    0        +0.077     0         0      1,096,279     release_1_0.rst
-release bars, 115 MHz  f1b06a0  sign-off          +0.950    0        +0.077     0         0      1,096,279     release_1_0.rst
-grade plan, 7.6923 ns  ad78297  sign-off paths    -0.068    n/a      n/a        n/a       n/a    1,096,279     grade130_plan.rst
-grade tree run 1       none     clock tree        n/a       n/a      n/a        n/a       n/a    n/a           grade130.rst
-grade tree run 2       none     clock tree        n/a       n/a      n/a        n/a       n/a    n/a           grade130.rst
-grade tree run 3       e51965b  GDS               +0.285    0        +0.086     0         0      n/a           grade130.rst
-grade first whole run  e51965b  sign-off          +0.285    0        +0.080     0         0      1,096,057     grade130.rst
-grade route repair     ad78297  sign-off routing  n/a       n/a      n/a        n/a       0      n/a           grade130.rst
-release 1.1, base      6a25eca  sign-off          +1.346    0        +0.077     0         0      1,096,279     release_1_1.rst
-release 1.1, 115 MHz   6a25eca  sign-off          +0.950    0        +0.077     0         0      1,096,279     release_1_1.rst
-release 1.1, 130 MHz   6a25eca  sign-off          +0.285    0        +0.080     0         0      1,096,057     release_1_1.rst
-release bars, 130 MHz  6a25eca  sign-off          +0.285    0        +0.080     0         0      1,096,057     release_1_1.rst
-n64 first route        9a1e531  GDS               +1.280    0        +0.093     0         0      n/a           n64.rst
-n64 first whole run    9a1e531  sign-off          +1.309    0        +0.086     0         0      1,204,497     n64.rst
-grade, routes from M2  e11311b  sign-off routing  +0.282    0        +0.082     0         0      n/a           grade130.rst
-n64, routes from M2    e11311b  sign-off routing  +1.285    0        +0.090     0         0      n/a           grade130.rst
-release 1.2, base      1a0da7b  sign-off          +1.346    0        +0.077     0         0      1,096,279     release_1_2.rst
-release 1.2, 115 MHz   1a0da7b  sign-off          +0.950    0        +0.077     0         0      1,096,279     release_1_2.rst
-release 1.2, 130 MHz   1a0da7b  sign-off          +0.287    0        +0.077     0         0      1,096,041     release_1_2.rst
-release 1.2, n64       1a0da7b  sign-off          +1.324    0        +0.082     0         0      1,204,587     release_1_2.rst
-decap trial, after     fb85dd8  sign-off DRC      n/a       n/a      n/a        n/a       0      n/a           decap.rst
-decap trial, forced    fb85dd8  sign-off DRC      n/a       n/a      n/a        n/a       16911  n/a           decap.rst
-decaps first, from M1  none     sign-off DRC      +1.335    0        +0.091     0         0      n/a           decap.rst
-decaps first, from M2  fb85dd8  GDS               +1.344    0        +0.081     0         0      n/a           decap.rst
-ECO trial on fill      dc98b39  ECO round         -0.745    -98.65   +0.081     n/a       0      n/a           decap.rst
-first 1.3 build        156fe65  sign-off          +1.356    0        +0.080     0         0      1,096,894     release_1_3.rst
-release 1.3, base      5808fe5  sign-off          +1.356    0        +0.080     0         0      1,096,894     release_1_3.rst
-release 1.3, 115 MHz   5808fe5  sign-off          +0.960    0        +0.080     0         0      1,096,894     release_1_3.rst
-release 1.3, 130 MHz   5808fe5  sign-off          +0.289    0        +0.088     0         0      1,094,950     release_1_3.rst
-release 1.3, n64       5808fe5  sign-off          +1.327    0        +0.081     0         0      1,204,410     release_1_3.rst
-release 1.3, ECO trial 5808fe5  ECO round         -0.744    -98.52   +0.081     n/a       0      n/a           release_1_3.rst
-=====================  =======  ================  ========  =======  =========  ========  =====  ============  ===============================
+=======================  =======  ================  ========  =======  =========  ========  =====  ============  ===============================
+Run                      Commit   Stage reached     WNS (ns)  TNS      Hold (ns)  Overflow  DRC    Area (um2)    Record
+=======================  =======  ================  ========  =======  =========  ========  =====  ============  ===============================
+first synthesis          15f1e85  synthesis         -1.30     -113.8   n/a        n/a       n/a    n/a           first_synthesis.rst
+placement, N = 48        8474b56  detailed place    +1.502    0        n/a        0         n/a    about 1.12 M  placement.rst
+first route              ba3d1a6  GDS               +1.494    0        n/a        0         13     n/a           first_route.rst
+route trial 3            none     GDS               +1.434    0        +0.076     0         0      n/a           first_route.rst
+route trial 6            none     GDS               +1.376    0        +0.080     0         0      n/a           first_route.rst
+first whole run          fb8f6ae  sign-off          +1.463    0        +0.073     0         0      1,101,232     signoff_110.rst
+recorded sign-off        fb8f6ae  sign-off          +1.463    0        +0.073     0         0      1,101,232     signoff_110.rst
+ECO round 1, 115 MHz     fb8f6ae  sign-off          +1.068    0        +0.073     0         0      1,101,232     eco115.rst
+ECO trial, 7.0 ns        3fa6c9f  ECO round         -0.756    -98.28   +0.087     n/a       0      n/a           eco_trial.rst
+rehearsal, base          3fa6c9f  sign-off          +1.346    0        +0.077     0         0      1,096,279     release_1_0.rst
+release 1.0, base        f1b06a0  sign-off          +1.346    0        +0.077     0         0      1,096,279     release_1_0.rst
+release 1.0, 115 MHz     f1b06a0  sign-off          +0.950    0        +0.077     0         0      1,096,279     eco115.rst
+release bars, base       f1b06a0  sign-off          +1.346    0        +0.077     0         0      1,096,279     release_1_0.rst
+release bars, 115 MHz    f1b06a0  sign-off          +0.950    0        +0.077     0         0      1,096,279     release_1_0.rst
+grade plan, 7.6923 ns    ad78297  sign-off paths    -0.068    n/a      n/a        n/a       n/a    1,096,279     grade130_plan.rst
+grade tree run 1         none     clock tree        n/a       n/a      n/a        n/a       n/a    n/a           grade130.rst
+grade tree run 2         none     clock tree        n/a       n/a      n/a        n/a       n/a    n/a           grade130.rst
+grade tree run 3         e51965b  GDS               +0.285    0        +0.086     0         0      n/a           grade130.rst
+grade first whole run    e51965b  sign-off          +0.285    0        +0.080     0         0      1,096,057     grade130.rst
+grade route repair       ad78297  sign-off routing  n/a       n/a      n/a        n/a       0      n/a           grade130.rst
+release 1.1, base        6a25eca  sign-off          +1.346    0        +0.077     0         0      1,096,279     release_1_1.rst
+release 1.1, 115 MHz     6a25eca  sign-off          +0.950    0        +0.077     0         0      1,096,279     release_1_1.rst
+release 1.1, 130 MHz     6a25eca  sign-off          +0.285    0        +0.080     0         0      1,096,057     release_1_1.rst
+release bars, 130 MHz    6a25eca  sign-off          +0.285    0        +0.080     0         0      1,096,057     release_1_1.rst
+n64 first route          9a1e531  GDS               +1.280    0        +0.093     0         0      n/a           n64.rst
+n64 first whole run      9a1e531  sign-off          +1.309    0        +0.086     0         0      1,204,497     n64.rst
+grade, routes from M2    e11311b  sign-off routing  +0.282    0        +0.082     0         0      n/a           grade130.rst
+n64, routes from M2      e11311b  sign-off routing  +1.285    0        +0.090     0         0      n/a           grade130.rst
+release 1.2, base        1a0da7b  sign-off          +1.346    0        +0.077     0         0      1,096,279     release_1_2.rst
+release 1.2, 115 MHz     1a0da7b  sign-off          +0.950    0        +0.077     0         0      1,096,279     release_1_2.rst
+release 1.2, 130 MHz     1a0da7b  sign-off          +0.287    0        +0.077     0         0      1,096,041     release_1_2.rst
+release 1.2, n64         1a0da7b  sign-off          +1.324    0        +0.082     0         0      1,204,587     release_1_2.rst
+decap trial, after       fb85dd8  sign-off DRC      n/a       n/a      n/a        n/a       0      n/a           decap.rst
+decap trial, forced      fb85dd8  sign-off DRC      n/a       n/a      n/a        n/a       16911  n/a           decap.rst
+decaps first, from M1    none     sign-off DRC      +1.335    0        +0.091     0         0      n/a           decap.rst
+decaps first, from M2    fb85dd8  GDS               +1.344    0        +0.081     0         0      n/a           decap.rst
+ECO trial on fill        dc98b39  ECO round         -0.745    -98.65   +0.081     n/a       0      n/a           decap.rst
+first 1.3 build          156fe65  sign-off          +1.356    0        +0.080     0         0      1,096,894     release_1_3.rst
+release 1.3, base        5808fe5  sign-off          +1.356    0        +0.080     0         0      1,096,894     release_1_3.rst
+release 1.3, 115 MHz     5808fe5  sign-off          +0.960    0        +0.080     0         0      1,096,894     release_1_3.rst
+release 1.3, 130 MHz     5808fe5  sign-off          +0.289    0        +0.088     0         0      1,094,950     release_1_3.rst
+release 1.3, n64         5808fe5  sign-off          +1.327    0        +0.081     0         0      1,204,410     release_1_3.rst
+release 1.3, ECO trial   5808fe5  ECO round         -0.744    -98.52   +0.081     n/a       0      n/a           release_1_3.rst
+release bars 1.3, base   5808fe5  sign-off          +1.356    0        +0.080     0         0      1,096,894     release_1_3.rst
+release bars 1.3, 130    5808fe5  sign-off          +0.289    0        +0.088     0         0      1,094,950     release_1_3.rst
+release bars 1.3, n64    5808fe5  sign-off          +1.327    0        +0.081     0         0      1,204,410     release_1_3.rst
+=======================  =======  ================  ========  =======  =========  ========  =====  ============  ===============================
 
 The synthesis figure of the first run is synthesis's own estimate before placement. The
 route trials ran on intermediate flow scripts that were not committed; their outcome is
@@ -78,3 +81,9 @@ too, and its derivative's sign-off was ended by the out-of-memory killer (record
 1.3*). The ECO trial rows at 7.0 ns give the router's extraction after the round; the
 release row's DRC column is the router's, and sign-off's DRC of that result is in the
 record.
+
+The rows "release bars 1.3" are ``signoff run --release`` on the release build's layouts
+of the base, the 130 MHz grade and the derivative after the release, from a checkout of
+commit c229a56 (the release's sign-off inputs, with the figures that the release build
+recorded); DRC there ran the kit's 590 main rules (record *Release 1.3*, section Release
+bars).

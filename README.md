@@ -49,11 +49,20 @@ run record is *Release 1.3* in `runs/`, with the runs that decided the changes i
 |---|---|---|---|---|
 | `make signoff` | SIGNOFF PASS (29 checks), own checks pass | SIGNOFF OPEN (29 checks passed, frozen open), own checks pass | SIGNOFF PASS (29 checks), own checks pass | SIGNOFF PASS (29 checks), own checks and floorplan check pass |
 | Signed off | yes | no: open on the frozen check alone | yes | yes |
+| Release bars, `signoff run --release` | SIGNOFF PASS (30 checks), 26 min 54 s | not judged: the bars let no open row stand, and its frozen row is open | SIGNOFF PASS (30 checks), 27 min 3 s | SIGNOFF PASS (30 checks), 32 min 34 s |
 
-The release bars (`signoff run --release`) were not run in release 1.3; they last passed
-on the base in release 1.0 and on the grade and the derivative in release 1.2, on layouts
-that this release replaced. Releases 1.0 (commit f1b06a0), 1.1 (commit 6a25eca) and 1.2
-(commit 1a0da7b) stay buildable from their commits, each with the configurations, pending
+The release bars judged the release build's layouts of the base, the grade and the
+derivative after the release (final DEF SHA-256 7ae66747e31e, 5189233ad789 and
+99e60a3734b4, the files that `make signoff` judged), from a checkout of commit c229a56,
+which holds the release's sign-off inputs and the figures that its build recorded. Each
+passed all 30 checks; the record check found every recorded figure equal to the release
+build's. Under the bars DRC runs the kit's 590 main rules and notes that the kit's extra
+rules were not run on a release of over 10,000 cells; `make signoff` ran all 862 rules
+on the same GDS files, with no marker in either run. The 115 MHz revision is not judged
+with the bars while its frozen row is open (run record *Release 1.3*, section Release
+bars). The path tables of *Worst paths of each database* are those of the same layouts.
+
+Releases 1.0 (commit f1b06a0), 1.1 (commit 6a25eca) and 1.2 (commit 1a0da7b) stay buildable from their commits, each with the configurations, pending
 row and run records of its own tree (run records *Release 1.0* to *Release 1.2*).
 
 ## Targets and results
@@ -118,6 +127,12 @@ Closed:
   on its database. The bench at 64 measured a full 64 x 64 solve of 28,051 cycles. Its
   pins match the base's in name, edge, order, layer and size, which `make handoff`
   checks (run record *The 64-site derivative*).
+- The release bars passed on the shipped layouts of the base, the grade and the
+  derivative: `signoff run --release` gave SIGNOFF PASS with 30 checks each, the record
+  check comparing every figure with `runs/signoff.csv` (runs of commit c229a56 on the
+  release build of 5808fe5, run record *Release 1.3*). Their worst paths and limits by
+  path class, with what moved against release 1.2 and why, are in *Worst paths of each
+  database*, from the same layouts; `make path-detail` times one named path in full.
 - Decoupling cells: every database's free sites hold the kit's `sg13g2_decap_8` and
   `sg13g2_decap_4` (94.0% to 94.4% of the free sites, about 1.09 to 1.13 mm2), placed
   before the detailed route; fill cells take only the gaps too narrow for one. Placed
@@ -164,7 +179,6 @@ Open:
   net, and the revision's final DEF is byte for byte the base's. No instance is touched
   to give the check a difference to judge; the round's own record, which compares the
   databases cell by cell, stands in (run record *Timing ECO to 115 MHz*).
-- The release bars (`signoff run --release`) were not run on the release-1.3 layouts.
 - `make signoff` takes 2 h 17 min: with decoupling cells in the rows, three sign-offs
   side by side ran the build machine's 47 GB out of memory, so it now runs two parts
   side by side.
@@ -172,8 +186,11 @@ Open:
   cells in, while the current and the grid stayed the same; the rise is read as a change
   of the analysis's mesh of the rails with the cells' supply fingers, and was not traced
   further (run record *Release 1.3*).
-- The derivative's twelve bench runs take 37.7 s of processor time at 64 against the
-  bench's budget of 40 s (25 s at 48), so a further run at 64 must be short.
+- The derivative's twelve bench runs took 40.3 s together in the release build's
+  sign-off and 40.5 s under the release bars (25.9 and 29.5 s at 48), each with other
+  runs on the machine, at the 40 s under which the sign-off command asks them to stay;
+  it notes "over 40 s makes gatesim and mutants slow" and passes the bench. The bench was
+  not changed in this release, and a further run at 64 must be short.
 - The reference of the equivalence proof still holds 24 constant x: each is the default
   of a parallel multiplexer that the reference writes for a register that no branch of
   an if or case chain assigns, and a hold multiplexer always overrides it. The proof
@@ -227,7 +244,9 @@ Other targets:
   with its budget check (*ora_top timing ECO*).
 - `make timing-summary` lists each database's worst paths and its core clock's limit by
   path class, and `make hold-summary` the worst hold at the fast corner in both modes by
-  layout step.
+  layout step. `make path-detail PATH_PAIRS="START_INSTANCE END_PIN;..."` times named
+  paths in full on a routed layout (`PATH_LAYOUT`, `PATH_SPEF`, `PATH_PERIOD`) at the
+  slow corner on sign-off's parasitics, to compare a path across two layouts.
 - `make hold-check-selftest` plants a shortened scan link on the clock tree stage's
   database and passes only if the stages' hold check stops on it in `shift`;
   `make checks-selftest` runs it with the own checks' planted faults.
