@@ -62,8 +62,9 @@ on the same GDS files, with no marker in either run. The 115 MHz revision is not
 with the bars while its frozen row is open (run record *Release 1.3*, section Release
 bars). The path tables of *Worst paths of each database* are those of the same layouts.
 
-Releases 1.0 (commit f1b06a0), 1.1 (commit 6a25eca) and 1.2 (commit 1a0da7b) stay buildable from their commits, each with the configurations, pending
-row and run records of its own tree (run records *Release 1.0* to *Release 1.2*).
+Releases 1.0 (commit f1b06a0), 1.1 (commit 6a25eca) and 1.2 (commit 1a0da7b) stay
+buildable from their commits, each with the configurations, pending row and run records
+of its own tree (run records *Release 1.0* to *Release 1.2*).
 
 ## Targets and results
 
