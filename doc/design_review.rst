@@ -270,7 +270,7 @@ more cases. L1 changed the RTL after freeze.
      - Moderate
      - The five worst setup paths at the slow corner and the five worst hold paths at
        the fast corner of each revision are recorded from sign-off's reports.
-     - Run record *Worst paths of both revisions*
+     - Run record *Worst paths of each database* (renamed from *Worst paths of both revisions* when the grade and the derivative joined it)
    * - L5
      - Mutant 26 survived because no bench run drives ``scan_mode``. Mutant 99 was
        called equivalent at N = 48 without the reason on record.
