@@ -215,9 +215,10 @@ on its planted fault (the base laid out through the clock tree, one scan link's 
 shortened). It then takes the 64-site derivative through the sign-off command's bench,
 mutant and coverage checks at 64, its flow through global placement, the equivalence
 proof of that netlist, the early check and the floorplan check. It ends with a count of
-passed and failed steps: 15 passed in 12 minutes 57 s on a fresh clone of commit
-dedf167 with the machine otherwise idle (13 minutes 31 s on the release commit 5808fe5,
-with the release build sharing the machine).
+passed and failed steps: 15 passed in 14 minutes 32 s on a fresh clone of commit
+df13cd8 with the machine otherwise idle (12 minutes 57 s on commit dedf167, and
+13 minutes 31 s on the release commit 5808fe5 with the release build sharing the
+machine).
 
 Other targets:
 - `make gds` runs synthesis, floorplan, power grid, placement, scan stitching, clock tree,
