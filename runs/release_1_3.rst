@@ -155,23 +155,79 @@ for DRC:
   release build's sign-off ran all 862 rules on the same GDS files, with 0 markers. Both
   note "density was not checked" (metal density is left to the chip) and that the SRAM
   macros are black boxes, not checked inside.
-* The other notes, the same in both runs: the equivalence and RTL comparisons ran with
-  ``scan_en`` and ``scan_mode`` at 0 and without the ten ``scan_out`` outputs (the own
-  scan-shift check covers the chains); the RTL comparison is no full proof, 46 of 34,293
-  compare points resting on 20,000 random cycles (41 of 37,941 at 64), registers of
-  the compactor's row and column counts, the imager's sum stage and the solver's lanes
-  as listed in the run's ``rtl/points.txt``; crossings inside the two-port macro, which takes
-  unrelated clocks, are not seen, the ``shift`` mode was not searched, an input timed
-  against a clock is taken as synchronous unless a crossing entry names it, and
-  crossings are judged by structure only;
-  coverage left out 3 of 683 points in the solver (684 at 64), each with its reason;
-  the extraction rules are nominal only, with the maximum and minimum RC at 1.12 and 0.88
-  times the capacitance; LVS holds the SRAM macros as black boxes; power's activity comes
-  from a run without cell delays, so glitch power is left out; the routing check skips
-  some LEF58_ENCLOSURE rules and holds nets with a non-default rule to the LEF's spacing;
-  the IR drop is static, fed at the block's supply pins on TopMetal1; the mutant check
-  set aside 101 control mutants by rule (99 at 64) and drew others, and one control
-  mutant survived (``u_solver.step_count[1]`` inverted).
+* Every note of the base's run under the bars, as printed (the grade's run printed the
+  same notes):
+
+  ::
+
+    equiv: compared only with scan_en = 0, scan_mode = 0
+    equiv: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3],
+        scan_out[4] and 5 more
+    crossings: crossings inside RM_IHPSG13_2P_512x32_c2_bm_bist, which takes unrelated
+        clocks, are not seen
+    crossings: mode shift only shifts scan chains, and was not searched
+    crossings: an input that the SDC times against a clock is taken as synchronous unless
+        a [[crossing]] names it
+    crossings: structure only: Gray coding, pulse widths and the data's stability are left
+        to the bench
+    coverage: 2 of 683 points left out, in ora_solver: the control starts the solver only
+        when compaction has listed at least one row, and ends a run with no row itself
+    coverage: 1 of 683 points left out, in ora_solver: the state register is written only
+        with the nine values of its enumeration, so the default item is never taken
+    corners: IHP_rcx_patterns.rules is nominal only: max and min RC are its capacitance
+        times 1.12 and 0.88
+    lvs: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist,
+        RM_IHPSG13_1P_512x16_c2_bm_bist, RM_IHPSG13_1P_512x32_c2_bm_bist,
+        RM_IHPSG13_1P_64x64_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+    rtl: compared only with scan_en = 0, scan_mode = 0
+    rtl: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3],
+        scan_out[4] and 5 more
+    rtl: not a full proof: 46 of 34293 compare points rest on 20000 random cycles
+        (u_compactor.column_left[0], u_compactor.column_left[1],
+        u_compactor.column_left[2] and 43 more)
+    drc: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist,
+        RM_IHPSG13_1P_512x16_c2_bm_bist, RM_IHPSG13_1P_512x32_c2_bm_bist,
+        RM_IHPSG13_1P_64x64_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+    drc: the kit's extra rules were not run: this is a release of over 10,000 cells
+    drc: density was not checked
+    power: activity comes from a run without cell delays, so glitch power is left out
+    routing: the router's checker skips some LEF58_ENCLOSURE rules of the LEF
+    routing: nets with a non-default rule were held to the LEF's spacing, not to that
+        rule's
+    ir: static, with ideal supplies: VDD over its 31 pin shapes on TopMetal1; VSS over its
+        31 pin shapes on TopMetal1
+    mutants: control: set aside by rule, without proof, and redrawn: 101. Each changes
+        only a RAM's idle pins, unused reads or order of words, or scan mode
+    mutants: survivor 99 (control): rtl/ora_solver.sv:300: u_solver.step_count[1] inverted
+        (Yosys's $aldff, pin Q, bit 1 of 4)
+
+  The derivative's run printed the same but for these eight: a size note and a bench
+  note of its own, and its own six notes on coverage points, the RTL comparison, supply
+  pins and mutants in place of the base's:
+
+  ::
+
+    size: the design has 42437 of the 88000 cells planned
+    bench: the runs took 40 s in all; over 40 s makes gatesim and mutants slow
+    coverage: 2 of 684 points left out, in ora_solver: the control starts the solver only
+        when compaction has listed at least one row, and ends a run with no row itself
+    coverage: 1 of 684 points left out, in ora_solver: the state register is written only
+        with the nine values of its enumeration, so the default item is never taken
+    rtl: not a full proof: 41 of 37941 compare points rest on 20000 random cycles
+        (u_compactor.column_left[0], u_compactor.column_left[1],
+        u_compactor.column_left[2] and 38 more)
+    ir: static, with ideal supplies: VDD over its 31 pin shapes on TopMetal1; VSS over its
+        32 pin shapes on TopMetal1
+    mutants: control: set aside by rule, without proof, and redrawn: 99. Each changes only
+        a RAM's idle pins, unused reads or order of words, or scan mode
+    mutants: survivor 97 (control): rtl/ora_solver.sv:300: u_solver.step_count[1] inverted
+        (Yosys's $aldff, pin Q, bit 1 of 4)
+
+  The scan outputs and the scan modes that the two comparisons leave out are covered by
+  the own scan-shift check through all ten chains, which passed on every database in the
+  release build. The surviving control mutant is the one that the bench's mutant record
+  explains (*Bench, mutants and coverage*).
+
 * The derivative's bench note: "the runs took 40 s in all; over 40 s makes gatesim and
   mutants slow", in both runs (40.289 s in the release build's sign-off, 40.475 s under
   the release bars, each with other runs on the machine); the base's runs took 25.9 and
