@@ -4,14 +4,8 @@
 source [file join [file dirname [info script]] config.tcl]
 set corners {slow}
 source $flow_dir/views.tcl
-read_def $::env(LIMIT_DEF)
-if {[info exists ::env(LIMIT_PERIOD)] && $::env(LIMIT_PERIOD) ne ""} {
-  set ::core_period $::env(LIMIT_PERIOD)
-}
-set ::clock_tree_built 1
-read_sdc $::env(LIMIT_SDC)
-set_propagated_clock [all_clocks]
-read_spef $::env(LIMIT_SPEF)
+read_routed_timing $::env(LIMIT_DEF) $::env(LIMIT_SDC) $::env(LIMIT_SPEF) \
+  [expr {[info exists ::env(LIMIT_PERIOD)] ? $::env(LIMIT_PERIOD) : ""}]
 set period [get_property [get_clocks clk_core] period]
 
 # Registers of the row-step loop as the RTL names them: each lane's minimum, and the solver's registers that take

@@ -13,14 +13,8 @@ source [file join [file dirname [info script]] config.tcl]
 set corners [list $::env(MACRO_CORNER)]
 source $flow_dir/views.tcl
 source $flow_dir/macro_read.tcl
-read_def $::env(MACRO_DEF)
-if {[info exists ::env(MACRO_PERIOD)] && $::env(MACRO_PERIOD) ne ""} {
-  set ::core_period $::env(MACRO_PERIOD)
-}
-set ::clock_tree_built 1
-read_sdc $::env(MACRO_SDC)
-set_propagated_clock [all_clocks]
-read_spef $::env(MACRO_SPEF)
+read_routed_timing $::env(MACRO_DEF) $::env(MACRO_SDC) $::env(MACRO_SPEF) \
+  [expr {[info exists ::env(MACRO_PERIOD)] ? $::env(MACRO_PERIOD) : ""}]
 set corner $::env(MACRO_CORNER)
 set block [ord::get_db_block]
 if {[info exists ::env(MACRO_HOLD_MARGIN)] && $::env(MACRO_HOLD_MARGIN) ne ""} {

@@ -17,3 +17,16 @@ foreach corner $corners {
 }
 
 set_thread_count $threads
+
+# A routed layout for timing: its DEF, the constraints behind the built tree at a core period (empty for the SDC's
+# own), and the given parasitics of the loaded corners
+proc read_routed_timing {def sdc spef period} {
+  read_def $def
+  if {$period ne ""} {
+    set ::core_period $period
+  }
+  set ::clock_tree_built 1
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+  read_spef $spef
+}
