@@ -187,12 +187,15 @@ needs.
 
 The pixel buffer holds 512 beats. A beat that finds it full is dropped and counted in
 DROP_COUNT. After a dropped beat, every beat up to the next ``pix_sof`` is discarded.
+These beats are still stored, and each that finds the buffer full is dropped and counted.
 While no run is armed, the block reads and discards frames. A run takes the first frame
 whose ``pix_sof`` beat reaches the imager after the imager is armed (section Sequencer
 handshake). A frame already in progress is skipped.
-A frame that starts at the pins within a few cycles of ``seq_start`` may be taken or
-skipped because of the latency of the buffer. Start the run before the camera starts the
-frame that you want.
+With ``clk_core`` no slower than ``clk_cam``, a frame whose ``pix_sof`` beat is sampled
+after the ``clk_core`` edge that accepts ``seq_start`` is taken unless an earlier one is,
+and one sampled more than 2 ``clk_cam`` cycles and 6 ``clk_core`` cycles before that edge
+is skipped. A frame in between may be taken or skipped because of the latency of the
+buffer. Start the run before the camera starts the frame that you want.
 
 Frames
 ------
@@ -207,7 +210,8 @@ and the bit named, and writes no descriptor. The rest of the broken frame is dis
 
    * - Condition during the armed frame
      - STATUS bit
-   * - A beat was dropped because the buffer was full
+   * - A beat before the one that completes site row 31 was dropped because the buffer
+       was full
      - ``frame_drop``
    * - ``rst_cam_n`` was asserted
      - ``frame_reset``
@@ -389,7 +393,8 @@ ERROR.
      - A write or read arrives while an access is outstanding. Nothing is latched.
    * - 8'h03
      - REFUSED_RESET
-     - A write or read arrives while the core is in reset. Nothing is latched.
+     - A write or read arrives while the core is in reset, also while an access is
+       outstanding. Nothing is latched.
    * - 8'h04
      - NO_ACCESS
      - A fetch arrives with no access outstanding
@@ -410,7 +415,8 @@ packet and check that it returns ACCEPTED, then send fetch packets until one ret
 DONE or ERROR. A read works the same way, and the fetch that returns DONE carries the
 data. DONE or ERROR frees the node when the fourth flit of the fetch has passed. A write
 or read packet cut short by a new ``ring_in_sop`` before its fourth flit is not carried
-out, and a fetch cut short leaves the result in place for the next fetch.
+out and leaves no access outstanding, so a fetch returns NO_ACCESS. A fetch cut short
+leaves the result in place for the next fetch.
 
 
 Registers
@@ -528,7 +534,8 @@ listed in *ora_top integration notes*, section Site-table map.
    * - STATUS
      - 2
      - frame_drop
-     - A beat of the frame of the last run was dropped
+     - A beat of the frame of the last run, before the one that completes site row 31,
+       was dropped because the buffer was full
    * - STATUS
      - 3
      - frame_reset
@@ -763,9 +770,9 @@ through their synchronizers and need those clocks running. With ``rst_core_n`` l
      - ``seq_busy`` is 1 and ``seq_done`` is 0. ``seq_start`` is ignored. A run in
        progress ends without ``seq_done``.
      - ``seq_busy`` stays 1 until the camera side of the pixel buffer stores beats
-       again, which needs ``clk_cam`` running and ``rst_cam_n`` high. It falls a few
-       ``clk_cam`` and ``clk_core`` cycles after both hold. ``seq_start`` is accepted
-       from the first cycle in which ``seq_busy`` is 0.
+       again, which needs ``clk_cam`` running and ``rst_cam_n`` high. It falls within 6
+       ``clk_cam`` cycles and 8 ``clk_core`` cycles after both hold. ``seq_start`` is
+       accepted from the first cycle in which ``seq_busy`` is 0.
    * - ``mv_*``
      - ``mv_valid`` is 0 and ``mv_ready`` is ignored. Descriptors not yet transferred
        are lost.
@@ -791,9 +798,10 @@ through their synchronizers and need those clocks running. With ``rst_core_n`` l
      - After it rises
    * - ``ring_*``
      - ``ring_out_valid``, ``ring_out_sop`` and ``ring_out_data`` are 0, and incoming
-       flits are lost. The outstanding access is abandoned after a started site-table
-       access finishes. A write accepted before the reset may or may not have been
-       carried out.
+       flits are lost. The outstanding access is abandoned. A site-table access that the
+       core has handed to the table, served or still waiting, finishes first, and the
+       next access waits for it. A write accepted before the reset may or may not have
+       been carried out.
      - Flits pass, and writes and reads return ACCEPTED, from the first edge at which
        the node is out of reset, the fourth ``clk_ring`` edge at the latest. Flits that
        arrive before the next ``ring_in_sop`` pass unchanged. No access is outstanding,

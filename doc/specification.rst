@@ -141,9 +141,9 @@ gives. The imager writes a sum as one half word under a write mask. A register a
 THRESHOLD or SUM is handed to the site table as a request that ``ora_regs`` holds until
 the table answers with a one-cycle acknowledge. The table serves the access in the first
 cycle in which the imager does not use the tables, and the acknowledge, with the read
-data, follows two cycles later. Because the imager finishes at most one site per beat, a
-register access waits at most 32 cycles, the sites of one site row. A SUM write is
-refused by ``ora_regs`` and never reaches the table.
+data, follows two cycles later. A register access waits while the imager finishes a site
+in every cycle, at most until site row 31 of the frame is complete (1,024 cycles). A SUM
+write is refused by ``ora_regs`` and never reaches the table.
 
 
 Compaction
@@ -502,7 +502,8 @@ its port, which keeps shifting from pulsing a reset.
    * - ``rst_ring_n``
      - Ring node and the ring side of the handshake
      - ``clk_core``
-     - Core side of the handshake, after a started site-table access finishes
+     - Core side of the handshake. A site-table access that the core has handed to the
+       table, served or still waiting, finishes first, and the next access waits for it.
 
 Either pixel-side reset clears both pointers of the pixel buffer and both synchronized
 copies, and beats are dropped until both sides are released. After a core reset,
