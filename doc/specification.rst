@@ -477,10 +477,13 @@ Reset structure
 Each reset port is asserted asynchronously in its own domain and released through a
 two-stage reset synchronizer. Where a reset must also clear part of another domain that
 keeps running, its level passes through a two-stage synchronizer in that domain, for
-assertion as well as release, and acts there as a synchronous clear. Running logic
-therefore sees no asynchronous clear, and an SRAM access that has started finishes
-before the clear takes effect. In ``scan_mode`` each synchronized reset is replaced by
-its port, which keeps shifting from pulsing a reset.
+assertion as well as release, and acts there as a synchronous clear. The site tables
+keep their words through every reset, so the registers that drive the pins of their
+macros take the core reset the same way, from a two-stage copy of ``rst_core_n`` in
+``clk_core``. Running logic and the site tables therefore see no asynchronous clear, an
+SRAM access that has started finishes before the clear takes effect, and the pins of
+the site-table macros change only at ``clk_core`` edges. In ``scan_mode`` each
+synchronized reset is replaced by its port, which keeps shifting from pulsing a reset.
 
 .. list-table:: What each reset clears
    :header-rows: 1
@@ -495,7 +498,8 @@ its port, which keeps shifting from pulsing a reset.
      - ``clk_core``
      - Read side of the pixel buffer and the frame in progress in the imager
    * - ``rst_core_n``
-     - All core state (run, registers, maps and status)
+     - All core state (run, registers, maps and status), the site tables' access
+       registers through their copy
      - ``clk_cam``, ``clk_ring``
      - Write side of the pixel buffer and the drop count, and in the ring node the
        outstanding access, while new requests are refused
@@ -506,7 +510,12 @@ its port, which keeps shifting from pulsing a reset.
        table, served or still waiting, finishes first, and the next access waits for it.
 
 Either pixel-side reset clears both pointers of the pixel buffer and both synchronized
-copies, and beats are dropped until both sides are released. After a core reset,
+copies, and beats are dropped until both sides are released. A camera reset clears the
+write pointer and the drop count at once, so a synchronizer sample in ``clk_core`` can
+hold a mix of their old and new Gray bits. The read side takes the write pointer
+through a third stage and DROP_COUNT takes the drop count through two more stages, which
+gives the camera reset level two core cycles of margin to clear both before a mixed
+value can put out a beat or reach DROP_COUNT. After a core reset,
 ``seq_busy`` stays high until the camera side reports that it stores beats again, so the
 first run cannot start on a buffer that is still being flushed. A ring reset does not
 change a run, because the core works from the copy of the configuration that it

@@ -6,6 +6,7 @@ module ora_imager
   input  logic        clk,
   input  logic        rst_n,
   input  logic        rst_cam_in_core_n,
+  input  logic        table_clear_n,
   input  logic        scan_en,
 
   input  logic        img_arm,
@@ -386,9 +387,10 @@ module ora_imager
     end
   end
 
-  // Read the threshold and write the sum
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // Read the threshold and write the sum. The table access is cleared only at an edge, so
+  // that a core reset never cuts short a write to the SUM table.
+  always_ff @(posedge clk) begin
+    if (!table_clear_n) begin
       s4_valid <= 1'b0;
     end else begin
       s4_valid <= s3_done;

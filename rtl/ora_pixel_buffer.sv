@@ -54,6 +54,8 @@ module ora_pixel_buffer (
   logic        read_en;
   logic        read_issued;
   logic [15:0] drop_gray_core;
+  logic [15:0] drop_gray_delayed;
+  logic [15:0] drop_gray_settled;
   logic        cam_active_core;
   logic [31:0] read_low;
   logic [31:0] read_high;
@@ -224,9 +226,10 @@ module ora_pixel_buffer (
   // codes jump and one synchronizer sample can hold any mix of old and new bits. The camera
   // reset level comes from the same pin through its own synchronizer. The third stage below
   // and the clear of the two reads in flight give that level two core cycles more than the
-  // pointer to arrive before a mixed sample could put out a beat. The clear outlasts the
-  // mixed sample, every pointer and copy is zero when it ends, and the camera side writes
-  // nothing until both sides are out of reset, so the pointers start equal.
+  // pointer to arrive before a mixed sample could put out a beat, and the two stages after
+  // the drop count's synchronizer give it the same two cycles before DROP_COUNT. The clear
+  // outlasts the mixed sample, every pointer and copy is zero when it ends, and the camera
+  // side writes nothing until both sides are out of reset, so the pointers start equal.
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       write_gray_settled <= 10'd0;
@@ -234,6 +237,8 @@ module ora_pixel_buffer (
       read_gray <= 10'd0;
       read_issued <= 1'b0;
       beat_valid <= 1'b0;
+      drop_gray_delayed <= 16'd0;
+      drop_gray_settled <= 16'd0;
       drop_count <= 16'd0;
       pixel_ready <= 1'b0;
     end else if (!rst_cam_in_core_n) begin
@@ -242,6 +247,8 @@ module ora_pixel_buffer (
       read_gray <= 10'd0;
       read_issued <= 1'b0;
       beat_valid <= 1'b0;
+      drop_gray_delayed <= 16'd0;
+      drop_gray_settled <= 16'd0;
       drop_count <= 16'd0;
       pixel_ready <= 1'b0;
     end else begin
@@ -254,7 +261,9 @@ module ora_pixel_buffer (
 
       read_issued <= read_en;
       beat_valid <= read_issued;
-      drop_count <= from_gray(drop_gray_core);
+      drop_gray_delayed <= drop_gray_core;
+      drop_gray_settled <= drop_gray_delayed;
+      drop_count <= from_gray(drop_gray_settled);
       pixel_ready <= cam_active_core;
     end
   end

@@ -2,7 +2,7 @@
 
 module ora_site_table (
   input  logic        clk,
-  input  logic        rst_n,
+  input  logic        clear_n,
 
   input  logic        thr_read,
   input  logic [8:0]  thr_addr,
@@ -44,8 +44,10 @@ module ora_site_table (
   assign ring_idle = !ring_pending & !ring_access & !tbl_ack;
   assign ring_issue = ring_pending & (ring_sel ? !sum_write : !thr_read);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // Clear only at an edge, because these registers drive the macro pins and the words must
+  // survive a core reset
+  always_ff @(posedge clk) begin
+    if (!clear_n) begin
       ring_pending <= 1'b0;
       ring_access <= 1'b0;
       tbl_ack <= 1'b0;

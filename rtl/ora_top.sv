@@ -55,6 +55,8 @@ module ora_top
   logic rst_core_in_cam_n;
   logic rst_core_in_ring_n;
   logic rst_ring_in_core_n;
+  logic core_in_tables_sync_n;
+  logic rst_core_tables_n;
 
   // Ring crossing
   logic        request_toggle;
@@ -198,7 +200,18 @@ module ora_top
     .q     (ring_in_core_sync_n)
   );
 
+  // The site tables' SRAMs keep their words through every reset, so the registers that
+  // drive their pins take the core reset as a synchronous clear from this copy. An access
+  // that has started then finishes before the clear, and the pins change only at edges.
+  ora_sync #(.RESET_VALUE(1'b0)) u_core_in_tables (
+    .clk   (clk_core),
+    .rst_n (1'b1),
+    .d     (rst_core_n),
+    .q     (core_in_tables_sync_n)
+  );
+
   // Take the reset ports directly in scan
+  assign rst_core_tables_n = scan_mode ? rst_core_n : core_in_tables_sync_n;
   assign rst_cam_in_core_n = scan_mode ? rst_cam_n : cam_in_core_sync_n;
   assign rst_core_in_cam_n = scan_mode ? rst_core_n : core_in_cam_sync_n;
   assign rst_core_in_ring_n = scan_mode ? rst_core_n : core_in_ring_sync_n;
@@ -326,6 +339,7 @@ module ora_top
     .clk               (clk_core),
     .rst_n             (rst_core_sync_n),
     .rst_cam_in_core_n (rst_cam_in_core_n),
+    .table_clear_n     (rst_core_tables_n),
     .scan_en           (scan_en),
     .img_arm           (img_arm),
     .img_done          (img_done),
@@ -355,7 +369,7 @@ module ora_top
 
   ora_site_table u_site_table (
     .clk       (clk_core),
-    .rst_n     (rst_core_sync_n),
+    .clear_n   (rst_core_tables_n),
     .thr_read  (thr_read),
     .thr_addr  (thr_addr),
     .thr_data  (thr_data),

@@ -52,9 +52,9 @@ reason = "response held by the core from its acknowledge toggle until the next r
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
-to = ["u_core_reset.stage1", "u_core_reset.stage2", "u_core_in_cam.stage1", "u_core_in_ring.stage1"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2", "u_core_in_tables.stage1", "u_core_in_cam.stage1", "u_core_in_ring.stage1"]
 modes = ["func"]
-reason = "core reset: asserted at any time, released through the core's own reset synchronizer, and its level synchronized into the camera and ring clocks for their synchronous clears"
+reason = "core reset: asserted at any time, released through the core's own reset synchronizer, and its level synchronized into the core clock for the site tables' synchronous clear and into the camera and ring clocks for theirs"
 
 [[crossing]]
 scheme = "reset"

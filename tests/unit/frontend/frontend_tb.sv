@@ -53,6 +53,7 @@ module frontend_tb;
   logic rst_core_n;
   logic rst_cam_in_core_n;
   logic rst_core_in_cam_n;
+  logic rst_core_tables_n;
   logic scan_en = 1'b0;
 
   ora_reset_sync u_cam_reset (
@@ -82,6 +83,13 @@ module frontend_tb;
     .rst_n (rst_core_n),
     .d     (rst_cam_pin_core),
     .q     (rst_cam_in_core_n)
+  );
+
+  ora_sync u_core_in_tables (
+    .clk   (clk_core),
+    .rst_n (1'b1),
+    .d     (rst_core_pin),
+    .q     (rst_core_tables_n)
   );
 
   ora_sync u_core_in_cam (
@@ -161,6 +169,7 @@ module frontend_tb;
     .clk               (clk_core),
     .rst_n             (rst_core_n),
     .rst_cam_in_core_n (rst_cam_in_core_n),
+    .table_clear_n     (rst_core_tables_n),
     .scan_en           (scan_en),
     .img_arm           (img_arm),
     .img_done          (img_done),
@@ -190,7 +199,7 @@ module frontend_tb;
 
   ora_site_table u_table (
     .clk       (clk_core),
-    .rst_n     (rst_core_n),
+    .clear_n   (rst_core_tables_n),
     .thr_read  (thr_read),
     .thr_addr  (thr_addr),
     .thr_data  (thr_data),
