@@ -927,6 +927,116 @@ module frontend_tb;
     check_results("arming in mid-frame");
   endtask
 
+  // Stop the core clock while a burst fills the empty buffer, so that exactly count beats drop
+  task automatic drop_beats(input int count, input string what);
+    core_period = 40000.0;
+    @(posedge clk_core);
+    send_numbered(512 + count, 0);
+    core_period = CORE_PERIOD;
+    core_idle(12);
+    check(int'(drop_count) == count, $sformatf("%s: DROP_COUNT %0d, expected %0d", what, drop_count, count));
+  endtask
+
+  // One camera reset in mid-stream while DROP_COUNT holds count
+  task automatic drop_reset(input int count, input real offset_ns, input real length_ns, input int iteration);
+    string  what;
+    bit     fell;
+    bit     released;
+    longint fall_edge;
+    int     clear_edge;
+    int     wrong;
+    int     first_value;
+    int     first_edge;
+    what = $sformatf("drop reset %0d (count %0d, skew %0.2f ns, %0.2f ns)", iteration, count, cam_reset_skew,
+                     length_ns);
+    fell = 1'b0;
+    released = 1'b0;
+    fall_edge = 0;
+    clear_edge = -1;
+    wrong = 0;
+    first_value = -1;
+    first_edge = 0;
+    received.delete();
+    fork
+      send_numbered(300, 0);
+      begin
+        #(offset_ns);
+        fall_edge = core_edges;
+        fell = 1'b1;
+        rst_cam_pin = 1'b0;
+        #(length_ns);
+        check(drop_count === 16'd0, {what, ": DROP_COUNT reads 0 before rst_cam_n rises"});
+        rst_cam_pin = 1'b1;
+        released = 1'b1;
+      end
+      begin
+        bit cleared;
+        bit seen;
+        bit allowed;
+        int after;
+        cleared = 1'b0;
+        seen = 1'b0;
+        after = 0;
+        // Sample after every core edge, from before the reset to 40 edges after the release.
+        // The old count may stay until the clear, then only 0 is allowed, and 0 is required
+        // from the edge at which the unit samples the core copy of the reset low.
+        while (after < 40) begin
+          @(negedge clk_core);
+          if (drop_count === 16'd0) begin
+            allowed = fell;
+          end else begin
+            allowed = drop_count === 16'(count) && !cleared && !seen;
+          end
+          if (!allowed) begin
+            wrong++;
+            if (first_value < 0) begin
+              first_value = int'(drop_count);
+              first_edge = fell ? int'(core_edges - fall_edge) : 0;
+            end
+          end
+          cleared = cleared | (drop_count === 16'd0);
+          if (rst_cam_in_core_n === 1'b0 && !seen) begin
+            seen = 1'b1;
+            clear_edge = int'(core_edges - fall_edge) + 1;
+          end
+          if (released) begin
+            after++;
+          end
+        end
+      end
+    join
+    $display("drop resets: reset %0d, count %0d (Gray %b), skew %0.2f ns, %0.2f ns low, core side clears at edge %0d",
+             iteration, count, 16'(count) ^ (16'(count) >> 1), cam_reset_skew, length_ns, clear_edge);
+    check(wrong == 0, $sformatf("%s: DROP_COUNT only %0d, then 0 (%0d wrong, first %0d at core edge %0d after the fall)",
+                                what, count, wrong, first_value, first_edge));
+  endtask
+
+  // Camera resets while DROP_COUNT holds a count with several set bits in its Gray code
+  task automatic test_drop_resets();
+    int count;
+    $display("drop resets: camera resets over a drop count, with the core copy of the reset one edge late");
+    count = 10;
+    drop_beats(count, "drop resets: before the first reset");
+    for (int iteration = 0; iteration < 8; iteration++) begin
+      real offset_ns;
+      real length_ns;
+
+      // Delay the core copy of the reset by just under one core period
+      cam_reset_skew = CORE_PERIOD - ((iteration % 2 == 0) ? 0.01 : real'(1 + $urandom % 50) / 100.0);
+      length_ns = (iteration < 4) ? CAM_RESET_MIN : CAM_RESET_MIN + real'($urandom % 4000) / 100.0;
+      offset_ns = 100.0 + real'($urandom % 100000) / 100.0;
+      drop_reset(count, offset_ns, length_ns, iteration);
+      core_idle(60);
+
+      // Count again from 0, to a value with at least three set bits in its Gray code
+      do begin
+        count = 5 + int'($urandom % 90);
+      end while ($countones(16'(count) ^ (16'(count) >> 1)) < 3);
+      drop_beats(count, $sformatf("drop resets: counting after reset %0d", iteration));
+    end
+    cam_reset_skew = 0.0;
+  endtask
+
   // Region geometries, including values that act as their limits
   task automatic test_regions();
     geometry_t geometries [7];
@@ -1210,6 +1320,9 @@ module frontend_tb;
     end
     if (test_name == "all" || test_name == "frame_resets") begin
       test_frame_resets();
+    end
+    if (test_name == "all" || test_name == "drop_resets") begin
+      test_drop_resets();
     end
     if (test_name == "all" || test_name == "regions") begin
       test_regions();
