@@ -449,3 +449,42 @@ in scan shift, has the findings below.
      - ``make hold-check-selftest`` (a shortened scan link stops the check in
        ``shift``), ``make hold-summary``, shift hold in each database's sign-off, run
        records *Hold in scan shift* and *Release 1.3*
+
+Reading the RTL of release 1.3 against *ora_top interface* and the specification found two
+cases that a zero-delay simulation does not show. Both changed the RTL after freeze.
+
+.. list-table:: Findings on the release-1.3 RTL
+   :header-rows: 1
+   :widths: 6 30 9 27 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - S1
+     - After the 512 THRESHOLD writes, an image-only run completes a site in cycle k,
+       or a ring THRESHOLD write waits in the table, and ``rst_core_n`` falls late in
+       cycle k. The core reset cleared the imager's table strobe and the table's access
+       registers at once, so the enable, write enable and address of both site-table
+       macros changed inside their setup and hold window, and a macro could write a
+       stale word or a sum into another word.
+     - Serious
+     - The registers that drive those pins take the core reset as a synchronous clear
+       from a two-stage copy of ``rst_core_n`` in ``clk_core``. The pins change only at
+       edges, and a started access finishes.
+     - ``resets_alone`` (a core reset between edges while the imager completes a site
+       in every cycle, and one while a ring THRESHOLD write waits in the table, then
+       every THRESHOLD and SUM word read back), with a checker bound to both macros in
+       every run that fails on a pin change away from a rising edge of their clock
+   * - S2
+     - DROP_COUNT is 4 (Gray 0110) when ``rst_cam_n`` falls. The drop count's
+       synchronizer takes a mix (0100) while the core's copy of the camera reset
+       resolves one edge late, and DROP_COUNT reads 7 for one or two core cycles.
+     - Moderate
+     - Two more stages before DROP_COUNT give the camera reset level two core cycles of
+       margin, as the write pointer already had.
+     - Front-end unit bench test ``drop_resets`` (eight camera resets with the core's
+       copy one edge late, DROP_COUNT after every core edge), which fails without the
+       mend only with the synchronizer models that resolve at random, since a zero-delay
+       simulation never mixes Gray bits

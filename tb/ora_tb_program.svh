@@ -221,48 +221,53 @@ package ora_tb_runs;
     bit [31:0] shadow_targets [32];
     bit reset_flag;
 
-    // consecutive words, each fetch sent in one burst with the next write, which the node accepts once the fetch
-    // that returned DONE has passed
+    // consecutive words, each fetch sent in one burst with the next write or read, which the node accepts once the
+    // fetch that returned DONE has passed; a read burst leaves the words it read in burst_words
     logic [31:0] burst_words [512];
     int burst_gap;
 
-    task write_burst(input logic [15:0] first_address, input int count, input string what);
+    task ring_burst(input bit write, input logic [15:0] first_address, input int count, input string what);
       logic [7:0] status;
+      logic [3:0] command;
       logic [15:0] address;
       logic [31:0] data;
+      string kind;
       int index;
       int tries;
       bit more;
+      command = write ? CMD_WRITE : CMD_READ;
+      kind = write ? "write" : "read";
       while (bus.access_lock) begin
         @(posedge bus.clk_ring);
       end
       bus.access_lock = 1'b1;
       bus.ring_acquire();
 
-      // first write alone
-      bus.ring_packet_slots(0, CMD_WRITE, NODE_ID, first_address, burst_words[0]);
+      // first request alone
+      bus.ring_packet_slots(0, command, NODE_ID, first_address, write ? burst_words[0] : '0);
       bus.ring_send(4, 1'b0);
       status = bus.ring_aborted ? RING_LOST : bus.judge_request(0, what);
       index = status == RING_ACCEPTED ? 0 : count;
       if (status != RING_ACCEPTED) begin
-        fail($sformatf("%s: first write got status %h", what, status));
+        fail($sformatf("%s: first %s got status %h", what, kind, status));
       end
 
-      // fetch word n together with the write of word n + 1
+      // fetch word n together with the request of word n + 1
       tries = 0;
       while (index < count) begin
         repeat (burst_gap) @(posedge bus.clk_ring);
         more = index + 1 < count;
         bus.ring_packet_slots(0, CMD_FETCH, NODE_ID, 16'(planner.random_word()), planner.random_word());
         if (more) begin
-          bus.ring_packet_slots(4, CMD_WRITE, NODE_ID, first_address + 16'(index + 1), burst_words[index + 1]);
+          bus.ring_packet_slots(4, command, NODE_ID, first_address + 16'(index + 1),
+                                write ? burst_words[index + 1] : '0);
         end
         bus.ring_send(more ? 8 : 4, 1'b0);
         status = bus.judge_fetch(0, what, address, data);
         tries++;
         if (status == RING_PENDING) begin
           if (more && bus.judge_request(4, what) != RING_BUSY) begin
-            fail($sformatf("%s: a write right after a PENDING fetch was not refused as BUSY", what));
+            fail($sformatf("%s: a %s right after a PENDING fetch was not refused as BUSY", what, kind));
           end
           burst_gap += burst_gap < 40 ? 1 : 0;
           if (tries > 200) begin
@@ -271,11 +276,14 @@ package ora_tb_runs;
           end
           continue;
         end
-        if (status != RING_DONE || address !== first_address + 16'(index) || data !== '0) begin
+        if (status != RING_DONE || address !== first_address + 16'(index) || (write && data !== '0)) begin
           fail($sformatf("%s: word %0d ended with status %h, address %h, data %h", what, index, status, address, data));
         end
+        if (!write) begin
+          burst_words[index] = data;
+        end
         if (more && bus.judge_request(4, what) != RING_ACCEPTED) begin
-          fail($sformatf("%s: a write right after a DONE fetch was not accepted", what));
+          fail($sformatf("%s: a %s right after a DONE fetch was not accepted", what, kind));
           break;
         end
         tries = 0;
@@ -297,7 +305,7 @@ package ora_tb_runs;
       for (int word = 0; word < table_words; word++) begin
         burst_words[word] = planner.threshold_word(word);
       end
-      write_burst(REG_THRESHOLD, table_words, "threshold load");
+      ring_burst(1'b1, REG_THRESHOLD, table_words, "threshold load");
       bus.ring_period = ring_base_period;
       bus.ring_origin = bus.ring_offset;
       bus.camera_period = camera_base_period;
@@ -1474,6 +1482,9 @@ package ora_tb_runs;
       end
       first_accesses_after_core_reset("core reset in scan mode during emission");
 
+      // site tables through core resets between edges
+      site_tables_through_core_resets();
+
       // a full run after all of it, with every descriptor exact
       note("a full run after all of it, with every descriptor exact");
       write_geometry(0, 0, 4, 1, 1, 1);
@@ -1568,6 +1579,208 @@ package ora_tb_runs;
         fail($sformatf("%s: threshold word %0d reads %h, neither the old %h nor the new %h", what, word, data, old_word,
                        new_word));
       end
+    endtask
+
+    // site tables across core resets: the sums that the SUM table holds, and the beats sent before the last reset
+    int table_sum [1024];
+    int reset_beat;
+
+    // a whole table over the ring at the core's rate
+    task read_table(input logic [15:0] first_address, input string what);
+      bus.ring_period = core_multiple(2);
+      bus.ring_origin = 0.0;
+      ring_burst(1'b0, first_address, table_words, what);
+      bus.ring_period = ring_base_period;
+      bus.ring_origin = bus.ring_offset;
+      ring_wait(2);
+    endtask
+
+    // every THRESHOLD word as loaded, except that the word of an interrupted write may hold its new value
+    task judge_thresholds(input int open_word, input logic [31:0] new_word, input string what);
+      int wrong;
+      read_table(REG_THRESHOLD, {what, ", THRESHOLD read back"});
+      wrong = 0;
+      for (int word = 0; word < table_words; word++) begin
+        if (word == open_word && burst_words[word] === new_word) begin
+          planner.threshold[2 * word] = int'(new_word[15:0]);
+          planner.threshold[2 * word + 1] = int'(new_word[31:16]);
+        end else if (burst_words[word] !== planner.threshold_word(word)) begin
+          wrong++;
+          if (wrong <= 4) begin
+            fail($sformatf("%s: THRESHOLD word %0d reads %h, expected %h%s", what, word, burst_words[word],
+                           planner.threshold_word(word), word == open_word ? $sformatf(" or %h", new_word) : ""));
+          end
+        end
+      end
+      if (wrong > 4) begin
+        fail($sformatf("%s: %0d THRESHOLD words changed in all", what, wrong));
+      end
+    endtask
+
+    // every SUM word: each site holds its last sum or the interrupted frame's, and the sites with the frame's sum are
+    // the first that the imager completes, row by row and column by column
+    task judge_interrupted_sums(input string what);
+      int value;
+      int completed;
+      int first_old;
+      int wrong;
+      read_table(REG_SUM, {what, ", SUM read back"});
+      completed = 0;
+      first_old = -1;
+      wrong = 0;
+      for (int site = 0; site < 1024; site++) begin
+        value = int'(site % 2 == 0 ? burst_words[site / 2][15:0] : burst_words[site / 2][31:16]);
+        if (value == planner.sum[site] && first_old < 0) begin
+          completed = site + 1;
+        end else if (value == planner.sum[site]) begin
+          wrong++;
+          if (wrong <= 4) begin
+            fail($sformatf("%s: site %0d holds the frame's sum %0d, but site %0d, completed before it, its last sum",
+                           what, site, value, first_old));
+          end
+        end else if (value == table_sum[site]) begin
+          first_old = first_old < 0 ? site : first_old;
+        end else begin
+          wrong++;
+          if (wrong <= 4) begin
+            fail($sformatf("%s: site %0d holds sum %0d, neither its last sum %0d nor the frame's %0d", what, site,
+                           value, table_sum[site], planner.sum[site]));
+          end
+        end
+        table_sum[site] = value;
+      end
+      if (wrong > 4) begin
+        fail($sformatf("%s: %0d sites in all hold a wrong sum", what, wrong));
+      end
+      note($sformatf("%s: sites 0 to %0d hold the frame's sums, the rest their last, %0d beats sent before the reset",
+                     what, completed - 1, reset_beat));
+      if (completed == 0 || completed == 1024) begin
+        fail($sformatf("%s: %0d sites completed before the reset, so it did not meet the imager at work", what,
+                       completed));
+      end
+
+      // site n completes with beat n
+      if (completed > reset_beat) begin
+        fail($sformatf("%s: %0d sites hold the frame's sums, but only %0d beats came before the reset", what,
+                       completed, reset_beat));
+      end
+    endtask
+
+    // sums of a frame whose sites complete one a beat, each different from the sum that its site holds
+    function void plan_changed_sums();
+      planner.plan_sums();
+      for (int site = 0; site < 1024; site++) begin
+        if (planner.sum[site] == table_sum[site]) begin
+          planner.plan_pixels(site, (table_sum[site] + 1) % 4096);
+        end
+      end
+    endfunction
+
+    // a core reset of the minimum length between core edges in mid-frame; the rest of the frame is not sent
+    task core_reset_while_imaging(input int done_before, input string what);
+      @(posedge bus.clk_core);
+      #(bus.core_period * 0.35);
+      bus.rst_core_n = 1'b0;
+      forget_core_state();
+      reset_beat = bus.camera_beat;
+      bus.camera_abort = bus.camera_busy;
+      #(CORE_RESET_MINIMUM);
+      bus.rst_core_n = 1'b1;
+      wait (!bus.camera_busy);
+      wait_core_ready(2000);
+      ring_wait(3);
+      if (bus.runs_done != done_before) begin
+        fail($sformatf("%s: the core reset ended the run with seq_done", what));
+      end
+    endtask
+
+    // Core resets between core edges while the imager completes a site in every cycle, once alone and once while a
+    // ring write waits for the tables. THRESHOLD and SUM keep their contents, and the bound pin checkers see that
+    // the macros' pins move only on their clock edges.
+    task site_tables_through_core_resets();
+      logic [7:0] status;
+      logic [31:0] data;
+      logic [31:0] new_word;
+      int word;
+      int done_before;
+      longint request_cycle;
+      string what;
+
+      // known thresholds, written last, and known sums from a whole frame, the camera at the core's rate
+      note("site tables through core resets: thresholds and a whole frame of sums");
+      planner.random_thresholds();
+      load_thresholds();
+      write_geometry(0, 0, 4, 1, 1, 1);
+      write_control(1'b0);
+      bus.camera_period = core_multiple(2);
+      bus.camera_origin = 0.0;
+      if (planner.frame_width != 128 || planner.frame_lines != 32) begin
+        fail($sformatf("the frame of one site a beat is %0d pixels by %0d lines", planner.frame_width,
+                       planner.frame_lines));
+      end
+      planner.plan_sums();
+      run_planned(0, 1'b0, 4, "whole frame before the core resets");
+      for (int site = 0; site < 1024; site++) begin
+        table_sum[site] = planner.sum[site];
+      end
+
+      // core reset while sites complete
+      what = "core reset while sites complete";
+      note(what);
+      plan_changed_sums();
+      done_before = bus.runs_done;
+      start_run();
+      start_whole_frame(0);
+      wait_beats(500);
+      core_reset_while_imaging(done_before, what);
+      judge_thresholds(-1, '0, what);
+      judge_interrupted_sums(what);
+      clear_reset_flag();
+
+      // core reset while a threshold write waits for the imager to leave the tables free
+      what = "core reset while a threshold write waits";
+      note(what);
+      write_geometry(0, 0, 4, 1, 1, 1);
+      write_control(1'b0);
+      plan_changed_sums();
+      word = planner.random_range(0, 511);
+      new_word = planner.threshold_word(word)
+                 ^ {16'(planner.random_range(1, 4095)), 16'(planner.random_range(1, 4095))};
+      done_before = bus.runs_done;
+      start_run();
+      start_whole_frame(0);
+      wait_beats(200);
+      reg_request_only(1'b1, REG_THRESHOLD + 16'(word), new_word, 1'b0, status);
+      if (status != RING_ACCEPTED) begin
+        fail($sformatf("%s: write request got status %h", what, status));
+      end
+      request_cycle = bus.core_cycle;
+      fetch_once(what, status, data);
+      if (status != RING_PENDING) begin
+        fail($sformatf("%s: fetch while the imager takes every cycle got status %h, expected PENDING", what, status));
+      end
+      note($sformatf("%s: reset %0d core cycles after the write packet", what, bus.core_cycle + 1 - request_cycle));
+      core_reset_while_imaging(done_before, what);
+
+      // the outstanding write ends with ERROR, or with DONE if the core had finished it
+      complete_access(1'b1, REG_THRESHOLD + 16'(word), what, status);
+      if (status != RING_ERROR && status != RING_DONE) begin
+        fail($sformatf("%s: fetch after the reset got status %h, expected ERROR or DONE", what, status));
+      end
+      if (bus.access_read_data !== '0) begin
+        fail($sformatf("%s: fetch after the reset returned data %h", what, bus.access_read_data));
+      end
+      judge_thresholds(word, new_word, what);
+      if (status == RING_DONE && planner.threshold_word(word) !== new_word) begin
+        fail($sformatf("%s: the write ended with DONE, but THRESHOLD word %0d kept its old value", what, word));
+      end
+      note($sformatf("%s: the write ended with %s, and THRESHOLD word %0d holds its %s value", what,
+                     status == RING_DONE ? "DONE" : "ERROR", word,
+                     planner.threshold_word(word) === new_word ? "new" : "old"));
+      judge_interrupted_sums(what);
+      clear_reset_flag();
+      bus.camera_period = camera_base_period;
+      bus.camera_origin = bus.camera_offset;
     endtask
 
     // resets_min: minimum lengths, alone and together, across the ring handshake and the pixel buffer
