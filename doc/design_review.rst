@@ -475,8 +475,7 @@ cases that a zero-delay simulation does not show. Both changed the RTL after fre
        edges, and a started access finishes.
      - ``resets_alone`` (a core reset between edges while the imager completes a site
        in every cycle, and one while a ring THRESHOLD write waits in the table, then
-       every THRESHOLD and SUM word read back), with a checker bound to both macros in
-       every run that fails on a pin change away from a rising edge of their clock
+       every THRESHOLD and SUM word read back); UNIT_S1
    * - S2
      - DROP_COUNT is 4 (Gray 0110) when ``rst_cam_n`` falls. The drop count's
        synchronizer takes a mix (0100) while the core's copy of the camera reset

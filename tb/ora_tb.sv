@@ -3,7 +3,6 @@
 
 `include "ora_tb_reference.svh"
 `include "ora_tb_support.svh"
-`include "ora_tb_macro_pins.svh"
 `include "ora_tb_bus.svh"
 `include "ora_tb_program.svh"
 

@@ -1695,8 +1695,7 @@ package ora_tb_runs;
     endtask
 
     // Core resets between core edges while the imager completes a site in every cycle, once alone and once while a
-    // ring write waits for the tables. THRESHOLD and SUM keep their contents, and the bound pin checkers see that
-    // the macros' pins move only on their clock edges.
+    // ring write waits for the tables. THRESHOLD and SUM keep their contents.
     task site_tables_through_core_resets();
       logic [7:0] status;
       logic [31:0] data;

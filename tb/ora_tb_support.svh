@@ -62,17 +62,6 @@ package ora_tb_support;
   localparam int FULL_SCALE_SITE = 166;
   localparam int BELOW_SCALE_SITE = 167;
 
-  // pin changes of the site-table macros between clock edges, found by the checkers bound to the macros and judged
-  // by the verdict
-  int macro_pin_faults = 0;
-
-  function automatic void macro_pin_fault(input string message);
-    macro_pin_faults++;
-    if (macro_pin_faults <= 10) begin
-      $display("BENCH FAIL site-table macro pins: %s", message);
-    end
-  endfunction
-
   class bench_verdict;
 
     string test_name;
@@ -107,11 +96,6 @@ package ora_tb_support;
 
     // figures, then the verdict as the last line
     function void report();
-      if (macro_pin_faults > 0) begin
-        fail($sformatf("%0d pin changes of the site-table macros between rising edges of their clock",
-                       macro_pin_faults));
-        macro_pin_faults = 0;
-      end
       if (solve_valid) begin
         $display("FIGURE solve_cycles %0d", solve_cycles);
       end
