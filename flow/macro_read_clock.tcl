@@ -12,9 +12,10 @@ proc iterm_name {iterm} {
   return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
 }
 
-# Tree nets with room under the fanout limit that pass within reach of a pin, each {net arrival distance_um}: the
-# pin of the net nearest the macro's clock pin (driver or load), its rising arrival at the slow corner, and how far
-# it lies from the clock pin. A branch to the clock pin would leave the net's wiring near that pin.
+# Tree nets with room under the fanout limit that pass within reach of a pin, each {net arrival distance_um x y}:
+# the pin of the net nearest the macro's clock pin (driver or load), its rising arrival at the slow corner, how far
+# it lies from the clock pin, and where it lies (database units). A branch to the clock pin would leave the net's
+# wiring near that pin.
 proc read_clock_candidates {root iterm reach} {
   global clock_cluster_size dbu
   lassign [$iterm getAvgXY] found pin_x pin_y
@@ -28,7 +29,7 @@ proc read_clock_candidates {root iterm reach} {
       lassign [$other getAvgXY] found x y
       set distance [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
       if {$nearest eq "" || $distance < $nearest_distance} {
-        lassign [list $other $distance] nearest nearest_distance
+        lassign [list $other $distance $x $y] nearest nearest_distance nearest_x nearest_y
       }
     }
     if {$nearest_distance > $reach} {
@@ -38,7 +39,7 @@ proc read_clock_candidates {root iterm reach} {
     if {$arrival eq ""} {
       continue
     }
-    lappend candidates [list $net $arrival $nearest_distance]
+    lappend candidates [list $net $arrival $nearest_distance $nearest_x $nearest_y]
   }
   return $candidates
 }
@@ -74,6 +75,7 @@ proc hang_read_clocks {macro_clock_pins} {
   }
   # A net takes one macro clock pin at most: two macro pins on one branch slowed its edges past the slew bound
   set taken {}
+  set buffered {}
   for {set attempt 1} {$attempt <= 6 && [dict size $pending]} {incr attempt} {
     # Connect each pending pin to the net whose estimated arrival is the latest one within its target
     dict for {name entry} $pending {
@@ -95,8 +97,11 @@ proc hang_read_clocks {macro_clock_pins} {
         }
       }
       if {$best eq ""} {
-        error "clock tree: no net of [$root getName] within [format %.0f $reach] um reaches $name\
-          [format %.3f $macro_read_lead] ns ahead of its capturing registers"
+        puts "clock tree: no net of [$root getName] within [format %.0f $reach] um reaches $name\
+          [format %.3f $macro_read_lead] ns ahead of its capturing registers with its pin alone on it"
+        dict set buffered $name $entry
+        dict unset pending $name
+        continue
       }
       $iterm connect $best
       lappend taken [$best getName]
@@ -132,8 +137,83 @@ proc hang_read_clocks {macro_clock_pins} {
     }
     set pending $next
   }
-  if {[dict size $pending]} {
-    error "clock tree: [join [dict keys $pending] {, }] found no net [format %.3f $macro_read_lead] ns ahead of its\
-      capturing registers within the slew limit"
+  set buffered [dict merge $buffered $pending]
+  dict for {name entry} $buffered {
+    lappend taken [hang_buffered_read_clock $name $entry $reach $max_slew $taken]
   }
+}
+
+# Drive a read clock pin from its own clock buffer, placed at the tap of an early tree net, where every net near
+# the pin that is early enough carries so much load and wire that the branch's edge at the pin stays over the slew
+# bound. The buffer's input puts a small load on the tree net, and its output drives the branch alone. The net is
+# chosen for the lead with the buffer's delay, first estimated and then learnt from each try.
+proc hang_buffered_read_clock {name entry reach max_slew taken} {
+  global macro_read_lead macro_read_lead_min hold_margin clock_buffers
+  lassign $entry iterm root captures capture_min per_um tried
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster [lindex $clock_buffers end]]
+  set buffer_delay 0.08
+  set tried {}
+  for {set attempt 1} {$attempt <= 6} {incr attempt} {
+    lassign [arrival_range $captures slow] capture_min capture_mean count
+    set target [expr {$capture_min - $macro_read_lead}]
+    set best ""
+    foreach candidate [read_clock_candidates $root $iterm $reach] {
+      lassign $candidate net arrival distance x y
+      if {[lsearch -exact $tried [$net getName]] >= 0 || [lsearch -exact $taken [$net getName]] >= 0} {
+        continue
+      }
+      set estimate [expr {$arrival + $buffer_delay}]
+      if {$estimate > $target} {
+        continue
+      }
+      if {$best eq "" || $estimate > $best_estimate + 0.001 ||
+          (abs($estimate - $best_estimate) <= 0.001 && $distance < $best_distance)} {
+        lassign [list $net $estimate $distance $x $y $arrival] best best_estimate best_distance best_x best_y \
+          best_arrival
+      }
+    }
+    if {$best eq ""} {
+      error "clock tree: no net of [$root getName] within [format %.0f $reach] um reaches $name\
+        [format %.3f $macro_read_lead] ns ahead of its capturing registers through a buffer of its own"
+    }
+    lappend tried [$best getName]
+
+    # Place the buffer at the tap and hang the pin on its output
+    set stem [string map {/ _ . _} $name]
+    set buffer [odb::dbInst_create $block $master "${stem}_read_clock_buffer"]
+    $buffer setLocation $best_x $best_y
+    $buffer setPlacementStatus PLACED
+    set branch [odb::dbNet_create $block "${stem}_read_clock"]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm X] connect $branch
+    $iterm connect $branch
+
+    # Measure the pin through the buffer
+    estimate_parasitics -placement
+    lassign [arrival_range $captures slow] capture_min capture_mean count
+    set arrival [rising_clock_arrival $name slow]
+    set slew [get_property [get_pins $name] slew_max]
+    set input_slew [get_property [get_pins [$buffer getName]/A] slew_max]
+    set lead [expr {$capture_min - $arrival}]
+    set letter [string index [[$iterm getMTerm] getName] 0]
+    set read_hold [worst_slack_of through [get_pins "[[$iterm getInst] getName]/${letter}_DOUT*"] min]
+    set line [format "clock tree: %s on %s through its own %s, %.1f um from the tap, %.3f ns ahead of the earliest of\
+      its %d capturing registers, slew %.3f ns (%.3f ns at the buffer's input), read hold %.3f ns (attempt %d)" \
+      $name [$best getName] [$master getName] $best_distance $lead $count $slew $input_slew $read_hold $attempt]
+    if {$lead >= $macro_read_lead_min && $read_hold >= $hold_margin && $slew <= $max_slew} {
+      puts $line
+      return [$best getName]
+    }
+    puts "$line: moved"
+
+    # Take the buffer out again, and learn its delay
+    set buffer_delay [expr {max($buffer_delay, $arrival - $best_arrival)}]
+    $iterm disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $branch
+  }
+  error "clock tree: $name found no net [format %.3f $macro_read_lead] ns ahead of its capturing registers through a\
+    buffer of its own"
 }
