@@ -475,7 +475,10 @@ cases that a zero-delay simulation does not show. Both changed the RTL after fre
        edges, and a started access finishes.
      - ``resets_alone`` (a core reset between edges while the imager completes a site
        in every cycle, and one while a ring THRESHOLD write waits in the table, then
-       every THRESHOLD and SUM word read back); UNIT_S1
+       every THRESHOLD and SUM word read back); front-end unit bench test
+       ``table_resets`` (four core resets between edges in mid-frame, two of them while
+       a THRESHOLD write waits), with a check of both macros' input pins in every test
+       of that bench that fails on a change away from a rising edge of their clock
    * - S2
      - DROP_COUNT is 4 (Gray 0110) when ``rst_cam_n`` falls. The drop count's
        synchronizer takes a mix (0100) while the core's copy of the camera reset

@@ -243,6 +243,141 @@ module frontend_tb;
     end
   endtask
 
+  // Input pins of both site-table macros
+  typedef struct packed {
+    logic        men;
+    logic        wen;
+    logic        ren;
+    logic [8:0]  addr;
+    logic [31:0] din;
+    logic        dly;
+    logic [31:0] bm;
+    logic        bist_clk;
+    logic        bist_en;
+    logic        bist_men;
+    logic        bist_wen;
+    logic        bist_ren;
+    logic [8:0]  bist_addr;
+    logic [31:0] bist_din;
+    logic [31:0] bist_bm;
+  } macro_pins_t;
+
+  string       macro_names [2] = '{"THRESHOLD", "SUM"};
+  logic        macro_clocks [2];
+  macro_pins_t macro_pins [2];
+  int          macro_rises [2] = '{0, 0};
+  int          macro_changes [2] = '{0, 0};
+
+  assign macro_clocks[0] = u_table.u_thresholds.u_macro.A_CLK;
+  assign macro_pins[0] = {u_table.u_thresholds.u_macro.A_MEN, u_table.u_thresholds.u_macro.A_WEN,
+                          u_table.u_thresholds.u_macro.A_REN, u_table.u_thresholds.u_macro.A_ADDR,
+                          u_table.u_thresholds.u_macro.A_DIN, u_table.u_thresholds.u_macro.A_DLY,
+                          u_table.u_thresholds.u_macro.A_BM, u_table.u_thresholds.u_macro.A_BIST_CLK,
+                          u_table.u_thresholds.u_macro.A_BIST_EN, u_table.u_thresholds.u_macro.A_BIST_MEN,
+                          u_table.u_thresholds.u_macro.A_BIST_WEN, u_table.u_thresholds.u_macro.A_BIST_REN,
+                          u_table.u_thresholds.u_macro.A_BIST_ADDR, u_table.u_thresholds.u_macro.A_BIST_DIN,
+                          u_table.u_thresholds.u_macro.A_BIST_BM};
+  assign macro_clocks[1] = u_table.u_sums.u_macro.A_CLK;
+  assign macro_pins[1] = {u_table.u_sums.u_macro.A_MEN, u_table.u_sums.u_macro.A_WEN,
+                          u_table.u_sums.u_macro.A_REN, u_table.u_sums.u_macro.A_ADDR,
+                          u_table.u_sums.u_macro.A_DIN, u_table.u_sums.u_macro.A_DLY,
+                          u_table.u_sums.u_macro.A_BM, u_table.u_sums.u_macro.A_BIST_CLK,
+                          u_table.u_sums.u_macro.A_BIST_EN, u_table.u_sums.u_macro.A_BIST_MEN,
+                          u_table.u_sums.u_macro.A_BIST_WEN, u_table.u_sums.u_macro.A_BIST_REN,
+                          u_table.u_sums.u_macro.A_BIST_ADDR, u_table.u_sums.u_macro.A_BIST_DIN,
+                          u_table.u_sums.u_macro.A_BIST_BM};
+
+  // Name the pins that differ, with their old and new values
+  function automatic string changed_pins(input macro_pins_t old_pins, input macro_pins_t new_pins);
+    string names;
+    names = "";
+    if ({old_pins.men, old_pins.wen, old_pins.ren} !== {new_pins.men, new_pins.wen, new_pins.ren}) begin
+      names = $sformatf("%s A_MEN/A_WEN/A_REN %b->%b", names, {old_pins.men, old_pins.wen, old_pins.ren},
+                        {new_pins.men, new_pins.wen, new_pins.ren});
+    end
+    if (old_pins.addr !== new_pins.addr) begin
+      names = $sformatf("%s A_ADDR %h->%h", names, old_pins.addr, new_pins.addr);
+    end
+    if (old_pins.din !== new_pins.din) begin
+      names = $sformatf("%s A_DIN %h->%h", names, old_pins.din, new_pins.din);
+    end
+    if (old_pins.dly !== new_pins.dly) begin
+      names = $sformatf("%s A_DLY %b->%b", names, old_pins.dly, new_pins.dly);
+    end
+    if (old_pins.bm !== new_pins.bm) begin
+      names = $sformatf("%s A_BM %h->%h", names, old_pins.bm, new_pins.bm);
+    end
+    if ({old_pins.bist_clk, old_pins.bist_en, old_pins.bist_men, old_pins.bist_wen, old_pins.bist_ren} !==
+        {new_pins.bist_clk, new_pins.bist_en, new_pins.bist_men, new_pins.bist_wen, new_pins.bist_ren}) begin
+      names = $sformatf("%s A_BIST_CLK/EN/MEN/WEN/REN %b->%b", names,
+                        {old_pins.bist_clk, old_pins.bist_en, old_pins.bist_men, old_pins.bist_wen,
+                         old_pins.bist_ren},
+                        {new_pins.bist_clk, new_pins.bist_en, new_pins.bist_men, new_pins.bist_wen,
+                         new_pins.bist_ren});
+    end
+    if (old_pins.bist_addr !== new_pins.bist_addr) begin
+      names = $sformatf("%s A_BIST_ADDR %h->%h", names, old_pins.bist_addr, new_pins.bist_addr);
+    end
+    if (old_pins.bist_din !== new_pins.bist_din) begin
+      names = $sformatf("%s A_BIST_DIN %h->%h", names, old_pins.bist_din, new_pins.bist_din);
+    end
+    if (old_pins.bist_bm !== new_pins.bist_bm) begin
+      names = $sformatf("%s A_BIST_BM %h->%h", names, old_pins.bist_bm, new_pins.bist_bm);
+    end
+    return names;
+  endfunction
+
+  // Fail any input change of a site-table macro away from a rising edge of its A_CLK. A change
+  // and the edge that causes it can come in either order within one time step, so a change is
+  // judged only once its time step is over.
+  for (genvar macro = 0; macro < 2; macro++) begin : g_macro_pins
+    bit          clock_seen = 1'b0;
+    realtime     last_rise = 0.0;
+    bit          suspect = 1'b0;
+    realtime     suspect_time = 0.0;
+    string       suspect_pins = "";
+    macro_pins_t previous;
+
+    // Record the edge, and clear a change that came before it in the same time step
+    always @(posedge macro_clocks[macro]) begin
+      last_rise = $realtime;
+      clock_seen = 1'b1;
+      macro_rises[macro]++;
+      if (suspect && suspect_time == $realtime) begin
+        suspect = 1'b0;
+      end
+    end
+
+    // Note a change away from the last edge
+    always @(macro_pins[macro]) begin
+      if (clock_seen) begin
+        macro_changes[macro]++;
+        if ($realtime != last_rise) begin
+          if (!suspect) begin
+            suspect = 1'b1;
+            suspect_time = $realtime;
+            suspect_pins = "";
+          end
+          suspect_pins = {suspect_pins, changed_pins(previous, macro_pins[macro])};
+        end
+      end
+      previous = macro_pins[macro];
+    end
+
+    // Judge a change once its time step is over
+    initial begin
+      forever begin
+        wait (suspect);
+        #0.001;
+        if (suspect) begin
+          check(1'b0, $sformatf("%s macro pins:%s at %0.3f ns, %0.3f ns after a rising edge of A_CLK",
+                                macro_names[macro], suspect_pins, suspect_time, suspect_time - last_rise));
+          suspect = 1'b0;
+        end
+      end
+    end
+  end
+
   // Frame description
   typedef struct {
     int x0;
@@ -1193,6 +1328,191 @@ module frontend_tb;
     end
   endtask
 
+  // Sums read back after the last core reset
+  int previous_sums [1024];
+
+  // One core reset between core edges while the imager completes a site in every cycle, with or
+  // without a threshold write waiting on the table port, then every THRESHOLD and SUM word read back
+  task automatic table_reset(input geometry_t g, input bit waiting, input int iteration);
+    frame_t      f;
+    string       what;
+    int          done_before;
+    int          target;
+    int          hold_cycles;
+    int          busy_cycles;
+    bit          served;
+    real         fraction;
+    real         length_ns;
+    real         fall_offset;
+    int          word;
+    logic [31:0] old_word;
+    logic [31:0] new_word;
+    logic [31:0] waiting_value;
+    logic [31:0] word_value;
+    int          read_sums [1024];
+    int          threshold_errors;
+    int          sum_errors;
+    int          taken;
+    what = $sformatf("table reset %0d (no table request)", iteration);
+    if (waiting) begin
+      what = $sformatf("table reset %0d (threshold write waiting)", iteration);
+    end
+
+    // Write new thresholds, so that the last table access is a write
+    random_thresholds(g);
+    write_thresholds();
+    f = frame_for(g, 60 + iteration);
+    compute_expected(f, g);
+
+    target = 100 + int'($urandom % 800);
+    hold_cycles = 2 + int'($urandom % 8);
+    fraction = 0.3 + real'($urandom % 101) / 1000.0;
+    length_ns = (iteration < 2) ? CORE_RESET_MIN : CORE_RESET_MIN + real'($urandom % 4000) / 100.0;
+    word = int'($urandom % 512);
+    old_word = {16'(thresholds[2 * word + 1]), 16'(thresholds[2 * word])};
+    new_word = old_word ^ (32'h0001_0001 | $urandom);
+    busy_cycles = 0;
+    served = 1'b0;
+    fall_offset = 0.0;
+    waiting_value = 32'd0;
+    done_before = done_count;
+    arm();
+    core_idle(2);
+    fork
+      send_frame(f, g);
+      begin
+        int completed;
+
+        // Wait until the chosen number of sites is complete
+        completed = 0;
+        while (completed < target) begin
+          @(negedge clk_core);
+          if (sum_write === 1'b1) begin
+            completed++;
+          end
+        end
+
+        // Hold a threshold write on the table port while the imager takes the tables
+        if (waiting) begin
+          tbl_req = 1'b1;
+          tbl_we = 1'b1;
+          tbl_sel = 1'b0;
+          tbl_addr = 9'(word);
+          tbl_wdata = new_word;
+          for (int cycle = 0; cycle < hold_cycles; cycle++) begin
+            @(negedge clk_core);
+            if (thr_read === 1'b1) begin
+              busy_cycles++;
+            end
+            if (tbl_ack === 1'b1) begin
+              served = 1'b1;
+              tbl_req = 1'b0;
+            end
+          end
+        end
+
+        // Drop the core reset between core edges, and the table request with it as ora_regs does
+        @(posedge clk_core);
+        #(fraction * core_period);
+        fall_offset = fraction * core_period;
+        rst_core_pin = 1'b0;
+        tbl_req = 1'b0;
+        #(length_ns);
+        rst_core_pin = 1'b1;
+
+        // Read every THRESHOLD and SUM word, the first in the first cycle after the reset
+        wait (rst_core_n === 1'b1);
+        threshold_errors = 0;
+        for (int index = 0; index < 1024; index++) begin
+          if (index == 0) begin
+            table_request(1'b0, 1'b0, 0, 32'd0, word_value);
+          end else begin
+            table_access(1'b0, index >= 512, index % 512, 32'd0, word_value);
+          end
+          if (index >= 512) begin
+            read_sums[2 * (index - 512)] = int'(word_value[15:0]);
+            read_sums[2 * (index - 512) + 1] = int'(word_value[31:16]);
+          end else if (waiting && index == word) begin
+            waiting_value = word_value;
+          end else if (word_value !== {16'(thresholds[2 * index + 1]), 16'(thresholds[2 * index])}) begin
+            threshold_errors++;
+            if (threshold_errors <= 3) begin
+              $display("  THRESHOLD word %0d: %h expected %h", index, word_value,
+                       {16'(thresholds[2 * index + 1]), 16'(thresholds[2 * index])});
+            end
+          end
+        end
+      end
+    join
+    core_idle(20);
+    check(done_count == done_before, {what, ": no img_done"});
+    check(threshold_errors == 0, {what, ": every THRESHOLD word unchanged"});
+    if (waiting) begin
+      check(busy_cycles == hold_cycles && !served,
+            $sformatf("%s: write waits while the imager takes the tables (%0d of %0d cycles, acknowledged %0d)",
+                      what, busy_cycles, hold_cycles, served));
+      check(waiting_value === old_word || waiting_value === new_word,
+            $sformatf("%s: waiting word %0d holds %h, old %h or new %h", what, word, waiting_value, old_word,
+                      new_word));
+    end
+
+    // Find the first sites in completion order that took this frame's sums, and check the last sums after them
+    taken = 0;
+    while (taken < 1024 && read_sums[taken] == expected_sums[taken]) begin
+      taken++;
+    end
+    sum_errors = 0;
+    for (int site = taken; site < 1024; site++) begin
+      if (read_sums[site] != previous_sums[site]) begin
+        sum_errors++;
+        if (sum_errors <= 3) begin
+          $display("  SUM of site %0d: %0d, last %0d, this frame %0d", site, read_sums[site], previous_sums[site],
+                   expected_sums[site]);
+        end
+      end
+    end
+    if (waiting) begin
+      $display("table resets: reset %0d fell %0.3f ns after a core edge, %0d sites took this frame's sum, %0s",
+               iteration, fall_offset, taken,
+               (waiting_value === new_word) ? "the waiting write landed" : "the waiting write was dropped");
+    end else begin
+      $display("table resets: reset %0d fell %0.3f ns after a core edge, %0d sites took this frame's sum",
+               iteration, fall_offset, taken);
+    end
+    check(sum_errors == 0, {what, ": each sum the last or this frame's, this frame's on a prefix of the sites"});
+    check(taken >= target && taken < 1024,
+          $sformatf("%s: reset came while sites completed (%0d sites, %0d before the reset)", what, taken, target));
+    previous_sums = read_sums;
+    if (waiting) begin
+      thresholds[2 * word] = int'(waiting_value[15:0]);
+      thresholds[2 * word + 1] = int'(waiting_value[31:16]);
+    end
+  endtask
+
+  // Core resets while the imager takes the site tables in nearly every cycle
+  task automatic test_table_resets();
+    geometry_t g;
+    frame_t    f;
+    g = '{x0: 0, y0: 0, pitch_x: 4, pitch_y: 1, roi_w: 1, roi_h: 1};
+    f = frame_for(g, 51);
+    check(f.width == 32 && f.height == 32, "table resets: 32 lines of 32 beats, one site in each beat");
+    cam_period = CORE_PERIOD;
+    core_idle(20);
+
+    $display("table resets: a whole frame, so that every SUM is known");
+    random_thresholds(g);
+    write_thresholds();
+    image_frame(g, f, "table resets, first frame");
+    previous_sums = expected_sums;
+
+    $display("table resets: core resets between core edges in mid-frame");
+    for (int iteration = 0; iteration < 4; iteration++) begin
+      table_reset(g, iteration % 2 == 1, iteration);
+    end
+    cam_period = CAM_PERIOD;
+    core_idle(20);
+  endtask
+
   // Ingest rate with equal clocks on a 512 x 256 frame
   task automatic test_ingest();
     geometry_t g;
@@ -1333,12 +1653,21 @@ module frontend_tb;
     if (test_name == "all" || test_name == "table") begin
       test_table();
     end
+    if (test_name == "all" || test_name == "table_resets") begin
+      test_table_resets();
+    end
     if (test_name == "all" || test_name == "ingest") begin
       test_ingest();
     end
     if (test_name == "model") begin
       test_model();
     end
+
+    // Let the pin checker judge the last time step
+    #1.0;
+    $display("site-table pins: %0d THRESHOLD and %0d SUM input changes over %0d rising edges of A_CLK",
+             macro_changes[0], macro_changes[1], macro_rises[0]);
+    check(macro_rises[0] > 0 && macro_rises[1] > 0, "site-table pins: both macro clocks seen by the pin checker");
     $display("%0d checks, %0d failed", checks, errors);
     if (errors == 0 && checks > 0) begin
       $display("BENCH PASS");

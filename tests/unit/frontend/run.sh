@@ -61,7 +61,7 @@ jobs="${UNIT_JOBS:-4}"
 failed=0
 group=""
 for name in block random; do
-  for test in stream overflow resets frame_resets drop_resets regions errors table ingest model; do
+  for test in stream overflow resets frame_resets drop_resets regions errors table table_resets ingest model; do
     for seed in 1 2 3; do
       log="$out/$name.$test.$seed.log"
       echo "running $test with seed $seed ($name synchronizers)"
