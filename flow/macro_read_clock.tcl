@@ -145,8 +145,11 @@ proc hang_read_clocks {macro_clock_pins} {
 
 # Drive a read clock pin from its own clock buffer, placed at the tap of an early tree net, where every net near
 # the pin that is early enough carries so much load and wire that the branch's edge at the pin stays over the slew
-# bound. The buffer's input puts a small load on the tree net, and its output drives the branch alone. The net is
-# chosen for the lead with the buffer's delay, first estimated and then learnt from each try.
+# bound. The buffer's input puts a small load on the tree net, and its output drives the branch alone, so such
+# buffers may share a net. The net is chosen for the lead with the buffer's delay, first estimated and then learnt
+# from each try. The pin must reach the full lead on placement estimates, because the routed branch through the
+# buffer came out later than estimated: the first such pin, accepted at 0.171 ns, led by 0.135 ns on sign-off's
+# parasitics, under the lower bound.
 proc hang_buffered_read_clock {name entry reach max_slew taken} {
   global macro_read_lead macro_read_lead_min hold_margin clock_buffers
   lassign $entry iterm root captures capture_min per_um tried
@@ -160,7 +163,7 @@ proc hang_buffered_read_clock {name entry reach max_slew taken} {
     set best ""
     foreach candidate [read_clock_candidates $root $iterm $reach] {
       lassign $candidate net arrival distance x y
-      if {[lsearch -exact $tried [$net getName]] >= 0 || [lsearch -exact $taken [$net getName]] >= 0} {
+      if {[lsearch -exact $tried [$net getName]] >= 0} {
         continue
       }
       set estimate [expr {$arrival + $buffer_delay}]
@@ -202,7 +205,7 @@ proc hang_buffered_read_clock {name entry reach max_slew taken} {
     set line [format "clock tree: %s on %s through its own %s, %.1f um from the tap, %.3f ns ahead of the earliest of\
       its %d capturing registers, slew %.3f ns (%.3f ns at the buffer's input), read hold %.3f ns (attempt %d)" \
       $name [$best getName] [$master getName] $best_distance $lead $count $slew $input_slew $read_hold $attempt]
-    if {$lead >= $macro_read_lead_min && $read_hold >= $hold_margin && $slew <= $max_slew} {
+    if {$lead >= $macro_read_lead && $read_hold >= $hold_margin && $slew <= $max_slew} {
       puts $line
       return [$best getName]
     }
