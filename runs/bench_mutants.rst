@@ -125,3 +125,33 @@ Bench time (sign-off)       23.3 s                 28.0 s
 
 The machine carried other work during the sign-off run (load about 8), which inflates
 every run's time. The gate-level runs of the bench were not repeated with the new case.
+
+Survivor 26 again, release 1.4
+------------------------------
+
+In the release-1.4 build the draw over all modules left survivor 26 standing again in
+the base, the 115 MHz revision and the derivative (29 of 30; the control survivor is
+still 99's equivalent inversion)::
+
+  note: survivor 26 (all): rtl/ora_solver.sv:538: u_solver.emit_sampled is never reset
+
+Its test is the core reset in scan mode during emission in ``resets_alone``: the stale
+pair that the mutant leaves in the pair queue came out in the full run at the end of
+the run. The core resets between clock edges that release 1.4 added to ``resets_alone``
+for the site tables come in between, clear the queue, and hid the mutant. In sign-off's
+mutated netlist the mutant still clocks ``emit_sampled`` from a register that is 0 in
+reset, so only a core reset in ``scan_mode`` with the core clock stopped can show it.
+
+After the build, ``resets_alone`` runs the same emission case again right after the
+core reset in scan mode and before any other core reset, with every descriptor checked.
+With the mutant applied to the RTL, and with sign-off's own mutated netlist of it,
+``resets_alone`` fails::
+
+  BENCH FAIL resets_alone at 419058.1 ns: descriptor 70 is {last 0, cost 2, (8,1) -> (9,0)},
+    expected {last 0, cost 1, (8,1) -> (9,1)}
+  BENCH FAIL resets_alone at 419408.1 ns: run after a core reset in scan mode during
+    emission: the moves cost 63 in all, the optimum is 32
+
+All twelve runs pass on the RTL at 48 and at 64. The case adds about 23 us of simulated
+time to ``resets_alone``. The sign-off runs of the release-1.4 build ran the bench
+before this change, so their mutant figures are those above.

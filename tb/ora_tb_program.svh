@@ -1482,6 +1482,15 @@ package ora_tb_runs;
       end
       first_accesses_after_core_reset("core reset in scan mode during emission");
 
+      // Run the emission case again before any other core reset. Pairs that the solver had read from its row table
+      // when the port cleared the stopped core belong to the lost run and must not come out in this one.
+      note("the emission case again after the core reset in scan mode");
+      write_geometry(0, 0, 4, 1, 1, 1);
+      write_control(1'b1);
+      write_targets(emit_targets);
+      planner.plan_frame();
+      run_planned(0, 1'b0, 0, "run after a core reset in scan mode during emission");
+
       // site tables through core resets between edges
       site_tables_through_core_resets();
 
