@@ -26,42 +26,44 @@ Revisions
    * - Base
      - 110 MHz (9.0909 ns)
      - ``base``
-     - SIGNOFF PASS, run record *Release 1.3*
+     - SIGNOFF PASS, run record *Release 1.4*
    * - 115 MHz
      - 115 MHz (8.6957 ns)
      - ``eco115``
      - SIGNOFF OPEN: 29 checks passed, the frozen check cannot judge a layout equal to
-       its start, run records *Release 1.3* and *Timing ECO to 115 MHz*
+       its start, run records *Release 1.4* and *Timing ECO to 115 MHz*
    * - 130 MHz grade
      - 130 MHz (7.6923 ns)
      - ``grade130``
-     - SIGNOFF PASS, run records *Release 1.3* and *The 130 MHz grade*
+     - SIGNOFF PASS, run records *Release 1.4* and *The 130 MHz grade*
    * - 64-site derivative
      - 110 MHz (9.0909 ns)
      - ``n64``
-     - SIGNOFF PASS, run records *Release 1.3* and *The 64-site derivative*
+     - SIGNOFF PASS, run records *Release 1.4* and *The 64-site derivative*
 
 Use each database with its own core clock only: the base's with ``clk_core`` at
 9.0909 ns or slower, the 115 MHz revision's at 8.6957 ns or slower, and the 130 MHz
 grade's at 7.6923 ns or slower. The views of each are timed at its own period, and its
 functional constraints set that period. The other clocks, the port budgets as shares of
 the period, the uncertainties and the modes are the same in all three. The ECO round of the release touched no instance, because the base already
-meets 115 MHz with 0.95 ns of slack, so the two layouts are equal and differ only in the
+meets 115 MHz with 1.02 ns of slack, so the two layouts are equal and differ only in the
 core period of their constraints and timing views. The base ships as the default, and
 the 115 MHz revision serves the camera's faster readout mode once it is qualified.
 
 The 130 MHz grade is a layout of its own: same netlist, floorplan, outline, macro places,
 pins and power grid as the base, but its own placement, scan order, clock tree, repair
 and routing, so its netlist differs from the base's in buffers, sizes and the order of
-its scan chains: the chains keep their ports, but its eight core chains hold 1,304 to
-1,310 flops where the base's hold 1,307 each (the camera and ring chains keep 141 and
-115), so the grade needs its own scan patterns. It clocks each SRAM's read port 0.16 to 0.44 ns ahead of the registers that
-capture the read data, at the slow corner, which the base does not. A full 48 x 48 solve
+its scan chains: the chains keep their ports, but its eight core chains hold 1,311 to 1,312
+flops where the base's hold 1,311 or 1,312 (the camera and ring chains keep 141 and
+115), so the grade needs its own scan patterns. It clocks each SRAM's read port
+0.21 to 0.45 ns ahead of the registers that capture the read data, at the slow
+corner, which the base does not, the two pixel buffer read ports through clock buffers
+of their own. A full 48 x 48 solve
 of 13,605 cycles takes 104.7 us at 130 MHz, against 123.7 us at 110 MHz.
 
 The 64-site derivative is the same RTL built with ``ASSIGN_SIZE`` 64, so its netlist,
 outline, macro places, grid, tree and scan chains are its own: its eight core chains hold
-1,459 flops each (the camera and ring chains keep 141 and 115), and it needs its own scan
+1,462 to 1,464 flops (the camera and ring chains keep 141 and 115), and it needs its own scan
 patterns. Its ID register reads 64 in bits 15:8, and a run takes up to 64 sources and 64
 targets. The bench's worst full 64 x 64 solve takes 28,051 cycles, 255.0 us at 110 MHz.
 Use it with ``clk_core`` at 9.0909 ns or slower.
@@ -177,38 +179,38 @@ against ``clk_core``.
      - 130 MHz grade
      - 64-site derivative
    * - Setup slack, ``func``, slow corner
-     - +1.356 ns
-     - +0.960 ns
-     - +0.289 ns
-     - +1.327 ns
+     - +1.413 ns
+     - +1.018 ns
+     - +0.149 ns
+     - +1.365 ns
    * - Hold slack, ``func``, fast corner
-     - +0.080 ns
-     - +0.080 ns
-     - +0.088 ns
-     - +0.081 ns
+     - +0.073 ns
+     - +0.073 ns
+     - +0.067 ns
+     - +0.072 ns
    * - Hold slack, ``shift``, fast corner
-     - +0.080 ns
-     - +0.080 ns
-     - +0.088 ns
-     - +0.081 ns
+     - +0.073 ns
+     - +0.073 ns
+     - +0.067 ns
+     - +0.072 ns
    * - Setup slack, ``shift``, slow corner
-     - +15.845 ns
-     - +15.845 ns
-     - +16.662 ns
-     - +15.966 ns
+     - +15.840 ns
+     - +15.840 ns
+     - +15.939 ns
+     - +15.664 ns
    * - Registers on port paths, largest distance from their clock's mean arrival
-     - 0.118 ns
-     - 0.118 ns
+     - 0.138 ns
+     - 0.138 ns
+     - 0.116 ns
      - 0.131 ns
-     - 0.162 ns
    * - Clock skew as sign-off's clocks check gives it
-     - 0.230 ns
-     - 0.230 ns
-     - 0.246 ns
-     - 0.261 ns
+     - 0.252 ns
+     - 0.252 ns
+     - 0.208 ns
+     - 0.241 ns
 
-The figures come from the sign-off runs of the release-1.3 build (run record *Release
-1.3*). Sign-off checked every port budget above in both modes at the slow, typical and
+The figures come from the sign-off runs of the release-1.4 build (run record *Release
+1.4*). Sign-off checked every port budget above in both modes at the slow, typical and
 fast corners with 5% OCV and found none missed. The registers behind the ports of a
 clock sit within 0.162 ns of that clock's mean arrival, so the mean arrival that the
 budgets count from stands for every port register. Every layout stage from the clock
@@ -697,12 +699,12 @@ the chip.
 Static drop is limited to 3% of each rail from the chip's supply to any cell of the
 block, and the drops of the two levels add. The block takes 0.5% of it, from its
 TopMetal1 pins to its cells, and leaves 2.5% to the chip, from its supplies down to the
-block's TopMetal1 pins. Sign-off measured 0.096% (1.16 mV) at 110 MHz, 0.101%
-(1.21 mV) at 115 MHz, 0.090% (1.08 mV) in the 130 MHz grade and 0.061% (0.74 mV) in the
+block's TopMetal1 pins. Sign-off measured 0.065% (0.78 mV) at 110 MHz, 0.066%
+(0.79 mV) at 115 MHz, 0.087% (1.04 mV) in the 130 MHz grade and 0.118% (1.42 mV) in the
 64-site derivative inside the block with the supply applied along every TopMetal1 pin
-shape (run record *Release 1.3*), so the block keeps most of its share in reserve. The
-grade draws 35.14 mW in the workload at 130 MHz and the derivative 38.97 mW at 110 MHz,
-against 30.94 mW for the base at 110 MHz; the decoupling cells' leakage is about
+shape (run record *Release 1.4*), so the block keeps most of its share in reserve. The
+grade draws 35.73 mW in the workload at 130 MHz and the derivative 39.07 mW at
+110 MHz, against 31.53 mW for the base at 110 MHz; the decoupling cells' leakage is about
 0.07 mW of each. The drop figures do not include the drop along a TopMetal1 strap between the chip's vias, so count it in the chip's
 share, or feed each strap at short intervals.
 
@@ -725,7 +727,7 @@ are clean with them in. They hang on the one supply pair of the rows, ``VDD`` an
 against 0.02 mW without them), and they are left out of the utilization figures and of
 the hand-off netlist, as the fill cells are.
 
-.. list-table:: Decoupling cells of each database (route stage's fill report, release-1.3 build)
+.. list-table:: Decoupling cells of each database (route stage's fill report, release-1.4 build)
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -735,25 +737,25 @@ the hand-off netlist, as the fill cells are.
      - 130 MHz grade
      - 64-site derivative
    * - Decoupling cells (7-site, 4-site)
-     - 89,904 (79,661, 10,243)
+     - 89,609 (79,276, 10,333)
      - the base's, all in place
-     - 90,208 (80,148, 10,060)
-     - 93,792 (82,617, 11,175)
+     - 89,461 (79,022, 10,439)
+     - 92,922 (81,616, 11,306)
    * - Area
-     - 1,086,098 um2
-     - 1,086,098 um2
-     - 1,090,955 um2
-     - 1,130,406 um2
+     - 1,081,861 um2
+     - 1,081,861 um2
+     - 1,079,405 um2
+     - 1,118,643 um2
    * - Share of the free sites (supply pair ``VDD``/``VSS``)
-     - 94.12% of 635,983
-     - 94.12% of 635,983
-     - 94.38% of 637,054
-     - 94.00% of 662,776
+     - 94.31% of 632,270
+     - 94.31% of 632,270
+     - 94.09% of 632,267
+     - 93.82% of 657,117
    * - Free sites left to fill cells: gaps under 4 sites; remainders
-     - 13,822; 23,562
+     - 13,061; 22,945
      - the base's
-     - 13,081; 22,697
-     - 14,594; 25,163
+     - 13,747; 23,610
+     - 14,769; 25,812
 
 The block carries no metal fill on any layer, so the metal and active density over the
 block is left to the chip. Run the chip's fill over the block's area together with the
@@ -868,7 +870,7 @@ describes the modes.
      - ``clk_core``
      - ``scan_in[0]`` to ``scan_in[7]``
      - ``scan_out[0]`` to ``scan_out[7]``
-     - 1,307 flops each (base and 115 MHz revision); 1,304 to 1,310 (130 MHz grade)
+     - 1,311 or 1,312 flops (base and 115 MHz revision); 1,311 to 1,312 (130 MHz grade)
    * - 8
      - ``clk_cam``
      - ``scan_in[8]``

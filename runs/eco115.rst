@@ -96,6 +96,37 @@ which compares the two databases cell by cell, found no cell added, removed, res
 moved, and ``make eco-trial`` shows that record counting a real change (run record
 *Trial of the ECO stage at 7.0 ns*).
 
+Release 1.4
+-----------
+
+The release-1.4 build (commit d77d778, run record *Release 1.4*) ran the round again on
+the base of the mended RTL, at 8.6957 ns on the base's sign-off parasitics::
+
+  timing (ns)             start  repaired   routed
+  setup WNS               0.998     1.011    1.015
+  setup TNS               0.000     0.000    0.000
+  hold WNS                0.066     0.100    0.080
+
+  instances            this round  since base
+  touched                       0           0
+  budget              2161 instances, 4% of the base's 54035
+  nets rerouted       0
+  DRC after reroute   0
+  antenna faults      0
+  run time            23 s (read 10, repair 2, place 1, route 2, timing 2)
+  frozen cells        unchanged
+  timing met          yes
+
+=======  ========  ==========  ==========  =========  ========  =====
+Round    Period    Setup WNS   Setup TNS   Hold WNS   Touched   DRC
+=======  ========  ==========  ==========  =========  ========  =====
+1        8.6957    +1.015      0           +0.080     0         0
+=======  ========  ==========  ==========  =========  ========  =====
+
+The whole sign-off of the revision passed 29 checks (setup +1.018 ns, hold +0.073 ns in
+both modes, power 32.42 mW, drop 0.066%), and the own checks passed on its database.
+The verdict is SIGNOFF OPEN on the frozen row alone, with the same words as before.
+
 Earlier runs
 ------------
 

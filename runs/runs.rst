@@ -54,6 +54,13 @@ release 1.3, ECO trial   5808fe5  ECO round         -0.744    -98.52   +0.081   
 release bars 1.3, base   5808fe5  sign-off          +1.356    0        +0.080     0         0      1,096,894     release_1_3.rst
 release bars 1.3, 130    5808fe5  sign-off          +0.289    0        +0.088     0         0      1,094,950     release_1_3.rst
 release bars 1.3, n64    5808fe5  sign-off          +1.327    0        +0.081     0         0      1,204,410     release_1_3.rst
+first 1.4 build          a0fecda  sign-off design   n/a       n/a      n/a        0         n/a    n/a           release_1_4.rst
+1.4 grade tree, buffers  d77d778  GDS               +0.192    0        +0.080     0         0      n/a           release_1_4.rst
+release 1.4, base        d77d778  sign-off          +1.413    0        +0.073     0         0      1,103,631     release_1_4.rst
+release 1.4, 115 MHz     d77d778  sign-off          +1.018    0        +0.073     0         0      1,103,631     release_1_4.rst
+1.4 grade, first         d77d778  sign-off          +0.189    0        +0.070     0         0      about 1.10 M  release_1_4.rst
+release 1.4, n64         d77d778  sign-off          +1.365    0        +0.072     0         0      1,214,677     release_1_4.rst
+release 1.4, 130 MHz     3ad4333  sign-off          +0.149    0        +0.067     0         0      1,103,636     release_1_4.rst
 =======================  =======  ================  ========  =======  =========  ========  =====  ============  ===============================
 
 The synthesis figure of the first run is synthesis's own estimate before placement. The
@@ -87,3 +94,11 @@ of the base, the 130 MHz grade and the derivative after the release, from a chec
 commit c229a56 (the release's sign-off inputs, with the figures that the release build
 recorded); DRC there ran the kit's 590 main rules (record *Release 1.3*, section Release
 bars).
+
+The release-1.4 rows are of the RTL with the reset mends (*Design review*, S1 and S2).
+The first 1.4 build was stopped when sign-off's design check failed on the bench and
+the grade's clock-tree stage stopped; the row "1.4 grade tree, buffers" is the flow's own
+routed figures after the stage gave the pixel buffer's read clocks buffers of their own.
+The first grade sign-off passed but its macro clock report failed, and the grade was
+built and signed off again at commit 3ad4333 (record *Release 1.4*). Its cell area is
+sign-off's figure rounded as its log printed it.
