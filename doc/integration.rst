@@ -343,114 +343,114 @@ tables as generated. The hand-off file ``pin_order.csv`` also lists every supply
 =====  =====  =====================  =========  ======  =============  =============
 Edge   Order  Pin                    Direction  Layer   Centre x (um)  Centre y (um)
 =====  =====  =====================  =========  ======  =============  =============
-West   1      ``pix_data[11]``       input      Metal3  0.400          860.440
-West   2      ``pix_data[13]``       input      Metal3  0.400          861.280
-West   3      ``pix_data[16]``       input      Metal3  0.400          862.120
-West   4      ``pix_data[12]``       input      Metal3  0.400          862.960
-West   5      ``pix_data[29]``       input      Metal3  0.400          863.800
-West   6      ``pix_data[21]``       input      Metal3  0.400          864.640
-West   7      ``pix_data[14]``       input      Metal3  0.400          865.480
-West   8      ``pix_data[1]``        input      Metal3  0.400          866.320
-West   9      ``pix_data[5]``        input      Metal3  0.400          867.160
-West   10     ``pix_data[22]``       input      Metal3  0.400          868.000
-West   11     ``pix_data[31]``       input      Metal3  0.400          868.840
-West   12     ``pix_data[30]``       input      Metal3  0.400          869.680
-West   13     ``pix_data[19]``       input      Metal3  0.400          873.880
-West   14     ``pix_data[23]``       input      Metal3  0.400          874.720
+West   1      ``pix_data[30]``       input      Metal3  0.400          860.440
+West   2      ``pix_data[10]``       input      Metal3  0.400          861.280
+West   3      ``pix_data[13]``       input      Metal3  0.400          862.120
+West   4      ``pix_data[11]``       input      Metal3  0.400          862.960
+West   5      ``pix_data[12]``       input      Metal3  0.400          863.800
+West   6      ``pix_data[15]``       input      Metal3  0.400          864.640
+West   7      ``pix_data[0]``        input      Metal3  0.400          865.480
+West   8      ``pix_data[23]``       input      Metal3  0.400          866.320
+West   9      ``pix_data[29]``       input      Metal3  0.400          867.160
+West   10     ``pix_data[31]``       input      Metal3  0.400          868.000
+West   11     ``pix_data[5]``        input      Metal3  0.400          868.840
+West   12     ``pix_data[7]``        input      Metal3  0.400          869.680
+West   13     ``pix_data[22]``       input      Metal3  0.400          873.880
+West   14     ``pix_data[9]``        input      Metal3  0.400          874.720
 West   15     ``pix_data[28]``       input      Metal3  0.400          875.560
-West   16     ``pix_data[4]``        input      Metal3  0.400          876.400
-West   17     ``pix_data[6]``        input      Metal3  0.400          877.240
-West   18     ``pix_data[17]``       input      Metal3  0.400          878.080
-West   19     ``pix_data[2]``        input      Metal3  0.400          878.920
-West   20     ``pix_data[20]``       input      Metal3  0.400          879.760
-West   21     ``pix_data[15]``       input      Metal3  0.400          880.600
-West   22     ``pix_data[8]``        input      Metal3  0.400          881.440
-West   23     ``pix_data[7]``        input      Metal3  0.400          882.280
-West   24     ``pix_data[3]``        input      Metal3  0.400          883.120
-West   25     ``pix_data[27]``       input      Metal3  0.400          883.960
-West   26     ``pix_data[24]``       input      Metal3  0.400          884.800
-West   27     ``pix_data[18]``       input      Metal3  0.400          885.640
-West   28     ``pix_data[9]``        input      Metal3  0.400          886.480
-West   29     ``pix_data[0]``        input      Metal3  0.400          887.320
-West   30     ``pix_data[10]``       input      Metal3  0.400          888.160
-West   31     ``pix_data[25]``       input      Metal3  0.400          889.000
-West   32     ``pix_data[26]``       input      Metal3  0.400          889.840
-West   33     ``pix_data[32]``       input      Metal3  0.400          933.520
-West   34     ``pix_data[35]``       input      Metal3  0.400          934.360
-West   35     ``pix_data[37]``       input      Metal3  0.400          935.200
-West   36     ``pix_data[47]``       input      Metal3  0.400          936.040
-West   37     ``pix_data[41]``       input      Metal3  0.400          936.880
-West   38     ``pix_data[39]``       input      Metal3  0.400          937.720
-West   39     ``pix_data[34]``       input      Metal3  0.400          938.560
-West   40     ``clk_cam``            input      Metal3  0.400          939.400
-West   41     ``pix_valid``          input      Metal3  0.400          940.240
-West   42     ``pix_sof``            input      Metal3  0.400          942.760
-West   43     ``pix_data[42]``       input      Metal3  0.400          945.280
-West   44     ``pix_data[38]``       input      Metal3  0.400          946.120
-West   45     ``pix_data[36]``       input      Metal3  0.400          948.640
-West   46     ``pix_data[44]``       input      Metal3  0.400          949.480
-West   47     ``pix_data[45]``       input      Metal3  0.400          950.320
-West   48     ``pix_eol``            input      Metal3  0.400          951.160
-West   49     ``pix_data[46]``       input      Metal3  0.400          952.000
-West   50     ``pix_data[33]``       input      Metal3  0.400          952.840
-West   51     ``pix_data[40]``       input      Metal3  0.400          953.680
-West   52     ``pix_data[43]``       input      Metal3  0.400          954.520
+West   16     ``pix_data[21]``       input      Metal3  0.400          876.400
+West   17     ``pix_data[8]``        input      Metal3  0.400          877.240
+West   18     ``pix_data[24]``       input      Metal3  0.400          878.080
+West   19     ``pix_data[16]``       input      Metal3  0.400          878.920
+West   20     ``pix_data[14]``       input      Metal3  0.400          879.760
+West   21     ``pix_data[25]``       input      Metal3  0.400          880.600
+West   22     ``pix_data[1]``        input      Metal3  0.400          881.440
+West   23     ``pix_data[6]``        input      Metal3  0.400          882.280
+West   24     ``pix_data[17]``       input      Metal3  0.400          883.120
+West   25     ``pix_data[4]``        input      Metal3  0.400          883.960
+West   26     ``pix_data[3]``        input      Metal3  0.400          884.800
+West   27     ``pix_data[20]``       input      Metal3  0.400          885.640
+West   28     ``pix_data[19]``       input      Metal3  0.400          886.480
+West   29     ``pix_data[18]``       input      Metal3  0.400          887.320
+West   30     ``pix_data[26]``       input      Metal3  0.400          888.160
+West   31     ``pix_data[27]``       input      Metal3  0.400          889.000
+West   32     ``pix_data[2]``        input      Metal3  0.400          889.840
+West   33     ``clk_cam``            input      Metal3  0.400          930.160
+West   34     ``pix_valid``          input      Metal3  0.400          931.000
+West   35     ``pix_sof``            input      Metal3  0.400          931.840
+West   36     ``pix_data[35]``       input      Metal3  0.400          932.680
+West   37     ``pix_data[34]``       input      Metal3  0.400          933.520
+West   38     ``pix_data[41]``       input      Metal3  0.400          934.360
+West   39     ``pix_data[32]``       input      Metal3  0.400          935.200
+West   40     ``pix_data[37]``       input      Metal3  0.400          936.040
+West   41     ``pix_data[38]``       input      Metal3  0.400          936.880
+West   42     ``pix_data[40]``       input      Metal3  0.400          937.720
+West   43     ``pix_eol``            input      Metal3  0.400          941.920
+West   44     ``pix_data[36]``       input      Metal3  0.400          946.960
+West   45     ``pix_data[46]``       input      Metal3  0.400          948.640
+West   46     ``pix_data[43]``       input      Metal3  0.400          949.480
+West   47     ``pix_data[42]``       input      Metal3  0.400          950.320
+West   48     ``pix_data[45]``       input      Metal3  0.400          951.160
+West   49     ``pix_data[44]``       input      Metal3  0.400          952.000
+West   50     ``pix_data[47]``       input      Metal3  0.400          952.840
+West   51     ``pix_data[39]``       input      Metal3  0.400          953.680
+West   52     ``pix_data[33]``       input      Metal3  0.400          954.520
 West   53     ``rst_cam_n``          input      Metal3  0.400          955.360
 North  1      ``scan_mode``          input      Metal2  929.320        1626.020
 North  2      ``rst_core_n``         input      Metal2  930.280        1626.020
-North  3      ``ring_in_data[6]``    input      Metal2  931.240        1626.020
-North  4      ``ring_in_data[5]``    input      Metal2  932.200        1626.020
-North  5      ``ring_in_data[7]``    input      Metal2  933.160        1626.020
-North  6      ``ring_in_data[15]``   input      Metal2  934.120        1626.020
-North  7      ``ring_in_data[4]``    input      Metal2  935.080        1626.020
-North  8      ``ring_in_data[8]``    input      Metal2  936.040        1626.020
-North  9      ``ring_in_data[10]``   input      Metal2  937.000        1626.020
-North  10     ``ring_in_data[3]``    input      Metal2  937.960        1626.020
-North  11     ``ring_in_data[2]``    input      Metal2  938.920        1626.020
-North  12     ``ring_in_data[11]``   input      Metal2  939.880        1626.020
-North  13     ``ring_in_data[12]``   input      Metal2  940.840        1626.020
-North  14     ``ring_in_data[9]``    input      Metal2  941.800        1626.020
-North  15     ``ring_in_data[14]``   input      Metal2  942.760        1626.020
-North  16     ``ring_in_data[13]``   input      Metal2  943.720        1626.020
-North  17     ``ring_in_data[0]``    input      Metal2  944.680        1626.020
-North  18     ``clk_ring``           input      Metal2  945.640        1626.020
-North  19     ``ring_in_data[1]``    input      Metal2  946.600        1626.020
-North  20     ``rst_ring_n``         input      Metal2  947.560        1626.020
+North  3      ``rst_ring_n``         input      Metal2  931.240        1626.020
+North  4      ``ring_in_data[6]``    input      Metal2  932.200        1626.020
+North  5      ``ring_in_data[10]``   input      Metal2  933.160        1626.020
+North  6      ``ring_in_data[12]``   input      Metal2  934.120        1626.020
+North  7      ``ring_in_data[7]``    input      Metal2  935.080        1626.020
+North  8      ``ring_in_data[15]``   input      Metal2  936.040        1626.020
+North  9      ``clk_ring``           input      Metal2  937.000        1626.020
+North  10     ``ring_in_data[11]``   input      Metal2  937.960        1626.020
+North  11     ``ring_in_data[5]``    input      Metal2  938.920        1626.020
+North  12     ``ring_in_data[3]``    input      Metal2  939.880        1626.020
+North  13     ``ring_in_data[14]``   input      Metal2  940.840        1626.020
+North  14     ``ring_in_data[13]``   input      Metal2  941.800        1626.020
+North  15     ``ring_in_data[9]``    input      Metal2  942.760        1626.020
+North  16     ``ring_in_data[8]``    input      Metal2  943.720        1626.020
+North  17     ``ring_in_data[2]``    input      Metal2  944.680        1626.020
+North  18     ``ring_in_data[0]``    input      Metal2  945.640        1626.020
+North  19     ``ring_in_data[4]``    input      Metal2  946.600        1626.020
+North  20     ``ring_in_data[1]``    input      Metal2  947.560        1626.020
 North  21     ``ring_in_valid``      input      Metal2  948.520        1626.020
 North  22     ``ring_in_sop``        input      Metal2  949.480        1626.020
-North  23     ``seq_busy``           output     Metal2  950.440        1626.020
-North  24     ``ring_out_data[14]``  output     Metal2  951.400        1626.020
-North  25     ``ring_out_data[13]``  output     Metal2  952.360        1626.020
-North  26     ``ring_out_data[11]``  output     Metal2  953.320        1626.020
-North  27     ``ring_out_data[12]``  output     Metal2  954.280        1626.020
-North  28     ``ring_out_data[3]``   output     Metal2  955.240        1626.020
-North  29     ``ring_out_data[15]``  output     Metal2  956.200        1626.020
-North  30     ``ring_out_data[10]``  output     Metal2  957.160        1626.020
-North  31     ``ring_out_data[0]``   output     Metal2  958.120        1626.020
-North  32     ``ring_out_data[1]``   output     Metal2  959.080        1626.020
-North  33     ``ring_out_data[2]``   output     Metal2  960.040        1626.020
-North  34     ``ring_out_data[4]``   output     Metal2  961.000        1626.020
-North  35     ``ring_out_data[8]``   output     Metal2  961.960        1626.020
-North  36     ``ring_out_data[6]``   output     Metal2  962.920        1626.020
-North  37     ``ring_out_data[5]``   output     Metal2  963.880        1626.020
-North  38     ``ring_out_data[9]``   output     Metal2  964.840        1626.020
-North  39     ``ring_out_data[7]``   output     Metal2  965.800        1626.020
-North  40     ``seq_done``           output     Metal2  966.760        1626.020
-North  41     ``ring_out_sop``       output     Metal2  967.720        1626.020
-North  42     ``ring_out_valid``     output     Metal2  968.680        1626.020
-North  43     ``seq_start``          input      Metal2  969.640        1626.020
-North  44     ``clk_core``           input      Metal2  1163.560       1626.020
-North  45     ``scan_out[5]``        output     Metal2  1171.240       1626.020
-North  46     ``scan_out[4]``        output     Metal2  1172.200       1626.020
-North  47     ``scan_out[2]``        output     Metal2  1186.600       1626.020
-North  48     ``scan_out[6]``        output     Metal2  1188.520       1626.020
-North  49     ``scan_out[1]``        output     Metal2  1189.480       1626.020
-North  50     ``scan_out[7]``        output     Metal2  1190.440       1626.020
-North  51     ``scan_out[0]``        output     Metal2  1194.280       1626.020
-North  52     ``scan_out[8]``        output     Metal2  1195.240       1626.020
-North  53     ``scan_out[9]``        output     Metal2  1197.160       1626.020
-North  54     ``scan_out[3]``        output     Metal2  1199.080       1626.020
-North  55     ``scan_en``            input      Metal2  1354.600       1626.020
+North  23     ``ring_out_data[1]``   output     Metal2  950.440        1626.020
+North  24     ``ring_out_data[3]``   output     Metal2  951.400        1626.020
+North  25     ``ring_out_data[14]``  output     Metal2  952.360        1626.020
+North  26     ``ring_out_data[10]``  output     Metal2  953.320        1626.020
+North  27     ``ring_out_data[6]``   output     Metal2  954.280        1626.020
+North  28     ``ring_out_data[13]``  output     Metal2  955.240        1626.020
+North  29     ``ring_out_data[11]``  output     Metal2  956.200        1626.020
+North  30     ``ring_out_data[5]``   output     Metal2  957.160        1626.020
+North  31     ``ring_out_data[12]``  output     Metal2  958.120        1626.020
+North  32     ``ring_out_data[15]``  output     Metal2  959.080        1626.020
+North  33     ``ring_out_data[4]``   output     Metal2  960.040        1626.020
+North  34     ``ring_out_data[2]``   output     Metal2  961.000        1626.020
+North  35     ``ring_out_data[0]``   output     Metal2  961.960        1626.020
+North  36     ``ring_out_data[8]``   output     Metal2  962.920        1626.020
+North  37     ``ring_out_data[9]``   output     Metal2  963.880        1626.020
+North  38     ``ring_out_data[7]``   output     Metal2  964.840        1626.020
+North  39     ``seq_busy``           output     Metal2  965.800        1626.020
+North  40     ``ring_out_sop``       output     Metal2  966.760        1626.020
+North  41     ``ring_out_valid``     output     Metal2  967.720        1626.020
+North  42     ``seq_start``          input      Metal2  968.680        1626.020
+North  43     ``seq_done``           output     Metal2  969.640        1626.020
+North  44     ``clk_core``           input      Metal2  1185.640       1626.020
+North  45     ``scan_out[9]``        output     Metal2  1302.760       1626.020
+North  46     ``scan_out[5]``        output     Metal2  1304.680       1626.020
+North  47     ``scan_out[0]``        output     Metal2  1306.600       1626.020
+North  48     ``scan_out[7]``        output     Metal2  1308.520       1626.020
+North  49     ``scan_out[1]``        output     Metal2  1310.440       1626.020
+North  50     ``scan_out[8]``        output     Metal2  1312.360       1626.020
+North  51     ``scan_out[6]``        output     Metal2  1314.280       1626.020
+North  52     ``scan_out[4]``        output     Metal2  1316.200       1626.020
+North  53     ``scan_out[3]``        output     Metal2  1318.120       1626.020
+North  54     ``scan_out[2]``        output     Metal2  1320.040       1626.020
+North  55     ``scan_en``            input      Metal2  1376.680       1626.020
 North  56     ``scan_in[9]``         input      Metal2  1396.840       1626.020
 North  57     ``scan_in[8]``         input      Metal2  1397.800       1626.020
 North  58     ``scan_in[7]``         input      Metal2  1398.760       1626.020
@@ -461,40 +461,40 @@ North  62     ``scan_in[3]``         input      Metal2  1402.600       1626.020
 North  63     ``scan_in[2]``         input      Metal2  1403.560       1626.020
 North  64     ``scan_in[1]``         input      Metal2  1404.520       1626.020
 North  65     ``scan_in[0]``         input      Metal2  1412.200       1626.020
-East   1      ``mv_data[0]``         output     Metal3  2272.880       833.560
-East   2      ``mv_data[4]``         output     Metal3  2272.880       834.400
-East   3      ``mv_data[22]``        output     Metal3  2272.880       835.240
-East   4      ``mv_data[2]``         output     Metal3  2272.880       836.080
-East   5      ``mv_data[25]``        output     Metal3  2272.880       839.440
-East   6      ``mv_data[28]``        output     Metal3  2272.880       852.880
-East   7      ``mv_valid``           output     Metal3  2272.880       853.720
-East   8      ``mv_ready``           input      Metal3  2272.880       856.240
-East   9      ``mv_data[27]``        output     Metal3  2272.880       860.440
-East   10     ``mv_data[3]``         output     Metal3  2272.880       862.120
-East   11     ``mv_data[8]``         output     Metal3  2272.880       865.480
-East   12     ``mv_data[19]``        output     Metal3  2272.880       868.840
-East   13     ``mv_data[16]``        output     Metal3  2272.880       871.360
-East   14     ``mv_data[1]``         output     Metal3  2272.880       872.200
-East   15     ``mv_data[29]``        output     Metal3  2272.880       873.040
-East   16     ``mv_data[23]``        output     Metal3  2272.880       873.880
-East   17     ``mv_data[26]``        output     Metal3  2272.880       874.720
-East   18     ``mv_data[5]``         output     Metal3  2272.880       879.760
-East   19     ``mv_data[12]``        output     Metal3  2272.880       883.120
-East   20     ``mv_data[9]``         output     Metal3  2272.880       886.480
-East   21     ``mv_data[6]``         output     Metal3  2272.880       892.360
-East   22     ``mv_data[15]``        output     Metal3  2272.880       894.040
-East   23     ``mv_data[30]``        output     Metal3  2272.880       897.400
-East   24     ``mv_data[17]``        output     Metal3  2272.880       900.760
-East   25     ``mv_data[10]``        output     Metal3  2272.880       903.280
-East   26     ``mv_data[13]``        output     Metal3  2272.880       904.120
-East   27     ``mv_data[7]``         output     Metal3  2272.880       904.960
-East   28     ``mv_data[24]``        output     Metal3  2272.880       911.680
-East   29     ``mv_data[21]``        output     Metal3  2272.880       912.520
-East   30     ``mv_data[18]``        output     Metal3  2272.880       913.360
-East   31     ``mv_data[14]``        output     Metal3  2272.880       914.200
-East   32     ``mv_data[11]``        output     Metal3  2272.880       915.040
-East   33     ``mv_data[20]``        output     Metal3  2272.880       915.880
-East   34     ``mv_data[31]``        output     Metal3  2272.880       918.400
+East   1      ``mv_data[9]``         output     Metal3  2272.880       860.440
+East   2      ``mv_data[29]``        output     Metal3  2272.880       861.280
+East   3      ``mv_data[0]``         output     Metal3  2272.880       862.120
+East   4      ``mv_data[15]``        output     Metal3  2272.880       862.960
+East   5      ``mv_data[25]``        output     Metal3  2272.880       864.640
+East   6      ``mv_data[18]``        output     Metal3  2272.880       868.000
+East   7      ``mv_data[21]``        output     Metal3  2272.880       869.680
+East   8      ``mv_data[24]``        output     Metal3  2272.880       870.520
+East   9      ``mv_data[17]``        output     Metal3  2272.880       871.360
+East   10     ``mv_data[13]``        output     Metal3  2272.880       873.880
+East   11     ``mv_data[6]``         output     Metal3  2272.880       874.720
+East   12     ``mv_data[27]``        output     Metal3  2272.880       877.240
+East   13     ``mv_data[19]``        output     Metal3  2272.880       880.600
+East   14     ``mv_data[1]``         output     Metal3  2272.880       882.280
+East   15     ``mv_data[4]``         output     Metal3  2272.880       884.800
+East   16     ``mv_data[8]``         output     Metal3  2272.880       886.480
+East   17     ``mv_data[28]``        output     Metal3  2272.880       888.160
+East   18     ``mv_data[14]``        output     Metal3  2272.880       893.200
+East   19     ``mv_data[2]``         output     Metal3  2272.880       894.880
+East   20     ``mv_data[23]``        output     Metal3  2272.880       899.080
+East   21     ``mv_data[5]``         output     Metal3  2272.880       899.920
+East   22     ``mv_data[31]``        output     Metal3  2272.880       900.760
+East   23     ``mv_data[11]``        output     Metal3  2272.880       901.600
+East   24     ``mv_valid``           output     Metal3  2272.880       902.440
+East   25     ``mv_data[3]``         output     Metal3  2272.880       903.280
+East   26     ``mv_data[20]``        output     Metal3  2272.880       904.120
+East   27     ``mv_ready``           input      Metal3  2272.880       904.960
+East   28     ``mv_data[22]``        output     Metal3  2272.880       910.000
+East   29     ``mv_data[10]``        output     Metal3  2272.880       912.520
+East   30     ``mv_data[12]``        output     Metal3  2272.880       913.360
+East   31     ``mv_data[16]``        output     Metal3  2272.880       914.200
+East   32     ``mv_data[7]``         output     Metal3  2272.880       915.040
+East   33     ``mv_data[26]``        output     Metal3  2272.880       918.400
+East   34     ``mv_data[30]``        output     Metal3  2272.880       919.240
 =====  =====  =====================  =========  ======  =============  =============
 
 =======  ======  =========  ===========  ==================  ==================
@@ -524,114 +524,114 @@ base, computed again on the derivative's core: west y from 859.8 to 955.8 um, ea
 =====  =====  =====================  =========  ======  =============  =============
 Edge   Order  Pin                    Direction  Layer   Centre x (um)  Centre y (um)
 =====  =====  =====================  =========  ======  =============  =============
-West   1      ``pix_data[11]``       input      Metal3  0.400          860.440
-West   2      ``pix_data[13]``       input      Metal3  0.400          861.280
-West   3      ``pix_data[16]``       input      Metal3  0.400          862.120
-West   4      ``pix_data[12]``       input      Metal3  0.400          862.960
-West   5      ``pix_data[29]``       input      Metal3  0.400          863.800
-West   6      ``pix_data[21]``       input      Metal3  0.400          864.640
-West   7      ``pix_data[14]``       input      Metal3  0.400          865.480
-West   8      ``pix_data[1]``        input      Metal3  0.400          866.320
-West   9      ``pix_data[5]``        input      Metal3  0.400          867.160
-West   10     ``pix_data[22]``       input      Metal3  0.400          868.000
-West   11     ``pix_data[31]``       input      Metal3  0.400          868.840
-West   12     ``pix_data[30]``       input      Metal3  0.400          869.680
-West   13     ``pix_data[19]``       input      Metal3  0.400          873.880
-West   14     ``pix_data[23]``       input      Metal3  0.400          874.720
+West   1      ``pix_data[30]``       input      Metal3  0.400          860.440
+West   2      ``pix_data[10]``       input      Metal3  0.400          861.280
+West   3      ``pix_data[13]``       input      Metal3  0.400          862.120
+West   4      ``pix_data[11]``       input      Metal3  0.400          862.960
+West   5      ``pix_data[12]``       input      Metal3  0.400          863.800
+West   6      ``pix_data[15]``       input      Metal3  0.400          864.640
+West   7      ``pix_data[0]``        input      Metal3  0.400          865.480
+West   8      ``pix_data[23]``       input      Metal3  0.400          866.320
+West   9      ``pix_data[29]``       input      Metal3  0.400          867.160
+West   10     ``pix_data[31]``       input      Metal3  0.400          868.000
+West   11     ``pix_data[5]``        input      Metal3  0.400          868.840
+West   12     ``pix_data[7]``        input      Metal3  0.400          869.680
+West   13     ``pix_data[22]``       input      Metal3  0.400          873.880
+West   14     ``pix_data[9]``        input      Metal3  0.400          874.720
 West   15     ``pix_data[28]``       input      Metal3  0.400          875.560
-West   16     ``pix_data[4]``        input      Metal3  0.400          876.400
-West   17     ``pix_data[6]``        input      Metal3  0.400          877.240
-West   18     ``pix_data[17]``       input      Metal3  0.400          878.080
-West   19     ``pix_data[2]``        input      Metal3  0.400          878.920
-West   20     ``pix_data[20]``       input      Metal3  0.400          879.760
-West   21     ``pix_data[15]``       input      Metal3  0.400          880.600
-West   22     ``pix_data[8]``        input      Metal3  0.400          881.440
-West   23     ``pix_data[7]``        input      Metal3  0.400          882.280
-West   24     ``pix_data[3]``        input      Metal3  0.400          883.120
-West   25     ``pix_data[27]``       input      Metal3  0.400          883.960
-West   26     ``pix_data[24]``       input      Metal3  0.400          884.800
-West   27     ``pix_data[18]``       input      Metal3  0.400          885.640
-West   28     ``pix_data[9]``        input      Metal3  0.400          886.480
-West   29     ``pix_data[0]``        input      Metal3  0.400          887.320
-West   30     ``pix_data[10]``       input      Metal3  0.400          888.160
-West   31     ``pix_data[25]``       input      Metal3  0.400          889.000
-West   32     ``pix_data[26]``       input      Metal3  0.400          889.840
-West   33     ``pix_data[32]``       input      Metal3  0.400          933.520
-West   34     ``pix_data[35]``       input      Metal3  0.400          934.360
-West   35     ``pix_data[37]``       input      Metal3  0.400          935.200
-West   36     ``pix_data[47]``       input      Metal3  0.400          936.040
-West   37     ``pix_data[41]``       input      Metal3  0.400          936.880
-West   38     ``pix_data[39]``       input      Metal3  0.400          937.720
-West   39     ``pix_data[34]``       input      Metal3  0.400          938.560
-West   40     ``clk_cam``            input      Metal3  0.400          939.400
-West   41     ``pix_valid``          input      Metal3  0.400          940.240
-West   42     ``pix_sof``            input      Metal3  0.400          942.760
-West   43     ``pix_data[42]``       input      Metal3  0.400          945.280
-West   44     ``pix_data[38]``       input      Metal3  0.400          946.120
-West   45     ``pix_data[36]``       input      Metal3  0.400          948.640
-West   46     ``pix_data[44]``       input      Metal3  0.400          949.480
-West   47     ``pix_data[45]``       input      Metal3  0.400          950.320
-West   48     ``pix_eol``            input      Metal3  0.400          951.160
-West   49     ``pix_data[46]``       input      Metal3  0.400          952.000
-West   50     ``pix_data[33]``       input      Metal3  0.400          952.840
-West   51     ``pix_data[40]``       input      Metal3  0.400          953.680
-West   52     ``pix_data[43]``       input      Metal3  0.400          954.520
+West   16     ``pix_data[21]``       input      Metal3  0.400          876.400
+West   17     ``pix_data[8]``        input      Metal3  0.400          877.240
+West   18     ``pix_data[24]``       input      Metal3  0.400          878.080
+West   19     ``pix_data[16]``       input      Metal3  0.400          878.920
+West   20     ``pix_data[14]``       input      Metal3  0.400          879.760
+West   21     ``pix_data[25]``       input      Metal3  0.400          880.600
+West   22     ``pix_data[1]``        input      Metal3  0.400          881.440
+West   23     ``pix_data[6]``        input      Metal3  0.400          882.280
+West   24     ``pix_data[17]``       input      Metal3  0.400          883.120
+West   25     ``pix_data[4]``        input      Metal3  0.400          883.960
+West   26     ``pix_data[3]``        input      Metal3  0.400          884.800
+West   27     ``pix_data[20]``       input      Metal3  0.400          885.640
+West   28     ``pix_data[19]``       input      Metal3  0.400          886.480
+West   29     ``pix_data[18]``       input      Metal3  0.400          887.320
+West   30     ``pix_data[26]``       input      Metal3  0.400          888.160
+West   31     ``pix_data[27]``       input      Metal3  0.400          889.000
+West   32     ``pix_data[2]``        input      Metal3  0.400          889.840
+West   33     ``clk_cam``            input      Metal3  0.400          930.160
+West   34     ``pix_valid``          input      Metal3  0.400          931.000
+West   35     ``pix_sof``            input      Metal3  0.400          931.840
+West   36     ``pix_data[35]``       input      Metal3  0.400          932.680
+West   37     ``pix_data[34]``       input      Metal3  0.400          933.520
+West   38     ``pix_data[41]``       input      Metal3  0.400          934.360
+West   39     ``pix_data[32]``       input      Metal3  0.400          935.200
+West   40     ``pix_data[37]``       input      Metal3  0.400          936.040
+West   41     ``pix_data[38]``       input      Metal3  0.400          936.880
+West   42     ``pix_data[40]``       input      Metal3  0.400          937.720
+West   43     ``pix_eol``            input      Metal3  0.400          941.920
+West   44     ``pix_data[36]``       input      Metal3  0.400          946.960
+West   45     ``pix_data[46]``       input      Metal3  0.400          948.640
+West   46     ``pix_data[43]``       input      Metal3  0.400          949.480
+West   47     ``pix_data[42]``       input      Metal3  0.400          950.320
+West   48     ``pix_data[45]``       input      Metal3  0.400          951.160
+West   49     ``pix_data[44]``       input      Metal3  0.400          952.000
+West   50     ``pix_data[47]``       input      Metal3  0.400          952.840
+West   51     ``pix_data[39]``       input      Metal3  0.400          953.680
+West   52     ``pix_data[33]``       input      Metal3  0.400          954.520
 West   53     ``rst_cam_n``          input      Metal3  0.400          955.360
 North  1      ``scan_mode``          input      Metal2  929.320        1663.820
 North  2      ``rst_core_n``         input      Metal2  930.280        1663.820
-North  3      ``ring_in_data[6]``    input      Metal2  931.240        1663.820
-North  4      ``ring_in_data[5]``    input      Metal2  932.200        1663.820
-North  5      ``ring_in_data[7]``    input      Metal2  933.160        1663.820
-North  6      ``ring_in_data[15]``   input      Metal2  934.120        1663.820
-North  7      ``ring_in_data[4]``    input      Metal2  935.080        1663.820
-North  8      ``ring_in_data[8]``    input      Metal2  936.040        1663.820
-North  9      ``ring_in_data[10]``   input      Metal2  937.000        1663.820
-North  10     ``ring_in_data[3]``    input      Metal2  937.960        1663.820
-North  11     ``ring_in_data[2]``    input      Metal2  938.920        1663.820
-North  12     ``ring_in_data[11]``   input      Metal2  939.880        1663.820
-North  13     ``ring_in_data[12]``   input      Metal2  940.840        1663.820
-North  14     ``ring_in_data[9]``    input      Metal2  941.800        1663.820
-North  15     ``ring_in_data[14]``   input      Metal2  942.760        1663.820
-North  16     ``ring_in_data[13]``   input      Metal2  943.720        1663.820
-North  17     ``ring_in_data[0]``    input      Metal2  944.680        1663.820
-North  18     ``clk_ring``           input      Metal2  945.640        1663.820
-North  19     ``ring_in_data[1]``    input      Metal2  946.600        1663.820
-North  20     ``rst_ring_n``         input      Metal2  947.560        1663.820
+North  3      ``rst_ring_n``         input      Metal2  931.240        1663.820
+North  4      ``ring_in_data[6]``    input      Metal2  932.200        1663.820
+North  5      ``ring_in_data[10]``   input      Metal2  933.160        1663.820
+North  6      ``ring_in_data[12]``   input      Metal2  934.120        1663.820
+North  7      ``ring_in_data[7]``    input      Metal2  935.080        1663.820
+North  8      ``ring_in_data[15]``   input      Metal2  936.040        1663.820
+North  9      ``clk_ring``           input      Metal2  937.000        1663.820
+North  10     ``ring_in_data[11]``   input      Metal2  937.960        1663.820
+North  11     ``ring_in_data[5]``    input      Metal2  938.920        1663.820
+North  12     ``ring_in_data[3]``    input      Metal2  939.880        1663.820
+North  13     ``ring_in_data[14]``   input      Metal2  940.840        1663.820
+North  14     ``ring_in_data[13]``   input      Metal2  941.800        1663.820
+North  15     ``ring_in_data[9]``    input      Metal2  942.760        1663.820
+North  16     ``ring_in_data[8]``    input      Metal2  943.720        1663.820
+North  17     ``ring_in_data[2]``    input      Metal2  944.680        1663.820
+North  18     ``ring_in_data[0]``    input      Metal2  945.640        1663.820
+North  19     ``ring_in_data[4]``    input      Metal2  946.600        1663.820
+North  20     ``ring_in_data[1]``    input      Metal2  947.560        1663.820
 North  21     ``ring_in_valid``      input      Metal2  948.520        1663.820
 North  22     ``ring_in_sop``        input      Metal2  949.480        1663.820
-North  23     ``seq_busy``           output     Metal2  950.440        1663.820
-North  24     ``ring_out_data[14]``  output     Metal2  951.400        1663.820
-North  25     ``ring_out_data[13]``  output     Metal2  952.360        1663.820
-North  26     ``ring_out_data[11]``  output     Metal2  953.320        1663.820
-North  27     ``ring_out_data[12]``  output     Metal2  954.280        1663.820
-North  28     ``ring_out_data[3]``   output     Metal2  955.240        1663.820
-North  29     ``ring_out_data[15]``  output     Metal2  956.200        1663.820
-North  30     ``ring_out_data[10]``  output     Metal2  957.160        1663.820
-North  31     ``ring_out_data[0]``   output     Metal2  958.120        1663.820
-North  32     ``ring_out_data[1]``   output     Metal2  959.080        1663.820
-North  33     ``ring_out_data[2]``   output     Metal2  960.040        1663.820
-North  34     ``ring_out_data[4]``   output     Metal2  961.000        1663.820
-North  35     ``ring_out_data[8]``   output     Metal2  961.960        1663.820
-North  36     ``ring_out_data[6]``   output     Metal2  962.920        1663.820
-North  37     ``ring_out_data[5]``   output     Metal2  963.880        1663.820
-North  38     ``ring_out_data[9]``   output     Metal2  964.840        1663.820
-North  39     ``ring_out_data[7]``   output     Metal2  965.800        1663.820
-North  40     ``seq_done``           output     Metal2  966.760        1663.820
-North  41     ``ring_out_sop``       output     Metal2  967.720        1663.820
-North  42     ``ring_out_valid``     output     Metal2  968.680        1663.820
-North  43     ``seq_start``          input      Metal2  969.640        1663.820
-North  44     ``clk_core``           input      Metal2  1163.560       1663.820
-North  45     ``scan_out[5]``        output     Metal2  1171.240       1663.820
-North  46     ``scan_out[4]``        output     Metal2  1172.200       1663.820
-North  47     ``scan_out[2]``        output     Metal2  1186.600       1663.820
-North  48     ``scan_out[6]``        output     Metal2  1188.520       1663.820
-North  49     ``scan_out[1]``        output     Metal2  1189.480       1663.820
-North  50     ``scan_out[7]``        output     Metal2  1190.440       1663.820
-North  51     ``scan_out[0]``        output     Metal2  1194.280       1663.820
-North  52     ``scan_out[8]``        output     Metal2  1195.240       1663.820
-North  53     ``scan_out[9]``        output     Metal2  1197.160       1663.820
-North  54     ``scan_out[3]``        output     Metal2  1199.080       1663.820
-North  55     ``scan_en``            input      Metal2  1354.600       1663.820
+North  23     ``ring_out_data[1]``   output     Metal2  950.440        1663.820
+North  24     ``ring_out_data[3]``   output     Metal2  951.400        1663.820
+North  25     ``ring_out_data[14]``  output     Metal2  952.360        1663.820
+North  26     ``ring_out_data[10]``  output     Metal2  953.320        1663.820
+North  27     ``ring_out_data[6]``   output     Metal2  954.280        1663.820
+North  28     ``ring_out_data[13]``  output     Metal2  955.240        1663.820
+North  29     ``ring_out_data[11]``  output     Metal2  956.200        1663.820
+North  30     ``ring_out_data[5]``   output     Metal2  957.160        1663.820
+North  31     ``ring_out_data[12]``  output     Metal2  958.120        1663.820
+North  32     ``ring_out_data[15]``  output     Metal2  959.080        1663.820
+North  33     ``ring_out_data[4]``   output     Metal2  960.040        1663.820
+North  34     ``ring_out_data[2]``   output     Metal2  961.000        1663.820
+North  35     ``ring_out_data[0]``   output     Metal2  961.960        1663.820
+North  36     ``ring_out_data[8]``   output     Metal2  962.920        1663.820
+North  37     ``ring_out_data[9]``   output     Metal2  963.880        1663.820
+North  38     ``ring_out_data[7]``   output     Metal2  964.840        1663.820
+North  39     ``seq_busy``           output     Metal2  965.800        1663.820
+North  40     ``ring_out_sop``       output     Metal2  966.760        1663.820
+North  41     ``ring_out_valid``     output     Metal2  967.720        1663.820
+North  42     ``seq_start``          input      Metal2  968.680        1663.820
+North  43     ``seq_done``           output     Metal2  969.640        1663.820
+North  44     ``clk_core``           input      Metal2  1185.640       1663.820
+North  45     ``scan_out[9]``        output     Metal2  1302.760       1663.820
+North  46     ``scan_out[5]``        output     Metal2  1304.680       1663.820
+North  47     ``scan_out[0]``        output     Metal2  1306.600       1663.820
+North  48     ``scan_out[7]``        output     Metal2  1308.520       1663.820
+North  49     ``scan_out[1]``        output     Metal2  1310.440       1663.820
+North  50     ``scan_out[8]``        output     Metal2  1312.360       1663.820
+North  51     ``scan_out[6]``        output     Metal2  1314.280       1663.820
+North  52     ``scan_out[4]``        output     Metal2  1316.200       1663.820
+North  53     ``scan_out[3]``        output     Metal2  1318.120       1663.820
+North  54     ``scan_out[2]``        output     Metal2  1320.040       1663.820
+North  55     ``scan_en``            input      Metal2  1376.680       1663.820
 North  56     ``scan_in[9]``         input      Metal2  1396.840       1663.820
 North  57     ``scan_in[8]``         input      Metal2  1397.800       1663.820
 North  58     ``scan_in[7]``         input      Metal2  1398.760       1663.820
@@ -642,40 +642,40 @@ North  62     ``scan_in[3]``         input      Metal2  1402.600       1663.820
 North  63     ``scan_in[2]``         input      Metal2  1403.560       1663.820
 North  64     ``scan_in[1]``         input      Metal2  1404.520       1663.820
 North  65     ``scan_in[0]``         input      Metal2  1412.200       1663.820
-East   1      ``mv_data[0]``         output     Metal3  2325.680       833.560
-East   2      ``mv_data[4]``         output     Metal3  2325.680       834.400
-East   3      ``mv_data[22]``        output     Metal3  2325.680       835.240
-East   4      ``mv_data[2]``         output     Metal3  2325.680       836.080
-East   5      ``mv_data[25]``        output     Metal3  2325.680       839.440
-East   6      ``mv_data[28]``        output     Metal3  2325.680       852.880
-East   7      ``mv_valid``           output     Metal3  2325.680       853.720
-East   8      ``mv_ready``           input      Metal3  2325.680       856.240
-East   9      ``mv_data[27]``        output     Metal3  2325.680       860.440
-East   10     ``mv_data[3]``         output     Metal3  2325.680       862.120
-East   11     ``mv_data[8]``         output     Metal3  2325.680       865.480
-East   12     ``mv_data[19]``        output     Metal3  2325.680       868.840
-East   13     ``mv_data[16]``        output     Metal3  2325.680       871.360
-East   14     ``mv_data[1]``         output     Metal3  2325.680       872.200
-East   15     ``mv_data[29]``        output     Metal3  2325.680       873.040
-East   16     ``mv_data[23]``        output     Metal3  2325.680       873.880
-East   17     ``mv_data[26]``        output     Metal3  2325.680       874.720
-East   18     ``mv_data[5]``         output     Metal3  2325.680       879.760
-East   19     ``mv_data[12]``        output     Metal3  2325.680       883.120
-East   20     ``mv_data[9]``         output     Metal3  2325.680       886.480
-East   21     ``mv_data[6]``         output     Metal3  2325.680       892.360
-East   22     ``mv_data[15]``        output     Metal3  2325.680       894.040
-East   23     ``mv_data[30]``        output     Metal3  2325.680       897.400
-East   24     ``mv_data[17]``        output     Metal3  2325.680       900.760
-East   25     ``mv_data[10]``        output     Metal3  2325.680       903.280
-East   26     ``mv_data[13]``        output     Metal3  2325.680       904.120
-East   27     ``mv_data[7]``         output     Metal3  2325.680       904.960
-East   28     ``mv_data[24]``        output     Metal3  2325.680       911.680
-East   29     ``mv_data[21]``        output     Metal3  2325.680       912.520
-East   30     ``mv_data[18]``        output     Metal3  2325.680       913.360
-East   31     ``mv_data[14]``        output     Metal3  2325.680       914.200
-East   32     ``mv_data[11]``        output     Metal3  2325.680       915.040
-East   33     ``mv_data[20]``        output     Metal3  2325.680       915.880
-East   34     ``mv_data[31]``        output     Metal3  2325.680       918.400
+East   1      ``mv_data[9]``         output     Metal3  2325.680       860.440
+East   2      ``mv_data[29]``        output     Metal3  2325.680       861.280
+East   3      ``mv_data[0]``         output     Metal3  2325.680       862.120
+East   4      ``mv_data[15]``        output     Metal3  2325.680       862.960
+East   5      ``mv_data[25]``        output     Metal3  2325.680       864.640
+East   6      ``mv_data[18]``        output     Metal3  2325.680       868.000
+East   7      ``mv_data[21]``        output     Metal3  2325.680       869.680
+East   8      ``mv_data[24]``        output     Metal3  2325.680       870.520
+East   9      ``mv_data[17]``        output     Metal3  2325.680       871.360
+East   10     ``mv_data[13]``        output     Metal3  2325.680       873.880
+East   11     ``mv_data[6]``         output     Metal3  2325.680       874.720
+East   12     ``mv_data[27]``        output     Metal3  2325.680       877.240
+East   13     ``mv_data[19]``        output     Metal3  2325.680       880.600
+East   14     ``mv_data[1]``         output     Metal3  2325.680       882.280
+East   15     ``mv_data[4]``         output     Metal3  2325.680       884.800
+East   16     ``mv_data[8]``         output     Metal3  2325.680       886.480
+East   17     ``mv_data[28]``        output     Metal3  2325.680       888.160
+East   18     ``mv_data[14]``        output     Metal3  2325.680       893.200
+East   19     ``mv_data[2]``         output     Metal3  2325.680       894.880
+East   20     ``mv_data[23]``        output     Metal3  2325.680       899.080
+East   21     ``mv_data[5]``         output     Metal3  2325.680       899.920
+East   22     ``mv_data[31]``        output     Metal3  2325.680       900.760
+East   23     ``mv_data[11]``        output     Metal3  2325.680       901.600
+East   24     ``mv_valid``           output     Metal3  2325.680       902.440
+East   25     ``mv_data[3]``         output     Metal3  2325.680       903.280
+East   26     ``mv_data[20]``        output     Metal3  2325.680       904.120
+East   27     ``mv_ready``           input      Metal3  2325.680       904.960
+East   28     ``mv_data[22]``        output     Metal3  2325.680       910.000
+East   29     ``mv_data[10]``        output     Metal3  2325.680       912.520
+East   30     ``mv_data[12]``        output     Metal3  2325.680       913.360
+East   31     ``mv_data[16]``        output     Metal3  2325.680       914.200
+East   32     ``mv_data[7]``         output     Metal3  2325.680       915.040
+East   33     ``mv_data[26]``        output     Metal3  2325.680       918.400
+East   34     ``mv_data[30]``        output     Metal3  2325.680       919.240
 =====  =====  =====================  =========  ======  =============  =============
 
 =======  ======  =========  ===========  ==================  ==================

@@ -5,8 +5,10 @@ Release 1.4 is commit 3d524ac, which adds one bench case after the builds below
 (section Notes of the sign-off runs). It changes the RTL after freeze to mend two faults in
 how the assertion of a reset meets logic that keeps running (*Design review*, S1 and S2),
 and lays out and signs off every database again from the mended netlist. The
-constraints, floorplans, outlines, pins, macro places and power grids are those of
-release 1.3. The one flow change is in the grade's clock-tree stage, which can now drive
+constraints, floorplans, outlines, macro places and power grids are those of release
+1.3. The pins keep their edges, layers and bands, but the floorplan's pin placer orders
+and places them within a band by their connections in the netlist, so 131 of the 152 signal pins moved against release
+1.3; *ora_top integration notes* holds the new tables. The one flow change is in the grade's clock-tree stage, which can now drive
 a read clock pin through a clock buffer of its own (section First build below).
 
 The two faults

@@ -40,7 +40,10 @@ edges, a started access finishes, and THRESHOLD and SUM keep every word through 
 reset. DROP_COUNT takes the synchronized drop count through two more stages, so that a
 camera reset shows only the old count or 0. Every database was laid out and signed off
 again from the mended netlist. The constraints, floorplans, outlines, pins, macro places
-and power grids are those of release 1.3. The grade's clock-tree stage can now drive a
+and power grids are those of release 1.3; the pins keep their edges, layers and bands,
+but the pin placer orders and places them within a band by the new netlist, so 131 of
+the 152 signal pins moved against release 1.3 (tables in *ora_top integration notes*).
+The grade's clock-tree stage can now drive a
 read clock pin through a clock buffer of its own, which both pixel buffer read clocks
 needed once the tree near them had changed.
 
