@@ -171,6 +171,17 @@ Both runs started from an empty build folder on the build machine's 15 cores:
      - 1 h 28 min 28 s
      - Route repair found no error; final DEF SHA-256 6e7a91e8a2ea; SIGNOFF PASS, 29
        checks; own checks pass; every read clock 0.215 to 0.452 ns ahead, within its bounds
+   * - then ``make grade-plan``, ``make timing-summary`` (with ``make hold-summary``),
+       the three pictures and ``make handoff``
+     - about 5 min
+     - Limits by path class below; ``make handoff`` first failed because the pin
+       tables of the integration notes were those of release 1.3, and passed once they
+       were regenerated
+   * - continuous integration, ``.ci/run`` on a fresh clone of 3ad4333 with the bench
+       case of commit 3d524ac applied, beside the two sign-offs
+     - 20 min 42 s
+     - 15 passed, 0 failed; the mutant check caught 30 of 30 at 48 and at 64, with the
+       equivalent control survivor alone left
    * - a fresh clone of 3ad4333, ``make gds`` and ``make n64`` in a build folder of its
        own
      - about 4 min
@@ -275,6 +286,48 @@ netlist after each reset, utilization (59.21% of the core in the base, 59.55% in
 derivative), clock skew and insertion delay at each corner, and TopMetal2 spacing. The
 derivative's floorplan check passed, its core chains 1,462 to 1,464 flops long.
 
+
+Limits by path class
+--------------------
+
+``make timing-summary`` timed each final layout at the slow corner on sign-off's
+parasitics without OCV (``flow/clock_limit.tcl``):
+
+.. list-table:: Worst slack of the core clock by path class, release 1.4
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Class
+     - Base, 9.0909 ns
+     - 115 MHz, 8.6957 ns
+     - Grade, 7.6923 ns
+     - Derivative, 9.0909 ns
+   * - SRAM read
+     - +1.394 ns, zero at 7.697 ns
+     - +0.998 ns
+     - +0.252 ns, zero at 7.440 ns, 37 ends within 0.3 ns
+     - +1.339 ns, zero at 7.752 ns
+   * - Row-step loop
+     - +2.012 ns
+     - +1.617 ns
+     - +0.499 ns
+     - +1.608 ns
+   * - Other logic
+     - +2.008 ns
+     - +1.613 ns
+     - +0.001 ns, 5 ends within 0.3 ns
+     - +1.520 ns
+   * - Port budget
+     - +1.899 ns
+     - +1.702 ns
+     - +1.053 ns
+     - +1.737 ns
+
+The pixel buffer's SRAM read binds first in every database. For the grade the report gives other logic +0.001 ns, on the path
+``u_regs.access_kind[0]`` to ``u_regs.response_rdata[7]``, while sign-off's worst setup
+slack over all paths is +0.149 ns with OCV; the report should read no lower than
+sign-off. The difference was not traced in this release, and the path tables of *Worst
+paths of each database* are those of release 1.3.
 
 Notes of the sign-off runs
 --------------------------
