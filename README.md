@@ -197,9 +197,13 @@ Open:
   net, and the revision's final DEF is byte for byte the base's. No instance is touched
   to give the check a difference to judge; the round's own record, which compares the
   databases cell by cell, stands in (run record *Timing ECO to 115 MHz*).
-- `make signoff` takes about 3 h 8 min (release-1.4 build; 2 h 17 min in release 1.3,
-  before the longer bench): with decoupling cells in the rows, three sign-offs side by
-  side ran the build machine's 47 GB out of memory, so it runs two parts side by side.
+- `make signoff` took 3 h 8 min in the release-1.4 build, against 2 h 17 min in release
+  1.3: with decoupling cells in the rows, three sign-offs side by side ran the build
+  machine's 47 GB out of memory, so it runs two parts side by side.
+- For the grade, `make timing-summary` gives other logic +0.001 ns, under sign-off's
+  worst setup slack of +0.149 ns over all paths, though it times without OCV and should
+  read no lower; the difference was not traced (run record *Release 1.4*). The release
+  bars were not run on the release-1.4 layouts.
 - Sign-off's static IR figure moves between layouts by more than their currents do, with
   the grid unchanged: from release 1.3 to 1.4 the base's fell from 0.096% to 0.065% and
   the derivative's rose from 0.061% to 0.118%. This is read as a change of the
