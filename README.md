@@ -248,10 +248,9 @@ on its planted fault (the base laid out through the clock tree, one scan link's 
 shortened). It then takes the 64-site derivative through the sign-off command's bench,
 mutant and coverage checks at 64, its flow through global placement, the equivalence
 proof of that netlist, the early check and the floorplan check. It ends with a count of
-passed and failed steps: 15 passed in 20 minutes 42 s on a fresh clone of commit
-3ad4333 with the bench case added after the release-1.4 build, the code of the release,
-while two sign-offs shared the machine (14 minutes 32 s on commit df13cd8 with the
-machine otherwise idle).
+passed and failed steps: 15 passed in 17 minutes 51 s on a fresh clone of commit
+c7377a5 with the machine otherwise idle (14 minutes 32 s on commit df13cd8 before the
+release-1.4 tests).
 
 Other targets:
 - `make gds` runs synthesis, floorplan, power grid, placement, scan stitching, clock tree,
