@@ -139,7 +139,7 @@ proc hang_read_clocks {macro_clock_pins} {
   }
   set buffered [dict merge $buffered $pending]
   dict for {name entry} $buffered {
-    lappend taken [hang_buffered_read_clock $name $entry $reach $max_slew $taken]
+    hang_buffered_read_clock $name $entry $reach $max_slew
   }
 }
 
@@ -150,9 +150,9 @@ proc hang_read_clocks {macro_clock_pins} {
 # from each try. The pin must reach the full lead on placement estimates, because the routed branch through the
 # buffer came out later than estimated: the first such pin, accepted at 0.171 ns, led by 0.135 ns on sign-off's
 # parasitics, under the lower bound.
-proc hang_buffered_read_clock {name entry reach max_slew taken} {
-  global macro_read_lead macro_read_lead_min hold_margin clock_buffers
-  lassign $entry iterm root captures capture_min per_um tried
+proc hang_buffered_read_clock {name entry reach max_slew} {
+  global macro_read_lead hold_margin clock_buffers
+  lassign $entry iterm root captures
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster [lindex $clock_buffers end]]
   set buffer_delay 0.08
@@ -207,7 +207,7 @@ proc hang_buffered_read_clock {name entry reach max_slew taken} {
       $name [$best getName] [$master getName] $best_distance $lead $count $slew $input_slew $read_hold $attempt]
     if {$lead >= $macro_read_lead && $read_hold >= $hold_margin && $slew <= $max_slew} {
       puts $line
-      return [$best getName]
+      return
     }
     puts "$line: moved"
 
