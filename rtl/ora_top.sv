@@ -172,7 +172,7 @@ module ora_top
   // Copy each foreign reset into the domains that it clears
   ora_sync #(.RESET_VALUE(1'b0)) u_cam_in_core (
     .clk   (clk_core),
-    .rst_n (rst_core_sync_n),
+    .rst_n (rst_core_tables_n),
     .d     (rst_cam_n),
     .q     (cam_in_core_sync_n)
   );
@@ -195,14 +195,15 @@ module ora_top
 
   ora_sync #(.RESET_VALUE(1'b0)) u_ring_in_core (
     .clk   (clk_core),
-    .rst_n (rst_core_sync_n),
+    .rst_n (rst_core_tables_n),
     .d     (rst_ring_n),
     .q     (ring_in_core_sync_n)
   );
 
-  // The site tables' SRAMs keep their words through every reset, so the registers that
-  // drive their pins take the core reset as a synchronous clear from this copy. An access
-  // that has started then finishes before the clear, and the pins change only at edges.
+  // The site tables' SRAMs keep their words through every reset. The registers at their
+  // pins take this copy as a synchronous clear, and the logic that feeds them takes it as
+  // its reset, so the core reset reaches all of them in step with clk_core. An access that
+  // has started then finishes, and none is formed from a partly cleared state.
   ora_sync #(.RESET_VALUE(1'b0)) u_core_in_tables (
     .clk   (clk_core),
     .rst_n (1'b1),
@@ -243,7 +244,7 @@ module ora_top
     .ASSIGN_SIZE (ASSIGN_SIZE)
   ) u_regs (
     .clk                     (clk_core),
-    .rst_n                   (rst_core_sync_n),
+    .rst_n                   (rst_core_tables_n),
     .ring_active             (rst_ring_in_core_n),
     .request_toggle          (request_toggle),
     .request_write           (request_write),
@@ -324,7 +325,7 @@ module ora_top
     .pix_eol           (pix_eol),
     .pix_data          (pix_data),
     .clk_core          (clk_core),
-    .rst_core_n        (rst_core_sync_n),
+    .rst_core_n        (rst_core_tables_n),
     .rst_cam_in_core_n (rst_cam_in_core_n),
     .beat_valid        (beat_valid),
     .beat_sof          (beat_sof),
@@ -337,7 +338,7 @@ module ora_top
 
   ora_imager u_imager (
     .clk               (clk_core),
-    .rst_n             (rst_core_sync_n),
+    .rst_n             (rst_core_tables_n),
     .rst_cam_in_core_n (rst_cam_in_core_n),
     .table_clear_n     (rst_core_tables_n),
     .scan_en           (scan_en),

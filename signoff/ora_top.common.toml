@@ -54,7 +54,7 @@ scheme = "reset"
 from = ["rst_core_n"]
 to = ["u_core_reset.stage1", "u_core_reset.stage2", "u_core_in_tables.stage1", "u_core_in_cam.stage1", "u_core_in_ring.stage1"]
 modes = ["func"]
-reason = "core reset: asserted at any time, released through the core's own reset synchronizer, and its level synchronized into the core clock for the site tables' synchronous clear and into the camera and ring clocks for theirs"
+reason = "core reset: asserted at any time, released through the core's own reset synchronizer, and its level synchronized into the core clock for the site tables and the logic that feeds them, and into the camera and ring clocks for their synchronous clears"
 
 [[crossing]]
 scheme = "reset"

@@ -80,7 +80,7 @@ module frontend_tb;
 
   ora_sync u_cam_in_core (
     .clk   (clk_core),
-    .rst_n (rst_core_n),
+    .rst_n (rst_core_tables_n),
     .d     (rst_cam_pin_core),
     .q     (rst_cam_in_core_n)
   );
@@ -154,7 +154,7 @@ module frontend_tb;
     .pix_eol           (pix_eol),
     .pix_data          (pix_data),
     .clk_core          (clk_core),
-    .rst_core_n        (rst_core_n),
+    .rst_core_n        (rst_core_tables_n),
     .rst_cam_in_core_n (rst_cam_in_core_n),
     .beat_valid        (beat_valid),
     .beat_sof          (beat_sof),
@@ -167,7 +167,7 @@ module frontend_tb;
 
   ora_imager u_imager (
     .clk               (clk_core),
-    .rst_n             (rst_core_n),
+    .rst_n             (rst_core_tables_n),
     .rst_cam_in_core_n (rst_cam_in_core_n),
     .table_clear_n     (rst_core_tables_n),
     .scan_en           (scan_en),
@@ -584,10 +584,10 @@ module frontend_tb;
       beat.epoch = epoch;
       received.push_back(beat);
     end
-    if ((rst_core_n === 1'b0 || rst_cam_in_core_n === 1'b0) && !clear_seen) begin
+    if ((rst_core_tables_n === 1'b0 || rst_cam_in_core_n === 1'b0) && !clear_seen) begin
       epoch = epoch + 1;
     end
-    clear_seen = (rst_core_n === 1'b0 || rst_cam_in_core_n === 1'b0);
+    clear_seen = (rst_core_tables_n === 1'b0 || rst_cam_in_core_n === 1'b0);
   end
 
   // Imager completions
