@@ -734,11 +734,14 @@ while the logic behind it is in reset, except for the ring node in the few cycle
 ``rst_core_n`` falls (section Where requests meet). In ``shift`` the resets act directly
 from their ports.
 
-With ``scan_mode`` at 1, each reset clears and releases the registers of its own domain
-directly from its port, with no clock edge needed, and the clock of that domain may be
-stopped while the reset is low. The copies of a reset that clear other domains still pass
-through their synchronizers and need those clocks running. With ``rst_core_n`` low in
-``scan_mode``, ``seq_busy`` is 1, ``seq_done`` is 0 and ``mv_valid`` is 0 at once.
+With ``scan_mode`` at 1, every reset synchronizer and every copy of a reset in another
+domain takes its reset port directly. The registers that a reset clears asynchronously
+are then cleared and released from the port with no clock edge needed. The site tables'
+access registers, the imager's sum-write stage and the parts of other domains that a
+reset clears (the far side of the pixel buffer, the frame in progress and the ring node's
+outstanding access) take the port as a synchronous clear, at the first edge of their
+clock while the reset is low. With ``rst_core_n`` low in ``scan_mode``, ``seq_busy`` is
+1, ``seq_done`` is 0 and ``mv_valid`` is 0 at once.
 
 .. list-table:: Camera reset alone
    :header-rows: 1

@@ -477,13 +477,23 @@ Reset structure
 Each reset port is asserted asynchronously in its own domain and released through a
 two-stage reset synchronizer. Where a reset must also clear part of another domain that
 keeps running, its level passes through a two-stage synchronizer in that domain, for
-assertion as well as release, and acts there as a synchronous clear. The site tables
-keep their words through every reset, so the registers that drive the pins of their
-macros take the core reset the same way, from a two-stage copy of ``rst_core_n`` in
-``clk_core``. Running logic and the site tables therefore see no asynchronous clear, an
-SRAM access that has started finishes before the clear takes effect, and the pins of
-the site-table macros change only at ``clk_core`` edges. In ``scan_mode`` each
-synchronized reset is replaced by its port, which keeps shifting from pulsing a reset.
+assertion as well as release, and acts there as a synchronous clear.
+
+The site tables keep their words through every reset, so the core reset reaches every
+register that can drive their macro pins in step with ``clk_core``. A two-stage copy of
+``rst_core_n`` in ``clk_core`` (``u_core_in_tables``) is the synchronous clear of the
+site tables' access registers and of the imager's sum-write stage, and it is the reset of
+the imager, the register block, the read side of the pixel buffer and the core's copies
+of the camera and ring resets. All of these are cleared after the same ``clk_core``
+edge, so no edge before it sees a partly cleared state, an SRAM access that has started
+finishes, and the pins of the site-table macros change only at edges. The rest of the
+core (run control, maps, compaction, solver and move emitter) is cleared at once by the
+core's reset synchronizer, which keeps ``seq_busy``, ``seq_done`` and ``mv_valid`` at
+their reset values while ``rst_core_n`` is low. The only path from that logic into a
+site table that is shorter than the copy's delay is the arm strobe of the imager. It
+can only move the imager between its idle and armed states, and both keep the column
+accumulators cleared. In ``scan_mode`` each synchronized reset and each copy is replaced
+by its port, which keeps shifting from pulsing a reset.
 
 .. list-table:: What each reset clears
    :header-rows: 1
@@ -498,8 +508,9 @@ synchronized reset is replaced by its port, which keeps shifting from pulsing a 
      - ``clk_core``
      - Read side of the pixel buffer and the frame in progress in the imager
    * - ``rst_core_n``
-     - All core state (run, registers, maps and status), the site tables' access
-       registers through their copy
+     - All core state (run, registers, maps and status). The imager, the register
+       block, the read side of the pixel buffer and the site tables' access registers
+       through the copy in step with ``clk_core``
      - ``clk_cam``, ``clk_ring``
      - Write side of the pixel buffer and the drop count, and in the ring node the
        outstanding access, while new requests are refused
