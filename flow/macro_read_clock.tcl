@@ -137,15 +137,17 @@ proc hang_read_clocks {macro_clock_pins} {
     }
     set pending $next
   }
+  # A buffer of its own drives the branch alone, so it may reach further for an early net, within the same slew bound
   set buffered [dict merge $buffered $pending]
+  set buffered_reach 450.0
   dict for {name entry} $buffered {
-    hang_buffered_read_clock $name $entry $reach $max_slew
+    hang_buffered_read_clock $name $entry $buffered_reach $max_slew
   }
 }
 
-# Drive a read clock pin from its own clock buffer, placed at the tap of an early tree net, where every net near
-# the pin that is early enough carries so much load and wire that the branch's edge at the pin stays over the slew
-# bound. The buffer's input puts a small load on the tree net, and its output drives the branch alone, so such
+# Drive a read clock pin from its own clock buffer, placed at the tap of an early tree net, where no net near the pin
+# can take it alone: every net that is early enough lies out of reach or carries so much load and wire that the
+# branch's edge at the pin stays over the slew bound. The buffer's input puts a small load on the tree net, and its output drives the branch alone, so such
 # buffers may share a net. The net is chosen for the lead with the buffer's delay, first estimated and then learnt
 # from each try. The pin must reach the full lead on placement estimates, because the routed branch through the
 # buffer came out later than estimated: the first such pin, accepted at 0.171 ns, led by 0.135 ns on sign-off's
