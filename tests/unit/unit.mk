@@ -1,7 +1,7 @@
 # Unit testbenches
 
 UNIT_DIR ?= build/unit
-UNIT_BENCHES := control emit frontend solver
+UNIT_BENCHES := control emit frontend solver skew
 UNIT_JOBS ?= 4
 
 # Run script of each bench, with its outputs in its own folder
@@ -9,6 +9,7 @@ unit_run_control = tests/unit/control/run.sh
 unit_run_emit = tests/unit/emit/run.sh
 unit_run_frontend = tests/unit/frontend/run.sh
 unit_run_solver = python3 tests/unit/solver/run_solver_bench.py --build $(abspath $(UNIT_DIR))/solver
+unit_run_skew = tests/unit/skew/run.sh
 
 .PHONY: unit-benches $(addprefix unit-,$(UNIT_BENCHES))
 
