@@ -482,16 +482,17 @@ assertion as well as release, and acts there as a synchronous clear.
 The site tables keep their words through every reset, so the core reset reaches every
 register that can drive their macro pins in step with ``clk_core``. A two-stage copy of
 ``rst_core_n`` in ``clk_core`` (``u_core_in_tables``) is the synchronous clear of the
-site tables' access registers and of the imager's sum-write stage, and it is the reset of
-the imager, the register block, the read side of the pixel buffer and the core's copies
-of the camera and ring resets. All of these are cleared after the same ``clk_core``
-edge, so no edge before it sees a partly cleared state, an SRAM access that has started
-finishes, and the pins of the site-table macros change only at edges. The rest of the
-core (run control, maps, compaction, solver and move emitter) is cleared at once by the
-core's reset synchronizer, which keeps ``seq_busy``, ``seq_done`` and ``mv_valid`` at
-their reset values while ``rst_core_n`` is low. The only path from that logic into a
-site table that is shorter than the copy's delay is the arm strobe of the imager. It
-can only move the imager between its idle and armed states, and both keep the column
+site tables' access registers and of the imager's sum-write stage, and it is the reset
+of the imager, the register block, the read side of the pixel buffer and the core's
+copies of the camera and ring resets. All of these are cleared after the same
+``clk_core`` edge, so no edge before it sees a partly cleared state, an SRAM access that
+has started finishes, and the pins of the site-table macros change only at edges. The
+rest of the core (run control, maps, compaction, solver and move emitter) is cleared at
+once by the core's reset synchronizer, which keeps ``seq_busy``, ``seq_done`` and
+``mv_valid`` at their reset values while ``rst_core_n`` is low. Of that logic, only the
+arm strobe of the imager can reach the registers at a site-table pin by the third edge
+after the fall, the last edge that can still load an access that the tables carry out.
+It can only move the imager between its idle and armed states, and both keep the column
 accumulators cleared. In ``scan_mode`` each synchronized reset and each copy is replaced
 by its port, which keeps shifting from pulsing a reset.
 
