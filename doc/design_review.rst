@@ -490,3 +490,36 @@ cases that a zero-delay simulation does not show. Both changed the RTL after fre
        copy one edge late, DROP_COUNT after every core edge), which fails without the
        mend only with the synchronizer models that resolve at random, since a zero-delay
        simulation never mixes Gray bits
+
+Reading the RTL of release 1.4 the same way found that its mend of S1 stopped one register
+short, again a case that a zero-delay simulation does not show. It changed the RTL after
+freeze.
+
+.. list-table:: Findings on the release-1.4 RTL
+   :header-rows: 1
+   :widths: 6 30 9 27 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - S3
+     - ``rst_core_n`` falls late in a core cycle in which the imager completes a site,
+       or in which a THRESHOLD write or read is handed to the table after a write to
+       another word. The registers that feed the site tables' access registers were
+       still cleared at once, each when the reset reached it, so the first edge could
+       load a sum of 0 with a valid strobe, or the table's address, data and write
+       enable bit by bit from two accesses. The second edge, before the table's clear,
+       wrote that into the SRAM: a SUM half word that is no sum, or a THRESHOLD word
+       that no write addressed.
+     - Serious
+     - The imager, the register block, the pixel buffer's read side and the core's
+       copies of the camera and ring resets take the core reset from the same two-stage
+       copy as the site tables, so all of them clear after one ``clk_core`` edge. Of
+       the logic still cleared at once, only the imager's arm strobe reaches a table pin
+       in time, and both states it can select keep the accumulators cleared.
+     - Unit bench ``skew`` (two instances of ``ora_top`` that take the core reset before
+       and after an edge, each register bit and each register's input seeing the clear
+       at random; every THRESHOLD and SUM word read back after resets while sites
+       complete, in and around the table's hand-over cycle, and in random traffic)

@@ -127,6 +127,40 @@ The whole sign-off of the revision passed 29 checks (setup +1.018 ns, hold +0.07
 both modes, power 32.42 mW, drop 0.066%), and the own checks passed on its database.
 The verdict is SIGNOFF OPEN on the frozen row alone, with the same words as before.
 
+Release 1.5
+-----------
+
+The release-1.5 build (commit db27021, run record *Release 1.5*) ran the round on the
+base of the RTL with the core reset in step for the site tables, at 8.6957 ns on the
+base's sign-off parasitics::
+
+  timing (ns)             start  repaired   routed
+  setup WNS               1.008     0.989    1.003
+  setup TNS               0.000     0.000    0.000
+  hold WNS                0.077     0.099    0.089
+
+  instances            this round  since base
+  touched                       0           0
+  budget              2158 instances, 4% of the base's 53966
+  nets rerouted       0
+  DRC after reroute   0
+  antenna faults      0
+  run time            44 s (read 14, repair 11, place 0, route 4, timing 4)
+  frozen cells        unchanged
+  timing met          yes
+
+=======  ========  ==========  ==========  =========  ========  =====
+Round    Period    Setup WNS   Setup TNS   Hold WNS   Touched   DRC
+=======  ========  ==========  ==========  =========  ========  =====
+1        8.6957    +1.003      0           +0.089     0         0
+=======  ========  ==========  ==========  =========  ========  =====
+
+The whole sign-off of the revision passed 29 checks (setup +1.034 ns, hold +0.081 ns in
+both modes, power 32.36 mW, drop 0.075%), and the own checks passed on its database.
+The verdict is SIGNOFF OPEN on the frozen row alone, with the same words as before; the
+round touched nothing, so the revision's final DEF is the base's (SHA-256
+10d826a3e540).
+
 Earlier runs
 ------------
 
