@@ -61,6 +61,12 @@ release 1.4, 115 MHz     d77d778  sign-off          +1.018    0        +0.073   
 1.4 grade, first         d77d778  sign-off          +0.189    0        +0.070     0         0      about 1.10 M  release_1_4.rst
 release 1.4, n64         d77d778  sign-off          +1.365    0        +0.072     0         0      1,214,677     release_1_4.rst
 release 1.4, 130 MHz     3ad4333  sign-off          +0.149    0        +0.067     0         0      1,103,636     release_1_4.rst
+first 1.5 build, grade   db27021  clock tree        n/a       n/a      n/a        n/a       n/a    n/a           release_1_5.rst
+first 1.5 build, n64     db27021  sign-off          n/a       n/a      n/a        0         0      n/a           release_1_5.rst
+release 1.5, base        db27021  sign-off          +1.429    0        +0.081     0         0      1,105,127     release_1_5.rst
+release 1.5, 115 MHz     db27021  sign-off          +1.034    0        +0.081     0         0      1,105,127     release_1_5.rst
+release 1.5, 130 MHz     0955bad  sign-off          +0.276    0        +0.076     0         0      1,103,302     release_1_5.rst
+release 1.5, n64         0955bad  sign-off          +1.382    0        +0.087     0         0      1,213,471     release_1_5.rst
 =======================  =======  ================  ========  =======  =========  ========  =====  ============  ===============================
 
 The synthesis figure of the first run is synthesis's own estimate before placement. The
@@ -102,3 +108,9 @@ routed figures after the stage gave the pixel buffer's read clocks buffers of th
 The first grade sign-off passed but its macro clock report failed, and the grade was
 built and signed off again at commit 3ad4333 (record *Release 1.4*). Its cell area is
 sign-off's figure rounded as its log printed it.
+
+The release-1.5 rows are of the RTL with the core reset in step for the site tables
+(*Design review*, S3). In the first 1.5 build the grade's clock-tree stage stopped on the
+row table's read clock, and the derivative's sign-off failed its electrical check on the
+unbuffered port ``rst_core_n`` and was stopped; both were built and signed off again at
+commit 0955bad, each in a build folder of its own (record *Release 1.5*).

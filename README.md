@@ -22,95 +22,100 @@ function.
 Left, the routed layout of the base: the eight cost banks along the south edge, the pixel
 buffer pair at the west edge, the site tables and the row table along the north edge,
 and the move buffer at the east edge. Right, the 64-site derivative, 2.3% wider and
-taller, with the same arrangement on its own core (release-1.4 build, `make final-picture`
+taller, with the same arrangement on its own core (release-1.5 builds, `make final-picture`
 and `make n64-picture`).
 
 <img src="runs/layout_grade130.png" width="400" alt="Routed layout of the 130 MHz grade">
 
 The routed layout of the 130 MHz grade, with the base's outline, macro places and pins
-(release-1.4 build, `make grade-picture`).
+(release-1.5 grade build, `make grade-picture`).
 
-## Release 1.4
+## Release 1.5
 
-Release 1.4 is commit 3d524ac. It mends two faults where the assertion of a reset
-meets logic that keeps running, an RTL change after freeze (*Design review* S1 and S2). The registers that drive
-the pins of the two site-table macros now take the core reset as a synchronous clear from
-a copy of `rst_core_n` synchronized in `clk_core`, so those pins change only at clock
-edges, a started access finishes, and THRESHOLD and SUM keep every word through a core
-reset. DROP_COUNT takes the synchronized drop count through two more stages, so that a
-camera reset shows only the old count or 0. Every database was laid out and signed off
-again from the mended netlist. The constraints, floorplans, outlines, pins, macro places
-and power grids are those of release 1.3; the pins keep their edges, layers and bands,
-but the pin placer orders and places them within a band by the new netlist, so 131 of
-the 152 signal pins moved against release 1.3 (tables in *ora_top integration notes*).
-The grade's clock-tree stage can now drive a
-read clock pin through a clock buffer of its own, which both pixel buffer read clocks
-needed once the tree near them had changed.
+Release 1.5 is commit 0955bad. It mends a fault in how the assertion of the core
+reset reaches the logic behind the site tables, an RTL change after freeze (*Design
+review* S3). Release 1.4 cleared the registers at the pins of the THRESHOLD and SUM
+macros in step with `clk_core`, but the registers that feed them were still cleared at
+once, so the first edge after `rst_core_n` fell could form a sum of 0 with a valid
+strobe, or a table access from the bits of two accesses, and the next edge wrote it into
+the SRAM. The imager, the register block, the read side of the pixel buffer and the
+core's copies of the camera and ring resets now take the core reset from the same
+two-stage copy as the tables' access registers, so everything that can reach a
+site-table pin clears after one clock edge and THRESHOLD and SUM keep every word through
+a core reset asserted at any time. A new unit bench, `skew`, models the reset reaching
+each register before or after the edge at random; 6 of its 33 runs fail on the RTL before
+the mend and all pass after it. Every database was laid out and signed off again from the
+mended netlist, with the constraints, floorplans, outlines, pins, macro places and power
+grids of release 1.4. Two flow stages changed on the way: the grade's clock-tree stage
+looks up to 450 um away for the tap of a read clock that takes a clock buffer of its own,
+which the row table's read clock needed, and the detail-place stage puts back a port
+buffer that the setup repair took out, which the derivative's `rst_core_n` needed.
 
-Its figures come from two runs. `make signoff SIGNOFF_FLAGS=--record` at commit d77d778,
-from an empty build folder, built and signed off the base, its ECO and the 115 MHz
-revision, and the derivative, with figures recorded in `runs/signoff.csv`. Its grade
-passed sign-off but failed the read clock rule, so `make signoff-grade
-SIGNOFF_FLAGS=--record` at commit 3ad4333 emptied the grade's folder and laid out and
-signed off the grade again from the same build's power grid, with the mended clock-tree
-stage. That change is reached only by the grade, and a fresh clone
-of 3ad4333 rebuilt the base's and the derivative's final DEFs with the same SHA-256
-(c3e46cfda6cd and 56836b09bc4e). Commit 3d524ac adds one case to the bench's
-`resets_alone` after those runs, for a surviving mutant (below); their sign-off runs did
-not run it. The run record is *Release 1.4* in `runs/`.
+Its figures come from three runs. `make signoff SIGNOFF_FLAGS=--record` at commit
+db27021, from an empty build folder, built and signed off the base, its ECO round and the
+115 MHz revision; in the same build the grade's clock-tree stage stopped and the
+derivative failed sign-off's electrical check. After commits c479742 and 0955bad, `make
+signoff-grade SIGNOFF_FLAGS=--record` and `make signoff-n64 SIGNOFF_FLAGS=--record` at
+commit 0955bad, each in a checkout and build folder of its own, cleared the grade's and
+the derivative's stages and laid out and signed them off again, on a synthesis,
+floorplan and power grid that the same checkout had built earlier (the netlist has the
+same SHA-256, 161d14234e89, in all three builds). The base's detail-place stage gives the same DEF with and
+without the port-buffer change (SHA-256 0f0c76e15089), and the grade's change is reached
+only by the grade. The run record is *Release 1.5* in `runs/`.
 
 | | 110 MHz base | 115 MHz revision | 130 MHz grade | 64-site derivative |
 |---|---|---|---|---|
 | Sign-off run | SIGNOFF PASS (29 checks), own checks pass | SIGNOFF OPEN (29 checks passed, frozen open), own checks pass | SIGNOFF PASS (29 checks), own checks and read clock rule pass | SIGNOFF PASS (29 checks), own checks and floorplan check pass |
 | Signed off | yes | no: open on the frozen check alone | yes | yes |
-| Release bars, `signoff run --release` | not run on the release-1.4 layouts | not run | not run | not run |
+| Release bars, `signoff run --release` | not run on the release-1.5 layouts | not run | not run | not run |
 
 The release bars were last run on the release-1.3 layouts, where the base, the grade and
 the derivative passed with 30 checks each (run record *Release 1.3*). They were not run
-on the release-1.4 layouts.
+on the release-1.4 or release-1.5 layouts.
 
-Releases 1.0 (commit f1b06a0), 1.1 (commit 6a25eca), 1.2 (commit 1a0da7b) and 1.3
-(commit 5808fe5) stay buildable from their commits, each with the configurations,
-pending row and run records of its own tree (run records *Release 1.0* to *Release
-1.3*).
+Releases 1.0 (commit f1b06a0), 1.1 (commit 6a25eca), 1.2 (commit 1a0da7b), 1.3
+(commit 5808fe5) and 1.4 (commit 3d524ac) stay buildable from their commits, each with
+the configurations, pending row and run records of its own tree (run records *Release
+1.0* to *Release 1.4*).
 
 ## Targets and results
 
-Each figure is from the release-1.4 runs above (commit d77d778, the grade's at commit
-3ad4333), unless the row names another run.
+Each figure is from the release-1.5 runs above (commit db27021 for the base and the
+115 MHz revision, commit 0955bad for the grade and the derivative), unless the row names
+another run.
 
 | Target | Specification | 110 MHz base | 115 MHz revision | 130 MHz grade | 64-site derivative |
 |---|---|---|---|---|---|
-| Core clock, setup at the slow corner with 5% OCV | 110 MHz, then 115 MHz; the grade 130 MHz; the derivative 110 MHz | +1.413 ns at 9.0909 ns | +1.018 ns at 8.6957 ns | +0.149 ns at 7.6923 ns | +1.365 ns at 9.0909 ns |
-| Hold at the fast corner, 50 ps uncertainty, `func` and `shift` | slack at least 0 | +0.073 ns in both modes | +0.073 ns in both modes | +0.067 ns in both modes | +0.072 ns in both modes |
+| Core clock, setup at the slow corner with 5% OCV | 110 MHz, then 115 MHz; the grade 130 MHz; the derivative 110 MHz | +1.429 ns at 9.0909 ns | +1.034 ns at 8.6957 ns | +0.276 ns at 7.6923 ns | +1.382 ns at 9.0909 ns |
+| Hold at the fast corner, 50 ps uncertainty, `func` and `shift` | slack at least 0 | +0.081 ns in both modes | +0.081 ns in both modes | +0.076 ns in both modes | +0.087 ns in both modes |
 | Camera clock and ring clock | 85 MHz and 25 MHz | in the setup slack above | in the setup slack above | in the setup slack above | in the setup slack above |
-| Scan shift, all clocks at 25 MHz | 40 ns | +15.840 ns setup slack | +15.840 ns setup slack | +15.939 ns setup slack | +15.664 ns setup slack |
-| Port budgets (pixels 40%, moves 50%, sequencer and ring 45%) | as specified | met at every corner; port registers within 0.138 ns of the clock's mean arrival | met at every corner; 0.138 ns | met at every corner; 0.116 ns | met at every corner; 0.131 ns |
-| What limits the core clock (`make timing-summary`, on sign-off's parasitics without OCV) | | the pixel buffer's SRAM read, +1.39 ns (zero near 7.70 ns); port budget +1.90 ns; other logic +2.01 ns; row-step loop +2.01 ns | SRAM read +1.00 ns; other logic +1.61 ns; row-step loop +1.62 ns; port budget +1.70 ns | the pixel buffer's SRAM read, +0.25 ns (zero near 7.44 ns); other logic +0.00 ns by this report against sign-off's +0.149 ns over all paths (not traced); row-step loop +0.50 ns; port budget +1.05 ns | the pixel buffer's SRAM read, +1.34 ns (zero near 7.75 ns); other logic +1.52 ns; row-step loop with its 64-way lookup +1.61 ns; port budget +1.74 ns |
-| SRAM read clocks against the registers that capture their data, slow corner | the grade: 0.15 ns ahead at least, and no further than leaves the read paths 0.1 ns of hold at the fast corner | 13 of the 14 read ports up to 0.088 ns later, one 0.073 ns earlier | the base's | 0.215 to 0.452 ns earlier (all 14, the pixel buffer's two through their own buffers); upper bounds 1.64 to 2.12 ns at the fast corner | the base's rule |
-| Clock skew of `clk_core`, slow corner: sign-off's clocks check; own check over all sinks; own check over registers | | 0.252 ns; 0.350 ns; 0.350 ns | the base's | 0.208 ns; 0.550 ns; 0.332 ns | 0.241 ns; 0.538 ns; 0.358 ns |
+| Scan shift, all clocks at 25 MHz | 40 ns | +15.735 ns setup slack | +15.735 ns setup slack | +16.473 ns setup slack | +15.694 ns setup slack |
+| Port budgets (pixels 40%, moves 50%, sequencer and ring 45%) | as specified | met at every corner; port registers within 0.144 ns of the clock's mean arrival | met at every corner; 0.144 ns | met at every corner; 0.227 ns | met at every corner; 0.116 ns |
+| What limits the core clock (`make timing-summary`, on sign-off's parasitics without OCV) | | the pixel buffer's SRAM read, +1.40 ns (zero near 7.69 ns); other logic +1.76 ns; row-step loop +1.93 ns; port budget +2.06 ns | SRAM read +1.01 ns; other logic +1.37 ns; row-step loop +1.54 ns; port budget +1.86 ns | the pixel buffer's SRAM read, +0.25 ns (zero near 7.44 ns); row-step loop +0.61 ns; other logic +0.80 ns; port budget +1.25 ns | the pixel buffer's SRAM read, +1.36 ns (zero near 7.74 ns); other logic +1.60 ns; row-step loop with its 64-way lookup +1.62 ns; port budget +1.82 ns |
+| SRAM read clocks against the registers that capture their data, slow corner | the grade: 0.15 ns ahead at least, and no further than leaves the read paths 0.1 ns of hold at the fast corner | all 14 read ports 0.014 to 0.111 ns later | the base's | 0.223 to 0.426 ns earlier (all 14, the row table's through its own buffer); upper bounds 1.62 to 2.16 ns at the fast corner | the base's rule |
+| Clock skew of `clk_core`, slow corner: sign-off's clocks check; own check over all sinks; own check over registers | | 0.247 ns; 0.290 ns; 0.290 ns | the base's | 0.334 ns; 0.636 ns; 0.414 ns | 0.222 ns; 0.351 ns; 0.351 ns |
 | Full N x N solve | at most 36,000 cycles | 13,605 cycles at N = 48 (bench run `worst_solve`), 123.7 us | 13,605 cycles, 118.3 us | 13,605 cycles, 104.7 us | 28,051 cycles at N = 64, a full 64 x 64 load (bench run `worst_solve`), 255.0 us; model bound 30,224 |
 | Pixel intake with the camera at the core rate | at least 3.99 pixels a cycle | 3.9983 (bench run `ingest`) | 3.9983 | 3.9983 | 3.9983 |
-| Power in the workload run, typical corner | | 31.53 mW | 32.42 mW | 35.73 mW | 39.07 mW |
-| Static IR drop per rail | at most 3% | 0.065% (0.78 mV) | 0.066% (0.79 mV) | 0.087% (1.04 mV) | 0.118% (1.42 mV) |
-| Outline and utilization | 1.4:1, 56% at the start; die at most 3,690,723 um2 (base), 3,864,370 um2 (derivative) | 2,273.2 x 1,623.58 um (1.4001:1), 3,690,722 um2; 55.8% at the floorplan, 59.2% final | the base's layout | the base's outline; 59.2% final | 2,326.00 x 1,661.38 um (1.4000:1), 3,864,370 um2; 56.0% at the floorplan, 59.6% final |
-| Logic cells | about 40,000 at `ASSIGN_SIZE` 48 (the estimate of 31,000 was corrected after the first synthesis: 39,150); about 44,000 at 64 | 39,233; 54,021 placed cells | the same | the same netlist; 54,261 placed cells | 42,424 (first synthesis at 64: 43,406); 58,630 placed cells |
+| Power in the workload run, typical corner | | 31.47 mW | 32.36 mW | 35.55 mW | 38.86 mW |
+| Static IR drop per rail | at most 3% | 0.072% (0.86 mV) | 0.075% (0.90 mV) | 0.107% (1.28 mV) | 0.091% (1.09 mV) |
+| Outline and utilization | 1.4:1, 56% at the start; die at most 3,690,723 um2 (base), 3,864,370 um2 (derivative) | 2,273.2 x 1,623.58 um (1.4001:1), 3,690,722 um2; 55.8% at the floorplan, 59.3% final | the base's layout | the base's outline; 59.2% final | 2,326.00 x 1,661.38 um (1.4000:1), 3,864,370 um2; 56.0% at the floorplan, 59.5% final |
+| Logic cells | about 40,000 at `ASSIGN_SIZE` 48 (the estimate of 31,000 was corrected after the first synthesis: 39,150); about 44,000 at 64 | 39,125; 53,952 placed cells | the same | the same netlist; 54,612 placed cells | 42,543 (first synthesis at 64: 43,406); 58,437 placed cells |
 | Routing layers | signals on Metal1 to Metal5, nothing on TopMetal2 | Metal2 to Metal5 routes, Metal1 vias only; 0 TopMetal2 shapes | the base's layout | Metal2 to Metal5 routes, Metal1 vias only; 0 TopMetal2 shapes | Metal2 to Metal5 routes, Metal1 vias only; 0 TopMetal2 shapes |
 | DRC and LVS | clean | 0 DRC markers, LVS clean | 0 DRC markers, LVS clean | 0 DRC markers, LVS clean | 0 DRC markers, LVS clean |
-| Decoupling cells in the rows' free sites (route stage's fill report) | in the free sites, where the kit's rules allow | 89,609, 1,081,861 um2, 94.31% of the free sites | the base's, all in place | 89,461, 1,079,405 um2, 94.09% | 92,922, 1,118,643 um2, 93.82% |
+| Decoupling cells in the rows' free sites (route stage's fill report) | in the free sites, where the kit's rules allow | 89,276, 1,078,552 um2, 94.14% of the free sites | the base's, all in place | 89,486, 1,078,536 um2, 93.99% | 92,958, 1,119,911 um2, 93.84% |
 | Line and branch coverage | at least 90% | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% (at 64) |
-| Mutants caught, all and control logic | at least 85% and 70% | 29 of 30 and 19 of 20 (the control survivor is equivalent at N = 48; the other is taken up after the build, below) | 29 of 30 and 19 of 20 | 29 of 30 and 19 of 20 | 29 of 30 and 19 of 20 (at 64) |
-| Instances touched by the ECO | at most 4% | | 0 of 54,035 | | |
+| Mutants caught, all and control logic | at least 85% and 70% | 30 of 30 and 19 of 20 (the control survivor is equivalent at N = 48) | 30 of 30 and 19 of 20 | 30 of 30 and 19 of 20 | 30 of 30 and 19 of 20 (at 64) |
+| Instances touched by the ECO | at most 4% | | 0 of 53,966 | | |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF OPEN, 29 checks passed, frozen open | SIGNOFF PASS | SIGNOFF PASS |
 
 Which clock skew is which: sign-off's clocks check reports one skew figure per layout
-(`clock_skew_ns`, 0.252 ns for the base); the project's own clock check measures the
+(`clock_skew_ns`, 0.247 ns for the base); the project's own clock check measures the
 spread of the rising-edge arrivals over every sink of each clock at each corner, and
 gives it twice, over all sinks with the 14 macro clock pins included and over the
-registers alone. In the base the macros sit inside the registers' spread, so both own
-figures read 0.350 ns. In the grade the read clocks are hung ahead of their registers on
-purpose, so its spread over all sinks is wider than over its registers, and in the
-derivative the earliest macro clock pin lies 0.18 ns ahead of the earliest register. The own check's
+registers alone. In the base and the derivative the macros sit inside the registers'
+spread, so both own figures read 0.290 ns and 0.351 ns. In the grade the read clocks are
+hung ahead of their registers on purpose, so its spread over all sinks is wider than over
+its registers. The own check's
 tables at every corner and for every clock are in the run records. Clock-pin slew is
 sign-off's figure (`clock_slew_ps`) and its electrical check judges every pin against its
 limit; the project does not measure it again.
@@ -118,34 +123,36 @@ limit; the project does not measure it again.
 ## What is closed and what is open
 
 Closed:
-- The 110 MHz base is signed off: SIGNOFF PASS from its whole run in the release-1.4
+- The 110 MHz base is signed off: SIGNOFF PASS from its whole run in the release-1.5
   build, in the `func` and `shift` modes at the slow, typical and fast corners, and the
   project's own checks passed on its database (scan shift through all ten chains, a
   four-state reset simulation of the final netlist, utilization over the core, clock skew
   and insertion delay at each corner, TopMetal2 spacing).
-- The 130 MHz grade is signed off: SIGNOFF PASS from its whole run in the release-1.4
+- The 130 MHz grade is signed off: SIGNOFF PASS from its whole run in the release-1.5
   grade build, with the locked limits and a goal of 7.6923 ns on the core period, and the own
   checks passed on its database. Every SRAM read port's clock pin arrives at least
   0.15 ns ahead of the registers that capture its data at the slow corner and no further
   ahead than leaves its read paths the 0.1 ns hold margin at the fast corner, which
-  `make signoff` checks (`flow/macro_clocks.tcl`); both pixel buffer read clocks reach
-  their lead through clock buffers of their own. Its plan, clock-tree runs, first
+  `make signoff` checks (`flow/macro_clocks.tcl`); the row table's read clock reaches
+  its lead through a clock buffer of its own. Its plan, clock-tree runs, first
   sign-off and route repair are in the run records *Plan of the 130 MHz grade* and *The
-  130 MHz grade*, and the read clocks' buffers in *Release 1.4*.
+  130 MHz grade*, and the read clocks' buffers in *Release 1.4* and *Release 1.5*.
 - The 64-site derivative is signed off: SIGNOFF PASS from its whole run in the
-  release-1.4 build, with its locked limits (the base's at 110 MHz with a ceiling of
+  release-1.5 derivative build, with its locked limits (the base's at 110 MHz with a ceiling of
   88,000 cells, and its die-area goal), and the own checks and the floorplan check passed
   on its database. The bench at 64 measured a full 64 x 64 solve of 28,051 cycles. Its
   pins match the base's in name, edge, order, layer and size, which `make handoff`
   checks (run record *The 64-site derivative*).
-- Resets and the site tables: a core reset that falls between clock edges, while the
-  imager completes a site in every cycle or while a ring THRESHOLD write waits in the
-  table, moves no pin of either site-table macro away from a clock edge, and every
-  THRESHOLD and SUM word keeps its contents; a camera reset shows only the old
-  DROP_COUNT or 0. The front-end unit bench's tests `table_resets` and `drop_resets`
-  failed on the RTL before the mend and pass on it now, and the bench's `resets_alone`
-  reads back every word after such resets (*Design review* S1 and S2, run record
-  *Release 1.4*).
+- Resets and the site tables: a core reset asserted at any time moves no pin of either
+  site-table macro away from a clock edge, and every register that can reach those pins
+  clears after the same `clk_core` edge, so THRESHOLD and SUM keep every word and a
+  started access finishes; a camera reset shows only the old DROP_COUNT or 0. The unit
+  bench `skew`, in which the reset reaches each register and each register's input
+  before or after the edge at random, failed in 6 of its 33 runs on the RTL before the
+  last mend and passes all of them now; the front-end unit bench's tests `table_resets`
+  and `drop_resets` failed on the RTL before the release-1.4 mend; and the bench's
+  `resets_alone` reads back every word after such resets (*Design review* S1 to S3, run
+  records *Release 1.4* and *Release 1.5*).
 - The release bars passed on the release-1.3 layouts of the base, the grade and the
   derivative (run record *Release 1.3*); their worst paths and limits by path class are
   in *Worst paths of each database*, and `make path-detail` times one named path in
@@ -175,8 +182,9 @@ Closed:
 - RTL freeze was declared at commit 501f226. Three changes followed: that of finding L1;
   `ora_top`'s `ASSIGN_SIZE` default taken from the macro `ORA_ASSIGN_SIZE` (48 when
   undefined) for the derivative (*Design review* D2), which left the 48-site netlist
-  unchanged by hash; and the reset mends of release 1.4 (S1 and S2), which add 34
-  registers.
+  unchanged by hash; the reset mends of release 1.4 (S1 and S2), which add 34
+  registers; and that of release 1.5 (S3), which feeds four resets from another copy of
+  `rst_core_n` and adds no register.
 - The outline is fixed and locked: a 2,273.2 x 1,623.58 um die with a 2,203.2 x
   1,553.58 um core inset 35 um on every side, 411 rows of 4,590 sites. The derivative's
   outline was fixed before its first route: a 2,326.00 x 1,661.38 um die, 421 rows of
@@ -188,43 +196,42 @@ Closed:
 
 Open:
 - The 115 MHz revision is not signed off. Its whole run passed 29 checks, including
-  setup at 8.6957 ns (+1.018 ns), hold in both modes, power and drop at that period, DRC
+  setup at 8.6957 ns (+1.034 ns), hold in both modes, power and drop at that period, DRC
   and LVS, and the own checks passed on its database. The verdict is SIGNOFF OPEN on one
   row: the frozen check stops with "frozen.start is the final layout itself"
   (`signoff/pending`, a fault of the command, which refuses a final layout equal to its
-  start; unchanged with signoff 1.6d in the release-1.4 build). The mended base meets
-  115 MHz with 1.02 ns to spare, so the ECO round touched no instance and rerouted no
+  start; unchanged with signoff 1.6d in the release-1.5 build). The base meets 115 MHz
+  with 1.0 ns to spare, so the ECO round touched no instance and rerouted no
   net, and the revision's final DEF is byte for byte the base's. No instance is touched
   to give the check a difference to judge; the round's own record, which compares the
   databases cell by cell, stands in (run record *Timing ECO to 115 MHz*).
-- `make signoff` took 3 h 8 min in the release-1.4 build, against 2 h 17 min in release
-  1.3: with decoupling cells in the rows, three sign-offs side by side ran the build
-  machine's 47 GB out of memory, so it runs two parts side by side.
-- For the grade, `make timing-summary` gives other logic +0.001 ns, under sign-off's
-  worst setup slack of +0.149 ns over all paths, though it times without OCV and should
-  read no lower; the difference was not traced (run record *Release 1.4*). The release
-  bars were not run on the release-1.4 layouts.
+- `make signoff` takes about 3 hours (3 h 8 min in the release-1.4 build, against
+  2 h 17 min in release 1.3): with decoupling cells in the rows, three sign-offs side by
+  side ran the build machine's 47 GB out of memory, so it runs two parts side by side.
+  In the release-1.5 build it ended after 2 h 51 min with the grade stopped and the
+  derivative failed, and both were then laid out and signed off in builds of their own.
+- `make timing-summary` reads 0.025 to 0.027 ns under sign-off's worst setup slack in
+  every database of the release-1.5 builds (the SRAM read class: base +1.403 ns against
+  +1.429 ns, grade +0.251 ns against +0.276 ns), though it times without OCV and should
+  read no lower; the difference was not traced (run record *Release 1.5*). The release
+  bars were not run on the release-1.4 or release-1.5 layouts.
 - Sign-off's static IR figure moves between layouts by more than their currents do, with
   the grid unchanged: from release 1.3 to 1.4 the base's fell from 0.096% to 0.065% and
-  the derivative's rose from 0.061% to 0.118%. This is read as a change of the
+  the derivative's rose from 0.061% to 0.118%, and in release 1.5 they read 0.072% and
+  0.091%. This is read as a change of the
   analysis's mesh of the rails with the decoupling cells' supply fingers, and was not
-  traced further; every figure is far under the 3% limit (run records *Release 1.3* and
-  *Release 1.4*).
-- The twelve bench runs took 41 s together in the base's sign-off of the release-1.4
-  build and 62 s in the derivative's, each with other runs on the machine, over the
-  40 s under which the sign-off command asks them to stay; it notes "over 40 s makes
-  gatesim and mutants slow" and passes the bench. The core resets of `resets_alone`
-  with their read-back of both site tables added about 2 s at 48 (run record *Release
-  1.4*). The bench has not been made shorter.
-- The draw of mutants over all modules in the release-1.4 build had one survivor that
-  is not equivalent: `u_solver.emit_sampled` never reset. The core resets added to
-  `resets_alone` cleared the stale pair that used to catch it before the run that
-  checked the descriptors. After the build, `resets_alone` runs the emission case again
-  right after its core reset in scan mode; with the mutant applied it fails
-  (descriptors 70 to 72 wrong, the moves cost 63 against an optimum of 32), and the
-  bench passes at 48 and 64. The sign-off runs of this build did not run that bench;
-  continuous integration's mutant check did, on the same draw, and caught 30 of 30 at
-  48 and at 64, with only the equivalent control survivor left.
+  traced further; every figure is far under the 3% limit (run records *Release 1.3* to
+  *Release 1.5*).
+- The twelve bench runs took 45 s together in the base's and the grade's sign-off of
+  the release-1.5 builds and 64 s in the derivative's, each with other runs on the
+  machine, over the 40 s under which the sign-off command asks them to stay; it notes
+  "over 40 s makes gatesim and mutants slow" and passes the bench. The core resets of `resets_alone` with their
+  read-back of both site tables added about 2 s at 48 (run record *Release 1.4*). The
+  bench has not been made shorter.
+- The unit bench `skew` finds the fault of S3 by chance: before the mend 6 of its 33
+  runs failed, and its model can also clear a register whose input could not yet have
+  seen the clear, which can only add failures (none on the mended RTL). Its limits are
+  listed in run record *Release 1.5*. It adds about 3 minutes to `make ci`.
 - The reference of the equivalence proof still holds 24 constant x: each is the default
   of a parallel multiplexer that the reference writes for a register that no branch of
   an if or case chain assigns, and a hold multiplexer always overrides it. The proof
@@ -238,7 +245,7 @@ The block is flat, so there is no hierarchy to time flat.
 ## Building and testing
 
 The test command is `make ci`. It runs the reference model's tests, the sign-off
-command's lock, design, bench, mutant and coverage checks, the four unit benches, the
+command's lock, design, bench, mutant and coverage checks, the five unit benches, the
 layout flow through global placement (failing on an unconstrained endpoint, a constraint
 that matches nothing, an illegal macro or an unconnected supply), an equivalence proof of
 that netlist against the RTL and the same proof failing on a netlist with one gate
@@ -248,9 +255,9 @@ on its planted fault (the base laid out through the clock tree, one scan link's 
 shortened). It then takes the 64-site derivative through the sign-off command's bench,
 mutant and coverage checks at 64, its flow through global placement, the equivalence
 proof of that netlist, the early check and the floorplan check. It ends with a count of
-passed and failed steps: 15 passed in 17 minutes 51 s on a fresh clone of commit
-c7377a5 with the machine otherwise idle (14 minutes 32 s on commit df13cd8 before the
-release-1.4 tests).
+passed and failed steps: 15 passed in 25 minutes 51 s on a fresh clone of commit
+0955bad, beside the derivative's sign-off (17 minutes 51 s on commit c7377a5 with the
+machine otherwise idle, before the unit bench `skew`, which took 3 min 34 s of it).
 
 Other targets:
 - `make gds` runs synthesis, floorplan, power grid, placement, scan stitching, clock tree,
