@@ -232,6 +232,14 @@ Open:
   runs failed, and its model can also clear a register whose input could not yet have
   seen the clear, which can only add failures (none on the mended RTL). Its limits are
   listed in run record *Release 1.5*. It adds about 3 minutes to `make ci`.
+- Found by reading the RTL and not mended: a ring reset can turn a THRESHOLD read that
+  waits for the core into a write. If the ring reset clears the ring node's access state
+  before a `clk_ring` edge at which a write packet for this node arrives, the node
+  latches that packet's write flag over the waiting read's; if the core takes
+  the request at its first edge after the fall and its copy of the ring reset resolves
+  one edge late, the core hands the access to the table as a write of the last write's
+  data. It needs that edge order and a late synchronizer at once. No test covers it: the
+  unit bench `skew` models the core reset only.
 - The reference of the equivalence proof still holds 24 constant x: each is the default
   of a parallel multiplexer that the reference writes for a register that no branch of
   an if or case chain assigns, and a hold multiplexer always overrides it. The proof
