@@ -147,11 +147,11 @@ proc hang_read_clocks {macro_clock_pins} {
 
 # Drive a read clock pin from its own clock buffer, placed at the tap of an early tree net, where no net near the pin
 # can take it alone: every net that is early enough lies out of reach or carries so much load and wire that the
-# branch's edge at the pin stays over the slew bound. The buffer's input puts a small load on the tree net, and its output drives the branch alone, so such
-# buffers may share a net. The net is chosen for the lead with the buffer's delay, first estimated and then learnt
-# from each try. The pin must reach the full lead on placement estimates, because the routed branch through the
-# buffer came out later than estimated: the first such pin, accepted at 0.171 ns, led by 0.135 ns on sign-off's
-# parasitics, under the lower bound.
+# branch's edge at the pin stays over the slew bound. The buffer's input puts a small load on the tree net, and its
+# output drives the branch alone, so such buffers may share a net. The net is chosen for the lead with the buffer's
+# delay, first estimated and then learnt from each try. The pin must reach the full lead on placement estimates,
+# because the routed branch through the buffer came out later than estimated: the first such pin, accepted at
+# 0.171 ns, led by 0.135 ns on sign-off's parasitics, under the lower bound.
 proc hang_buffered_read_clock {name entry reach max_slew} {
   global macro_read_lead hold_margin clock_buffers
   lassign $entry iterm root captures
