@@ -190,6 +190,24 @@ Release build
      - about 5 min
      - Limits by path class below; ``make handoff`` first failed because the pin tables of the integration notes were those of release 1.4 (the pin placer put 134 of the 152 signal pins at other places within their bands, on the same edges and layers), and passed once they were regenerated
 
+Verdicts
+--------
+
+::
+
+  SIGNOFF PASS ora_top: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+  SIGNOFF OPEN ora_top-eco115 (not signed off): 29 passed; open: frozen; not applicable:
+  rebuilt, levels, faults, record
+  SIGNOFF PASS ora_top-grade130: 29 passed; not applicable: frozen, rebuilt, levels, faults,
+  record
+  SIGNOFF PASS ora_top-n64: 29 passed; not applicable: frozen, rebuilt, levels, faults,
+  record
+
+The 115 MHz revision's only open row is the ``tool:`` row of its frozen check
+(``signoff/pending``), tried again in this build: "frozen.start is the final layout
+itself". The round touched no instance and rerouted no net, so the revision's final DEF
+is the base's.
+
 Figures against release 1.4
 ---------------------------
 
