@@ -263,9 +263,10 @@ on its planted fault (the base laid out through the clock tree, one scan link's 
 shortened). It then takes the 64-site derivative through the sign-off command's bench,
 mutant and coverage checks at 64, its flow through global placement, the equivalence
 proof of that netlist, the early check and the floorplan check. It ends with a count of
-passed and failed steps: 15 passed in 25 minutes 51 s on a fresh clone of commit
-0955bad, beside the derivative's sign-off (17 minutes 51 s on commit c7377a5 with the
-machine otherwise idle, before the unit bench `skew`, which took 3 min 34 s of it).
+passed and failed steps: 15 passed in 21 minutes 12 s on a fresh clone of commit
+a01c63e with the machine otherwise idle (17 minutes 51 s on commit c7377a5, before the
+unit bench `skew`; 25 minutes 51 s on commit 0955bad beside a sign-off run). The later
+commits change documents and one comment of a flow script.
 
 Other targets:
 - `make gds` runs synthesis, floorplan, power grid, placement, scan stitching, clock tree,
