@@ -15,14 +15,18 @@ set_placement_padding -masters $padded_masters -left 1 -right 1
 # Buffer ports and repair limits, scan enable and resets included
 estimate_parasitics -placement
 buffer_ports
+
+# Tell whether a net drives one buffer and nothing else
+proc behind_one_buffer {net} {
+  set loads [$net getITerms]
+  expr {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]}
+}
+
+# Note the ports that buffer_ports buffered
 set buffered_ports {}
 foreach bterm [[ord::get_db_block] getBTerms] {
   set net [$bterm getNet]
-  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [llength [$net getITerms]] != 1} {
-    continue
-  }
-  set load [lindex [$net getITerms] 0]
-  if {[string match sg13g2_buf_* [[[$load getInst] getMaster] getName]]} {
+  if {[$bterm getIoType] eq "INPUT" && $net ne "NULL" && [behind_one_buffer $net]} {
     lappend buffered_ports [$bterm getName]
   }
 }
@@ -33,11 +37,10 @@ repair_timing -setup -skip_pin_swap
 # rst_core_n driving a synchronizer, a scan multiplexer and a new buffer directly, which sign-off refuses
 foreach name $buffered_ports {
   set net [[[ord::get_db_block] findBTerm $name] getNet]
-  set loads [$net getITerms]
-  if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+  if {[behind_one_buffer $net]} {
     continue
   }
-  puts "detail place: input $name drives [llength $loads] pins after setup repair, so it is buffered again"
+  puts "detail place: input $name drives [llength [$net getITerms]] pins after setup repair, so it is buffered again"
   insert_buffer -buffer_cell sg13g2_buf_1 -net [$net getName] -buffer_name port_buffer
 }
 
