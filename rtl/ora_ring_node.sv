@@ -50,6 +50,7 @@ module ora_ring_node
   logic          addressed;
   logic [3:0]    command;
   logic [7:0]    head_status;
+  logic          capture_write;
   logic [15:0]   out_data;
   logic          last_capture;
   logic          last_result;
@@ -147,10 +148,19 @@ module ora_ring_node
     end
   end
 
-  // Capture the access from flits 1 to 3
+  // Note the command at the head; the request takes it with the last flit
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_write <= 1'b0;
+    end else if (head && head_mode == FLITS_CAPTURE) begin
+      capture_write <= (command == RING_WRITE);
+    end
+  end
+
+  // Capture the access from flits 1 to 3; nothing the core takes loads in reset or while it waits
   always_ff @(posedge clk) begin
-    if (head && head_mode == FLITS_CAPTURE) begin
-      request_write <= (command == RING_WRITE);
+    if (last_capture) begin
+      request_write <= capture_write;
     end
     if (body && packet_mode == FLITS_CAPTURE) begin
       case (next_flit)
