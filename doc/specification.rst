@@ -466,10 +466,14 @@ The three clocks are asynchronous to each other. The pixel buffer passes its wri
 pointer to the core and its read pointer to the camera side as Gray codes through
 two-stage synchronizers. The count of dropped beats is kept as a Gray code in
 ``clk_cam`` and synchronized into ``clk_core``. A register access crosses from the ring
-to the core as a toggle with held address and data, and its response returns as a
-toggle with held data. Reset levels and the ready flag of the camera side pass through
-two-stage synchronizers. The constraints bound each crossing to one core period, which
-keeps the skew between Gray bits below one read-side cycle.
+to the core as a toggle with held address and data, and its response returns as a toggle
+with held data. The ring node loads the address and data from flits 1 to 3 and the write
+flag with flit 3, at the edge that flips the toggle. None of them loads while the node
+is in reset or while the core may still take the request, so a packet that arrives
+during a ring reset cannot change an access that the core's copy of that reset has not
+yet abandoned. Reset levels and the ready flag of the camera side pass through two-stage
+synchronizers. The constraints bound each crossing to one core period, which keeps the
+skew between Gray bits below one read-side cycle.
 
 Reset structure
 ---------------
