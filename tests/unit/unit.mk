@@ -1,7 +1,7 @@
 # Unit testbenches
 
 UNIT_DIR ?= build/unit
-UNIT_BENCHES := control emit frontend solver skew
+UNIT_BENCHES := control emit frontend solver skew ring
 UNIT_JOBS ?= 4
 
 # Run script of each bench, with its outputs in its own folder
@@ -10,6 +10,7 @@ unit_run_emit = tests/unit/emit/run.sh
 unit_run_frontend = tests/unit/frontend/run.sh
 unit_run_solver = python3 tests/unit/solver/run_solver_bench.py --build $(abspath $(UNIT_DIR))/solver
 unit_run_skew = tests/unit/skew/run.sh
+unit_run_ring = tests/unit/ring/run.sh
 
 .PHONY: unit-benches $(addprefix unit-,$(UNIT_BENCHES))
 
