@@ -523,3 +523,33 @@ freeze.
        and after an edge, each register bit and each register's input seeing the clear
        at random; every THRESHOLD and SUM word read back after resets while sites
        complete, in and around the table's hand-over cycle, and in random traffic)
+
+Reading the RTL of release 1.5 against *ora_top interface*, section Resets, found the
+same kind of case in the ring crossing. It changed the RTL after freeze.
+
+.. list-table:: Findings on the release-1.5 RTL
+   :header-rows: 1
+   :widths: 6 30 9 27 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - S4
+     - A THRESHOLD or configuration read waits for the core, and ``rst_ring_n`` falls
+       just before the ``clk_ring`` edge of a write head for this node, which is just
+       before the ``clk_core`` edge that takes the read. The ring reset had cleared the
+       node's access state, so the head set the request's write flag, which had no
+       reset. With the core's copy of the ring reset resolving one edge late, the core
+       carried out a write of the read packet's flits 2 and 3.
+     - Serious
+     - The node notes the command at the head in a register that the ring reset
+       clears, and the request's write flag takes it with flit 3, at the edge that
+       flips the request toggle. No register that the core takes loads in reset or
+       while the core may still take the request. The response registers already load
+       only when the core answers.
+     - Unit bench ``ring`` (a synchronizer model that resolves one edge late when its
+       input changes just before the edge; the read of a THRESHOLD word and of WINDOW
+       waits while the reset falls in that edge order at 85 to 95 MHz, and both are
+       read back)
