@@ -26,44 +26,43 @@ Revisions
    * - Base
      - 110 MHz (9.0909 ns)
      - ``base``
-     - SIGNOFF PASS, run record *Release 1.5*
+     - SIGNOFF PASS, run record *Release 1.6*
    * - 115 MHz
      - 115 MHz (8.6957 ns)
      - ``eco115``
      - SIGNOFF OPEN: 29 checks passed, the frozen check cannot judge a layout equal to
-       its start, run records *Release 1.5* and *Timing ECO to 115 MHz*
+       its start, run records *Release 1.6* and *Timing ECO to 115 MHz*
    * - 130 MHz grade
      - 130 MHz (7.6923 ns)
      - ``grade130``
-     - SIGNOFF PASS, run records *Release 1.5* and *The 130 MHz grade*
+     - SIGNOFF PASS, run records *Release 1.6* and *The 130 MHz grade*
    * - 64-site derivative
      - 110 MHz (9.0909 ns)
      - ``n64``
-     - SIGNOFF PASS, run records *Release 1.5* and *The 64-site derivative*
+     - SIGNOFF PASS, run records *Release 1.6* and *The 64-site derivative*
 
 Use each database with its own core clock only: the base's with ``clk_core`` at
 9.0909 ns or slower, the 115 MHz revision's at 8.6957 ns or slower, and the 130 MHz
 grade's at 7.6923 ns or slower. The views of each are timed at its own period, and its
 functional constraints set that period. The other clocks, the port budgets as shares of
 the period, the uncertainties and the modes are the same in all three. The ECO round of the release touched no instance, because the base already
-meets 115 MHz with 1.0 ns of slack, so the two layouts are equal and differ only in the
+meets 115 MHz with 0.99 ns of slack, so the two layouts are equal and differ only in the
 core period of their constraints and timing views. The base ships as the default, and
 the 115 MHz revision serves the camera's faster readout mode once it is qualified.
 
 The 130 MHz grade is a layout of its own: same netlist, floorplan, outline, macro places,
 pins and power grid as the base, but its own placement, scan order, clock tree, repair
 and routing, so its netlist differs from the base's in buffers, sizes and the order of
-its scan chains: the chains keep their ports, but its eight core chains hold 1,311 to 1,312
-flops where the base's hold 1,311 or 1,312 (the camera and ring chains keep 141 and
-115), so the grade needs its own scan patterns. It clocks each SRAM's read port
-0.22 to 0.43 ns ahead of the registers that capture the read data, at the slow
-corner, which the base does not, the row table's read port through a clock buffer of
-its own. A full 48 x 48 solve
+its scan chains: the chains keep their ports, and its eight core chains hold 1,311 or 1,312
+flops as the base's do (the camera and ring chains keep 141 and 116), so the grade needs
+its own scan patterns. It clocks each SRAM's read port 0.29 to 0.48 ns ahead of the
+registers that capture the read data, at the slow corner, which the base does not. A
+full 48 x 48 solve
 of 13,605 cycles takes 104.7 us at 130 MHz, against 123.7 us at 110 MHz.
 
 The 64-site derivative is the same RTL built with ``ASSIGN_SIZE`` 64, so its netlist,
 outline, macro places, grid, tree and scan chains are its own: its eight core chains hold
-1,463 to 1,464 flops (the camera and ring chains keep 141 and 115), and it needs its own scan
+1,462 to 1,465 flops (the camera and ring chains keep 141 and 116), and it needs its own scan
 patterns. Its ID register reads 64 in bits 15:8, and a run takes up to 64 sources and 64
 targets. The bench's worst full 64 x 64 solve takes 28,051 cycles, 255.0 us at 110 MHz.
 Use it with ``clk_core`` at 9.0909 ns or slower.
@@ -179,40 +178,40 @@ against ``clk_core``.
      - 130 MHz grade
      - 64-site derivative
    * - Setup slack, ``func``, slow corner
-     - +1.429 ns
-     - +1.034 ns
-     - +0.276 ns
-     - +1.382 ns
+     - +1.387 ns
+     - +0.992 ns
+     - +0.394 ns
+     - +1.434 ns
    * - Hold slack, ``func``, fast corner
-     - +0.081 ns
-     - +0.081 ns
-     - +0.076 ns
-     - +0.087 ns
+     - +0.083 ns
+     - +0.083 ns
+     - +0.068 ns
+     - +0.077 ns
    * - Hold slack, ``shift``, fast corner
-     - +0.081 ns
-     - +0.081 ns
-     - +0.076 ns
-     - +0.087 ns
+     - +0.083 ns
+     - +0.083 ns
+     - +0.068 ns
+     - +0.077 ns
    * - Setup slack, ``shift``, slow corner
-     - +15.735 ns
-     - +15.735 ns
-     - +16.473 ns
-     - +15.694 ns
+     - +15.645 ns
+     - +15.645 ns
+     - +16.677 ns
+     - +15.344 ns
    * - Registers on port paths, largest distance from their clock's mean arrival
-     - 0.144 ns
-     - 0.144 ns
-     - 0.227 ns
-     - 0.116 ns
+     - 0.126 ns
+     - 0.126 ns
+     - 0.131 ns
+     - 0.148 ns
    * - Clock skew as sign-off's clocks check gives it
-     - 0.247 ns
-     - 0.247 ns
-     - 0.334 ns
-     - 0.222 ns
+     - 0.244 ns
+     - 0.244 ns
+     - 0.254 ns
+     - 0.279 ns
 
-The figures come from the sign-off runs of the release-1.5 builds (run record *Release
-1.5*). Sign-off checked every port budget above in both modes at the slow, typical and
+The figures come from the sign-off runs of the release-1.6 build (run record *Release
+1.6*). Sign-off checked every port budget above in both modes at the slow, typical and
 fast corners with 5% OCV and found none missed. The registers behind the ports of a
-clock sit within 0.227 ns of that clock's mean arrival, so the mean arrival that the
+clock sit within 0.148 ns of that clock's mean arrival, so the mean arrival that the
 budgets count from stands for every port register. Every layout stage from the clock
 tree on repairs hold in both modes, so the reset ports' removal checks in ``shift`` meet
 the same margin as the rest.
@@ -344,114 +343,114 @@ tables as generated. The hand-off file ``pin_order.csv`` also lists every supply
 =====  =====  =====================  =========  ======  =============  =============
 Edge   Order  Pin                    Direction  Layer   Centre x (um)  Centre y (um)
 =====  =====  =====================  =========  ======  =============  =============
-West   1      ``pix_data[12]``       input      Metal3  0.400          860.440
-West   2      ``pix_data[0]``        input      Metal3  0.400          861.280
-West   3      ``pix_data[30]``       input      Metal3  0.400          862.120
-West   4      ``pix_data[10]``       input      Metal3  0.400          862.960
-West   5      ``pix_data[31]``       input      Metal3  0.400          863.800
-West   6      ``pix_data[13]``       input      Metal3  0.400          864.640
-West   7      ``pix_data[16]``       input      Metal3  0.400          865.480
-West   8      ``pix_data[14]``       input      Metal3  0.400          866.320
-West   9      ``pix_data[20]``       input      Metal3  0.400          867.160
-West   10     ``pix_data[29]``       input      Metal3  0.400          868.000
-West   11     ``pix_data[7]``        input      Metal3  0.400          868.840
-West   12     ``pix_data[3]``        input      Metal3  0.400          869.680
-West   13     ``pix_data[22]``       input      Metal3  0.400          873.040
-West   14     ``pix_data[21]``       input      Metal3  0.400          874.720
-West   15     ``pix_data[28]``       input      Metal3  0.400          875.560
-West   16     ``pix_data[4]``        input      Metal3  0.400          876.400
-West   17     ``pix_data[5]``        input      Metal3  0.400          877.240
-West   18     ``pix_data[11]``       input      Metal3  0.400          878.080
-West   19     ``pix_data[26]``       input      Metal3  0.400          878.920
-West   20     ``pix_data[1]``        input      Metal3  0.400          879.760
-West   21     ``pix_data[27]``       input      Metal3  0.400          880.600
-West   22     ``pix_data[15]``       input      Metal3  0.400          881.440
-West   23     ``pix_data[9]``        input      Metal3  0.400          882.280
-West   24     ``pix_data[8]``        input      Metal3  0.400          883.120
-West   25     ``pix_data[24]``       input      Metal3  0.400          883.960
-West   26     ``pix_data[18]``       input      Metal3  0.400          884.800
-West   27     ``pix_data[23]``       input      Metal3  0.400          885.640
-West   28     ``pix_data[6]``        input      Metal3  0.400          886.480
-West   29     ``pix_data[19]``       input      Metal3  0.400          887.320
-West   30     ``pix_data[17]``       input      Metal3  0.400          888.160
-West   31     ``pix_data[25]``       input      Metal3  0.400          889.000
-West   32     ``pix_data[2]``        input      Metal3  0.400          889.840
-West   33     ``pix_valid``          input      Metal3  0.400          931.840
-West   34     ``pix_data[34]``       input      Metal3  0.400          933.520
-West   35     ``pix_data[33]``       input      Metal3  0.400          934.360
-West   36     ``pix_data[37]``       input      Metal3  0.400          935.200
-West   37     ``pix_data[40]``       input      Metal3  0.400          936.040
-West   38     ``pix_data[45]``       input      Metal3  0.400          936.880
-West   39     ``pix_data[44]``       input      Metal3  0.400          937.720
-West   40     ``clk_cam``            input      Metal3  0.400          938.560
-West   41     ``pix_data[36]``       input      Metal3  0.400          944.440
-West   42     ``pix_data[47]``       input      Metal3  0.400          945.280
-West   43     ``pix_data[39]``       input      Metal3  0.400          946.960
-West   44     ``pix_sof``            input      Metal3  0.400          947.800
-West   45     ``pix_data[41]``       input      Metal3  0.400          948.640
-West   46     ``pix_data[38]``       input      Metal3  0.400          949.480
-West   47     ``pix_eol``            input      Metal3  0.400          950.320
-West   48     ``pix_data[32]``       input      Metal3  0.400          951.160
-West   49     ``pix_data[42]``       input      Metal3  0.400          952.000
-West   50     ``pix_data[35]``       input      Metal3  0.400          952.840
-West   51     ``pix_data[46]``       input      Metal3  0.400          953.680
-West   52     ``pix_data[43]``       input      Metal3  0.400          954.520
+West   1      ``pix_data[13]``       input      Metal3  0.400          860.440
+West   2      ``pix_data[31]``       input      Metal3  0.400          861.280
+West   3      ``pix_data[11]``       input      Metal3  0.400          862.120
+West   4      ``pix_data[12]``       input      Metal3  0.400          862.960
+West   5      ``pix_data[14]``       input      Metal3  0.400          863.800
+West   6      ``pix_data[27]``       input      Metal3  0.400          864.640
+West   7      ``pix_data[2]``        input      Metal3  0.400          865.480
+West   8      ``pix_data[26]``       input      Metal3  0.400          866.320
+West   9      ``pix_data[25]``       input      Metal3  0.400          867.160
+West   10     ``pix_data[30]``       input      Metal3  0.400          868.000
+West   11     ``pix_data[6]``        input      Metal3  0.400          868.840
+West   12     ``pix_data[8]``        input      Metal3  0.400          869.680
+West   13     ``pix_data[4]``        input      Metal3  0.400          873.880
+West   14     ``pix_data[9]``        input      Metal3  0.400          874.720
+West   15     ``pix_data[16]``       input      Metal3  0.400          875.560
+West   16     ``pix_data[23]``       input      Metal3  0.400          876.400
+West   17     ``pix_data[29]``       input      Metal3  0.400          877.240
+West   18     ``pix_data[1]``        input      Metal3  0.400          878.080
+West   19     ``pix_data[15]``       input      Metal3  0.400          878.920
+West   20     ``pix_data[22]``       input      Metal3  0.400          879.760
+West   21     ``pix_data[10]``       input      Metal3  0.400          880.600
+West   22     ``pix_data[17]``       input      Metal3  0.400          881.440
+West   23     ``pix_data[3]``        input      Metal3  0.400          882.280
+West   24     ``pix_data[18]``       input      Metal3  0.400          883.120
+West   25     ``pix_data[5]``        input      Metal3  0.400          883.960
+West   26     ``pix_data[24]``       input      Metal3  0.400          884.800
+West   27     ``pix_data[21]``       input      Metal3  0.400          885.640
+West   28     ``pix_data[7]``        input      Metal3  0.400          886.480
+West   29     ``pix_data[0]``        input      Metal3  0.400          887.320
+West   30     ``pix_data[19]``       input      Metal3  0.400          888.160
+West   31     ``pix_data[20]``       input      Metal3  0.400          889.000
+West   32     ``pix_data[28]``       input      Metal3  0.400          889.840
+West   33     ``pix_valid``          input      Metal3  0.400          929.320
+West   34     ``clk_cam``            input      Metal3  0.400          931.000
+West   35     ``pix_data[39]``       input      Metal3  0.400          931.840
+West   36     ``pix_data[35]``       input      Metal3  0.400          932.680
+West   37     ``pix_data[32]``       input      Metal3  0.400          933.520
+West   38     ``pix_data[46]``       input      Metal3  0.400          934.360
+West   39     ``pix_data[36]``       input      Metal3  0.400          935.200
+West   40     ``pix_data[38]``       input      Metal3  0.400          936.040
+West   41     ``pix_data[41]``       input      Metal3  0.400          936.880
+West   42     ``pix_data[43]``       input      Metal3  0.400          937.720
+West   43     ``pix_data[34]``       input      Metal3  0.400          946.120
+West   44     ``pix_data[44]``       input      Metal3  0.400          946.960
+West   45     ``pix_data[40]``       input      Metal3  0.400          948.640
+West   46     ``pix_data[47]``       input      Metal3  0.400          949.480
+West   47     ``pix_data[45]``       input      Metal3  0.400          950.320
+West   48     ``pix_data[33]``       input      Metal3  0.400          951.160
+West   49     ``pix_sof``            input      Metal3  0.400          952.000
+West   50     ``pix_eol``            input      Metal3  0.400          952.840
+West   51     ``pix_data[37]``       input      Metal3  0.400          953.680
+West   52     ``pix_data[42]``       input      Metal3  0.400          954.520
 West   53     ``rst_cam_n``          input      Metal3  0.400          955.360
 North  1      ``rst_core_n``         input      Metal2  929.320        1626.020
 North  2      ``scan_mode``          input      Metal2  930.280        1626.020
-North  3      ``rst_ring_n``         input      Metal2  931.240        1626.020
-North  4      ``ring_in_data[14]``   input      Metal2  932.200        1626.020
-North  5      ``ring_in_data[8]``    input      Metal2  933.160        1626.020
-North  6      ``ring_in_data[2]``    input      Metal2  934.120        1626.020
-North  7      ``ring_in_data[9]``    input      Metal2  935.080        1626.020
-North  8      ``ring_in_data[4]``    input      Metal2  936.040        1626.020
-North  9      ``ring_in_data[13]``   input      Metal2  937.000        1626.020
-North  10     ``ring_in_data[11]``   input      Metal2  937.960        1626.020
-North  11     ``ring_in_data[0]``    input      Metal2  938.920        1626.020
+North  3      ``ring_in_data[7]``    input      Metal2  931.240        1626.020
+North  4      ``ring_in_data[9]``    input      Metal2  932.200        1626.020
+North  5      ``ring_in_data[11]``   input      Metal2  933.160        1626.020
+North  6      ``ring_in_data[5]``    input      Metal2  934.120        1626.020
+North  7      ``ring_in_data[4]``    input      Metal2  935.080        1626.020
+North  8      ``ring_in_data[6]``    input      Metal2  936.040        1626.020
+North  9      ``ring_in_data[2]``    input      Metal2  937.000        1626.020
+North  10     ``ring_in_data[12]``   input      Metal2  937.960        1626.020
+North  11     ``ring_in_data[8]``    input      Metal2  938.920        1626.020
 North  12     ``clk_ring``           input      Metal2  939.880        1626.020
-North  13     ``ring_in_data[15]``   input      Metal2  940.840        1626.020
-North  14     ``ring_in_data[12]``   input      Metal2  941.800        1626.020
-North  15     ``ring_in_data[6]``    input      Metal2  942.760        1626.020
-North  16     ``ring_in_data[5]``    input      Metal2  943.720        1626.020
-North  17     ``ring_in_data[10]``   input      Metal2  944.680        1626.020
+North  13     ``rst_ring_n``         input      Metal2  940.840        1626.020
+North  14     ``ring_in_data[10]``   input      Metal2  941.800        1626.020
+North  15     ``ring_in_data[13]``   input      Metal2  942.760        1626.020
+North  16     ``ring_in_data[15]``   input      Metal2  943.720        1626.020
+North  17     ``ring_in_data[14]``   input      Metal2  944.680        1626.020
 North  18     ``ring_in_data[3]``    input      Metal2  945.640        1626.020
-North  19     ``ring_in_data[7]``    input      Metal2  946.600        1626.020
+North  19     ``ring_in_data[0]``    input      Metal2  946.600        1626.020
 North  20     ``ring_in_data[1]``    input      Metal2  947.560        1626.020
 North  21     ``ring_in_valid``      input      Metal2  948.520        1626.020
-North  22     ``seq_busy``           output     Metal2  949.480        1626.020
-North  23     ``seq_done``           output     Metal2  950.440        1626.020
-North  24     ``ring_in_sop``        input      Metal2  951.400        1626.020
-North  25     ``ring_out_data[15]``  output     Metal2  952.360        1626.020
-North  26     ``ring_out_data[4]``   output     Metal2  953.320        1626.020
-North  27     ``ring_out_data[3]``   output     Metal2  954.280        1626.020
-North  28     ``ring_out_data[9]``   output     Metal2  955.240        1626.020
-North  29     ``ring_out_data[7]``   output     Metal2  956.200        1626.020
-North  30     ``ring_out_data[6]``   output     Metal2  957.160        1626.020
-North  31     ``ring_out_data[14]``  output     Metal2  958.120        1626.020
-North  32     ``seq_start``          input      Metal2  959.080        1626.020
-North  33     ``ring_out_data[8]``   output     Metal2  960.040        1626.020
-North  34     ``ring_out_data[12]``  output     Metal2  961.000        1626.020
-North  35     ``ring_out_data[10]``  output     Metal2  961.960        1626.020
-North  36     ``ring_out_data[0]``   output     Metal2  962.920        1626.020
-North  37     ``ring_out_data[1]``   output     Metal2  963.880        1626.020
-North  38     ``ring_out_data[13]``  output     Metal2  964.840        1626.020
-North  39     ``ring_out_data[2]``   output     Metal2  965.800        1626.020
-North  40     ``ring_out_data[11]``  output     Metal2  966.760        1626.020
-North  41     ``ring_out_data[5]``   output     Metal2  967.720        1626.020
-North  42     ``ring_out_sop``       output     Metal2  968.680        1626.020
-North  43     ``ring_out_valid``     output     Metal2  969.640        1626.020
-North  44     ``clk_core``           input      Metal2  1165.480       1626.020
-North  45     ``scan_en``            input      Metal2  1345.960       1626.020
-North  46     ``scan_out[7]``        output     Metal2  1346.920       1626.020
-North  47     ``scan_out[3]``        output     Metal2  1347.880       1626.020
-North  48     ``scan_out[4]``        output     Metal2  1349.800       1626.020
-North  49     ``scan_out[1]``        output     Metal2  1351.720       1626.020
-North  50     ``scan_out[8]``        output     Metal2  1353.640       1626.020
-North  51     ``scan_out[9]``        output     Metal2  1354.600       1626.020
-North  52     ``scan_out[6]``        output     Metal2  1355.560       1626.020
-North  53     ``scan_out[2]``        output     Metal2  1356.520       1626.020
-North  54     ``scan_out[0]``        output     Metal2  1357.480       1626.020
-North  55     ``scan_out[5]``        output     Metal2  1358.440       1626.020
+North  22     ``ring_out_data[11]``  output     Metal2  949.480        1626.020
+North  23     ``ring_out_data[15]``  output     Metal2  950.440        1626.020
+North  24     ``ring_out_data[7]``   output     Metal2  951.400        1626.020
+North  25     ``ring_out_data[10]``  output     Metal2  952.360        1626.020
+North  26     ``ring_out_data[6]``   output     Metal2  953.320        1626.020
+North  27     ``ring_out_data[1]``   output     Metal2  954.280        1626.020
+North  28     ``ring_out_data[14]``  output     Metal2  955.240        1626.020
+North  29     ``ring_out_data[4]``   output     Metal2  956.200        1626.020
+North  30     ``ring_out_data[12]``  output     Metal2  957.160        1626.020
+North  31     ``ring_out_data[2]``   output     Metal2  958.120        1626.020
+North  32     ``ring_out_data[5]``   output     Metal2  959.080        1626.020
+North  33     ``ring_out_data[3]``   output     Metal2  960.040        1626.020
+North  34     ``ring_out_data[13]``  output     Metal2  961.000        1626.020
+North  35     ``seq_busy``           output     Metal2  961.960        1626.020
+North  36     ``ring_in_sop``        input      Metal2  962.920        1626.020
+North  37     ``ring_out_data[0]``   output     Metal2  963.880        1626.020
+North  38     ``ring_out_data[8]``   output     Metal2  964.840        1626.020
+North  39     ``ring_out_data[9]``   output     Metal2  965.800        1626.020
+North  40     ``ring_out_sop``       output     Metal2  966.760        1626.020
+North  41     ``ring_out_valid``     output     Metal2  967.720        1626.020
+North  42     ``seq_start``          input      Metal2  968.680        1626.020
+North  43     ``seq_done``           output     Metal2  969.640        1626.020
+North  44     ``clk_core``           input      Metal2  1180.840       1626.020
+North  45     ``scan_out[3]``        output     Metal2  1374.760       1626.020
+North  46     ``scan_out[2]``        output     Metal2  1375.720       1626.020
+North  47     ``scan_out[9]``        output     Metal2  1376.680       1626.020
+North  48     ``scan_out[4]``        output     Metal2  1378.600       1626.020
+North  49     ``scan_out[5]``        output     Metal2  1380.520       1626.020
+North  50     ``scan_out[1]``        output     Metal2  1382.440       1626.020
+North  51     ``scan_out[8]``        output     Metal2  1384.360       1626.020
+North  52     ``scan_out[7]``        output     Metal2  1385.320       1626.020
+North  53     ``scan_out[0]``        output     Metal2  1386.280       1626.020
+North  54     ``scan_out[6]``        output     Metal2  1387.240       1626.020
+North  55     ``scan_en``            input      Metal2  1388.200       1626.020
 North  56     ``scan_in[9]``         input      Metal2  1396.840       1626.020
 North  57     ``scan_in[8]``         input      Metal2  1397.800       1626.020
 North  58     ``scan_in[7]``         input      Metal2  1398.760       1626.020
@@ -462,40 +461,40 @@ North  62     ``scan_in[3]``         input      Metal2  1402.600       1626.020
 North  63     ``scan_in[2]``         input      Metal2  1403.560       1626.020
 North  64     ``scan_in[1]``         input      Metal2  1404.520       1626.020
 North  65     ``scan_in[0]``         input      Metal2  1412.200       1626.020
-East   1      ``mv_data[28]``        output     Metal3  2272.880       855.400
-East   2      ``mv_data[15]``        output     Metal3  2272.880       856.240
-East   3      ``mv_data[14]``        output     Metal3  2272.880       857.080
-East   4      ``mv_data[22]``        output     Metal3  2272.880       857.920
-East   5      ``mv_data[17]``        output     Metal3  2272.880       862.120
-East   6      ``mv_valid``           output     Metal3  2272.880       863.800
-East   7      ``mv_data[16]``        output     Metal3  2272.880       864.640
-East   8      ``mv_data[18]``        output     Metal3  2272.880       865.480
-East   9      ``mv_data[11]``        output     Metal3  2272.880       866.320
-East   10     ``mv_ready``           input      Metal3  2272.880       867.160
-East   11     ``mv_data[27]``        output     Metal3  2272.880       868.000
-East   12     ``mv_data[4]``         output     Metal3  2272.880       868.840
-East   13     ``mv_data[6]``         output     Metal3  2272.880       871.360
-East   14     ``mv_data[2]``         output     Metal3  2272.880       878.080
-East   15     ``mv_data[9]``         output     Metal3  2272.880       878.920
-East   16     ``mv_data[25]``        output     Metal3  2272.880       879.760
-East   17     ``mv_data[20]``        output     Metal3  2272.880       881.440
-East   18     ``mv_data[12]``        output     Metal3  2272.880       882.280
-East   19     ``mv_data[8]``         output     Metal3  2272.880       883.120
-East   20     ``mv_data[29]``        output     Metal3  2272.880       883.960
-East   21     ``mv_data[7]``         output     Metal3  2272.880       889.840
-East   22     ``mv_data[0]``         output     Metal3  2272.880       895.720
-East   23     ``mv_data[23]``        output     Metal3  2272.880       898.240
-East   24     ``mv_data[30]``        output     Metal3  2272.880       900.760
-East   25     ``mv_data[19]``        output     Metal3  2272.880       901.600
-East   26     ``mv_data[13]``        output     Metal3  2272.880       902.440
-East   27     ``mv_data[26]``        output     Metal3  2272.880       903.280
-East   28     ``mv_data[10]``        output     Metal3  2272.880       908.320
-East   29     ``mv_data[31]``        output     Metal3  2272.880       909.160
-East   30     ``mv_data[21]``        output     Metal3  2272.880       910.000
-East   31     ``mv_data[5]``         output     Metal3  2272.880       913.360
-East   32     ``mv_data[24]``        output     Metal3  2272.880       915.040
-East   33     ``mv_data[3]``         output     Metal3  2272.880       916.720
-East   34     ``mv_data[1]``         output     Metal3  2272.880       917.560
+East   1      ``mv_data[18]``        output     Metal3  2272.880       841.960
+East   2      ``mv_data[12]``        output     Metal3  2272.880       843.640
+East   3      ``mv_data[11]``        output     Metal3  2272.880       847.000
+East   4      ``mv_data[15]``        output     Metal3  2272.880       857.080
+East   5      ``mv_data[1]``         output     Metal3  2272.880       857.920
+East   6      ``mv_data[31]``        output     Metal3  2272.880       858.760
+East   7      ``mv_valid``           output     Metal3  2272.880       859.600
+East   8      ``mv_data[5]``         output     Metal3  2272.880       860.440
+East   9      ``mv_ready``           input      Metal3  2272.880       861.280
+East   10     ``mv_data[17]``        output     Metal3  2272.880       862.960
+East   11     ``mv_data[13]``        output     Metal3  2272.880       863.800
+East   12     ``mv_data[3]``         output     Metal3  2272.880       871.360
+East   13     ``mv_data[27]``        output     Metal3  2272.880       872.200
+East   14     ``mv_data[23]``        output     Metal3  2272.880       873.880
+East   15     ``mv_data[7]``         output     Metal3  2272.880       877.240
+East   16     ``mv_data[29]``        output     Metal3  2272.880       881.440
+East   17     ``mv_data[6]``         output     Metal3  2272.880       883.960
+East   18     ``mv_data[14]``        output     Metal3  2272.880       888.160
+East   19     ``mv_data[2]``         output     Metal3  2272.880       889.840
+East   20     ``mv_data[30]``        output     Metal3  2272.880       890.680
+East   21     ``mv_data[24]``        output     Metal3  2272.880       894.040
+East   22     ``mv_data[21]``        output     Metal3  2272.880       897.400
+East   23     ``mv_data[0]``         output     Metal3  2272.880       899.080
+East   24     ``mv_data[16]``        output     Metal3  2272.880       902.440
+East   25     ``mv_data[20]``        output     Metal3  2272.880       903.280
+East   26     ``mv_data[28]``        output     Metal3  2272.880       905.800
+East   27     ``mv_data[9]``         output     Metal3  2272.880       906.640
+East   28     ``mv_data[8]``         output     Metal3  2272.880       907.480
+East   29     ``mv_data[25]``        output     Metal3  2272.880       913.360
+East   30     ``mv_data[4]``         output     Metal3  2272.880       914.200
+East   31     ``mv_data[10]``        output     Metal3  2272.880       915.040
+East   32     ``mv_data[22]``        output     Metal3  2272.880       915.880
+East   33     ``mv_data[26]``        output     Metal3  2272.880       917.560
+East   34     ``mv_data[19]``        output     Metal3  2272.880       918.400
 =====  =====  =====================  =========  ======  =============  =============
 
 =======  ======  =========  ===========  ==================  ==================
@@ -525,114 +524,114 @@ base, computed again on the derivative's core: west y from 859.8 to 955.8 um, ea
 =====  =====  =====================  =========  ======  =============  =============
 Edge   Order  Pin                    Direction  Layer   Centre x (um)  Centre y (um)
 =====  =====  =====================  =========  ======  =============  =============
-West   1      ``pix_data[12]``       input      Metal3  0.400          860.440
-West   2      ``pix_data[0]``        input      Metal3  0.400          861.280
-West   3      ``pix_data[30]``       input      Metal3  0.400          862.120
-West   4      ``pix_data[10]``       input      Metal3  0.400          862.960
-West   5      ``pix_data[31]``       input      Metal3  0.400          863.800
-West   6      ``pix_data[13]``       input      Metal3  0.400          864.640
-West   7      ``pix_data[16]``       input      Metal3  0.400          865.480
-West   8      ``pix_data[14]``       input      Metal3  0.400          866.320
-West   9      ``pix_data[20]``       input      Metal3  0.400          867.160
-West   10     ``pix_data[29]``       input      Metal3  0.400          868.000
-West   11     ``pix_data[7]``        input      Metal3  0.400          868.840
-West   12     ``pix_data[3]``        input      Metal3  0.400          869.680
-West   13     ``pix_data[22]``       input      Metal3  0.400          873.040
-West   14     ``pix_data[21]``       input      Metal3  0.400          874.720
-West   15     ``pix_data[28]``       input      Metal3  0.400          875.560
-West   16     ``pix_data[4]``        input      Metal3  0.400          876.400
-West   17     ``pix_data[5]``        input      Metal3  0.400          877.240
-West   18     ``pix_data[11]``       input      Metal3  0.400          878.080
-West   19     ``pix_data[26]``       input      Metal3  0.400          878.920
-West   20     ``pix_data[1]``        input      Metal3  0.400          879.760
-West   21     ``pix_data[27]``       input      Metal3  0.400          880.600
-West   22     ``pix_data[15]``       input      Metal3  0.400          881.440
-West   23     ``pix_data[9]``        input      Metal3  0.400          882.280
-West   24     ``pix_data[8]``        input      Metal3  0.400          883.120
-West   25     ``pix_data[24]``       input      Metal3  0.400          883.960
-West   26     ``pix_data[18]``       input      Metal3  0.400          884.800
-West   27     ``pix_data[23]``       input      Metal3  0.400          885.640
-West   28     ``pix_data[6]``        input      Metal3  0.400          886.480
-West   29     ``pix_data[19]``       input      Metal3  0.400          887.320
-West   30     ``pix_data[17]``       input      Metal3  0.400          888.160
-West   31     ``pix_data[25]``       input      Metal3  0.400          889.000
-West   32     ``pix_data[2]``        input      Metal3  0.400          889.840
-West   33     ``pix_valid``          input      Metal3  0.400          931.840
-West   34     ``pix_data[34]``       input      Metal3  0.400          933.520
-West   35     ``pix_data[33]``       input      Metal3  0.400          934.360
-West   36     ``pix_data[37]``       input      Metal3  0.400          935.200
-West   37     ``pix_data[40]``       input      Metal3  0.400          936.040
-West   38     ``pix_data[45]``       input      Metal3  0.400          936.880
-West   39     ``pix_data[44]``       input      Metal3  0.400          937.720
-West   40     ``clk_cam``            input      Metal3  0.400          938.560
-West   41     ``pix_data[36]``       input      Metal3  0.400          944.440
-West   42     ``pix_data[47]``       input      Metal3  0.400          945.280
-West   43     ``pix_data[39]``       input      Metal3  0.400          946.960
-West   44     ``pix_sof``            input      Metal3  0.400          947.800
-West   45     ``pix_data[41]``       input      Metal3  0.400          948.640
-West   46     ``pix_data[38]``       input      Metal3  0.400          949.480
-West   47     ``pix_eol``            input      Metal3  0.400          950.320
-West   48     ``pix_data[32]``       input      Metal3  0.400          951.160
-West   49     ``pix_data[42]``       input      Metal3  0.400          952.000
-West   50     ``pix_data[35]``       input      Metal3  0.400          952.840
-West   51     ``pix_data[46]``       input      Metal3  0.400          953.680
-West   52     ``pix_data[43]``       input      Metal3  0.400          954.520
+West   1      ``pix_data[13]``       input      Metal3  0.400          860.440
+West   2      ``pix_data[31]``       input      Metal3  0.400          861.280
+West   3      ``pix_data[11]``       input      Metal3  0.400          862.120
+West   4      ``pix_data[12]``       input      Metal3  0.400          862.960
+West   5      ``pix_data[14]``       input      Metal3  0.400          863.800
+West   6      ``pix_data[27]``       input      Metal3  0.400          864.640
+West   7      ``pix_data[2]``        input      Metal3  0.400          865.480
+West   8      ``pix_data[26]``       input      Metal3  0.400          866.320
+West   9      ``pix_data[25]``       input      Metal3  0.400          867.160
+West   10     ``pix_data[30]``       input      Metal3  0.400          868.000
+West   11     ``pix_data[6]``        input      Metal3  0.400          868.840
+West   12     ``pix_data[8]``        input      Metal3  0.400          869.680
+West   13     ``pix_data[4]``        input      Metal3  0.400          873.880
+West   14     ``pix_data[9]``        input      Metal3  0.400          874.720
+West   15     ``pix_data[16]``       input      Metal3  0.400          875.560
+West   16     ``pix_data[23]``       input      Metal3  0.400          876.400
+West   17     ``pix_data[29]``       input      Metal3  0.400          877.240
+West   18     ``pix_data[1]``        input      Metal3  0.400          878.080
+West   19     ``pix_data[15]``       input      Metal3  0.400          878.920
+West   20     ``pix_data[22]``       input      Metal3  0.400          879.760
+West   21     ``pix_data[10]``       input      Metal3  0.400          880.600
+West   22     ``pix_data[17]``       input      Metal3  0.400          881.440
+West   23     ``pix_data[3]``        input      Metal3  0.400          882.280
+West   24     ``pix_data[18]``       input      Metal3  0.400          883.120
+West   25     ``pix_data[5]``        input      Metal3  0.400          883.960
+West   26     ``pix_data[24]``       input      Metal3  0.400          884.800
+West   27     ``pix_data[21]``       input      Metal3  0.400          885.640
+West   28     ``pix_data[7]``        input      Metal3  0.400          886.480
+West   29     ``pix_data[0]``        input      Metal3  0.400          887.320
+West   30     ``pix_data[19]``       input      Metal3  0.400          888.160
+West   31     ``pix_data[20]``       input      Metal3  0.400          889.000
+West   32     ``pix_data[28]``       input      Metal3  0.400          889.840
+West   33     ``pix_valid``          input      Metal3  0.400          929.320
+West   34     ``clk_cam``            input      Metal3  0.400          931.000
+West   35     ``pix_data[39]``       input      Metal3  0.400          931.840
+West   36     ``pix_data[35]``       input      Metal3  0.400          932.680
+West   37     ``pix_data[32]``       input      Metal3  0.400          933.520
+West   38     ``pix_data[46]``       input      Metal3  0.400          934.360
+West   39     ``pix_data[36]``       input      Metal3  0.400          935.200
+West   40     ``pix_data[38]``       input      Metal3  0.400          936.040
+West   41     ``pix_data[41]``       input      Metal3  0.400          936.880
+West   42     ``pix_data[43]``       input      Metal3  0.400          937.720
+West   43     ``pix_data[34]``       input      Metal3  0.400          946.120
+West   44     ``pix_data[44]``       input      Metal3  0.400          946.960
+West   45     ``pix_data[40]``       input      Metal3  0.400          948.640
+West   46     ``pix_data[47]``       input      Metal3  0.400          949.480
+West   47     ``pix_data[45]``       input      Metal3  0.400          950.320
+West   48     ``pix_data[33]``       input      Metal3  0.400          951.160
+West   49     ``pix_sof``            input      Metal3  0.400          952.000
+West   50     ``pix_eol``            input      Metal3  0.400          952.840
+West   51     ``pix_data[37]``       input      Metal3  0.400          953.680
+West   52     ``pix_data[42]``       input      Metal3  0.400          954.520
 West   53     ``rst_cam_n``          input      Metal3  0.400          955.360
 North  1      ``rst_core_n``         input      Metal2  929.320        1663.820
 North  2      ``scan_mode``          input      Metal2  930.280        1663.820
-North  3      ``rst_ring_n``         input      Metal2  931.240        1663.820
-North  4      ``ring_in_data[14]``   input      Metal2  932.200        1663.820
-North  5      ``ring_in_data[8]``    input      Metal2  933.160        1663.820
-North  6      ``ring_in_data[2]``    input      Metal2  934.120        1663.820
-North  7      ``ring_in_data[9]``    input      Metal2  935.080        1663.820
-North  8      ``ring_in_data[4]``    input      Metal2  936.040        1663.820
-North  9      ``ring_in_data[13]``   input      Metal2  937.000        1663.820
-North  10     ``ring_in_data[11]``   input      Metal2  937.960        1663.820
-North  11     ``ring_in_data[0]``    input      Metal2  938.920        1663.820
+North  3      ``ring_in_data[7]``    input      Metal2  931.240        1663.820
+North  4      ``ring_in_data[9]``    input      Metal2  932.200        1663.820
+North  5      ``ring_in_data[11]``   input      Metal2  933.160        1663.820
+North  6      ``ring_in_data[5]``    input      Metal2  934.120        1663.820
+North  7      ``ring_in_data[4]``    input      Metal2  935.080        1663.820
+North  8      ``ring_in_data[6]``    input      Metal2  936.040        1663.820
+North  9      ``ring_in_data[2]``    input      Metal2  937.000        1663.820
+North  10     ``ring_in_data[12]``   input      Metal2  937.960        1663.820
+North  11     ``ring_in_data[8]``    input      Metal2  938.920        1663.820
 North  12     ``clk_ring``           input      Metal2  939.880        1663.820
-North  13     ``ring_in_data[15]``   input      Metal2  940.840        1663.820
-North  14     ``ring_in_data[12]``   input      Metal2  941.800        1663.820
-North  15     ``ring_in_data[6]``    input      Metal2  942.760        1663.820
-North  16     ``ring_in_data[5]``    input      Metal2  943.720        1663.820
-North  17     ``ring_in_data[10]``   input      Metal2  944.680        1663.820
+North  13     ``rst_ring_n``         input      Metal2  940.840        1663.820
+North  14     ``ring_in_data[10]``   input      Metal2  941.800        1663.820
+North  15     ``ring_in_data[13]``   input      Metal2  942.760        1663.820
+North  16     ``ring_in_data[15]``   input      Metal2  943.720        1663.820
+North  17     ``ring_in_data[14]``   input      Metal2  944.680        1663.820
 North  18     ``ring_in_data[3]``    input      Metal2  945.640        1663.820
-North  19     ``ring_in_data[7]``    input      Metal2  946.600        1663.820
+North  19     ``ring_in_data[0]``    input      Metal2  946.600        1663.820
 North  20     ``ring_in_data[1]``    input      Metal2  947.560        1663.820
 North  21     ``ring_in_valid``      input      Metal2  948.520        1663.820
-North  22     ``seq_busy``           output     Metal2  949.480        1663.820
-North  23     ``seq_done``           output     Metal2  950.440        1663.820
-North  24     ``ring_in_sop``        input      Metal2  951.400        1663.820
-North  25     ``ring_out_data[15]``  output     Metal2  952.360        1663.820
-North  26     ``ring_out_data[4]``   output     Metal2  953.320        1663.820
-North  27     ``ring_out_data[3]``   output     Metal2  954.280        1663.820
-North  28     ``ring_out_data[9]``   output     Metal2  955.240        1663.820
-North  29     ``ring_out_data[7]``   output     Metal2  956.200        1663.820
-North  30     ``ring_out_data[6]``   output     Metal2  957.160        1663.820
-North  31     ``ring_out_data[14]``  output     Metal2  958.120        1663.820
-North  32     ``seq_start``          input      Metal2  959.080        1663.820
-North  33     ``ring_out_data[8]``   output     Metal2  960.040        1663.820
-North  34     ``ring_out_data[12]``  output     Metal2  961.000        1663.820
-North  35     ``ring_out_data[10]``  output     Metal2  961.960        1663.820
-North  36     ``ring_out_data[0]``   output     Metal2  962.920        1663.820
-North  37     ``ring_out_data[1]``   output     Metal2  963.880        1663.820
-North  38     ``ring_out_data[13]``  output     Metal2  964.840        1663.820
-North  39     ``ring_out_data[2]``   output     Metal2  965.800        1663.820
-North  40     ``ring_out_data[11]``  output     Metal2  966.760        1663.820
-North  41     ``ring_out_data[5]``   output     Metal2  967.720        1663.820
-North  42     ``ring_out_sop``       output     Metal2  968.680        1663.820
-North  43     ``ring_out_valid``     output     Metal2  969.640        1663.820
-North  44     ``clk_core``           input      Metal2  1165.480       1663.820
-North  45     ``scan_en``            input      Metal2  1345.960       1663.820
-North  46     ``scan_out[7]``        output     Metal2  1346.920       1663.820
-North  47     ``scan_out[3]``        output     Metal2  1347.880       1663.820
-North  48     ``scan_out[4]``        output     Metal2  1349.800       1663.820
-North  49     ``scan_out[1]``        output     Metal2  1351.720       1663.820
-North  50     ``scan_out[8]``        output     Metal2  1353.640       1663.820
-North  51     ``scan_out[9]``        output     Metal2  1354.600       1663.820
-North  52     ``scan_out[6]``        output     Metal2  1355.560       1663.820
-North  53     ``scan_out[2]``        output     Metal2  1356.520       1663.820
-North  54     ``scan_out[0]``        output     Metal2  1357.480       1663.820
-North  55     ``scan_out[5]``        output     Metal2  1358.440       1663.820
+North  22     ``ring_out_data[11]``  output     Metal2  949.480        1663.820
+North  23     ``ring_out_data[15]``  output     Metal2  950.440        1663.820
+North  24     ``ring_out_data[7]``   output     Metal2  951.400        1663.820
+North  25     ``ring_out_data[10]``  output     Metal2  952.360        1663.820
+North  26     ``ring_out_data[6]``   output     Metal2  953.320        1663.820
+North  27     ``ring_out_data[1]``   output     Metal2  954.280        1663.820
+North  28     ``ring_out_data[14]``  output     Metal2  955.240        1663.820
+North  29     ``ring_out_data[4]``   output     Metal2  956.200        1663.820
+North  30     ``ring_out_data[12]``  output     Metal2  957.160        1663.820
+North  31     ``ring_out_data[2]``   output     Metal2  958.120        1663.820
+North  32     ``ring_out_data[5]``   output     Metal2  959.080        1663.820
+North  33     ``ring_out_data[3]``   output     Metal2  960.040        1663.820
+North  34     ``ring_out_data[13]``  output     Metal2  961.000        1663.820
+North  35     ``seq_busy``           output     Metal2  961.960        1663.820
+North  36     ``ring_in_sop``        input      Metal2  962.920        1663.820
+North  37     ``ring_out_data[0]``   output     Metal2  963.880        1663.820
+North  38     ``ring_out_data[8]``   output     Metal2  964.840        1663.820
+North  39     ``ring_out_data[9]``   output     Metal2  965.800        1663.820
+North  40     ``ring_out_sop``       output     Metal2  966.760        1663.820
+North  41     ``ring_out_valid``     output     Metal2  967.720        1663.820
+North  42     ``seq_start``          input      Metal2  968.680        1663.820
+North  43     ``seq_done``           output     Metal2  969.640        1663.820
+North  44     ``clk_core``           input      Metal2  1180.840       1663.820
+North  45     ``scan_out[3]``        output     Metal2  1374.760       1663.820
+North  46     ``scan_out[2]``        output     Metal2  1375.720       1663.820
+North  47     ``scan_out[9]``        output     Metal2  1376.680       1663.820
+North  48     ``scan_out[4]``        output     Metal2  1378.600       1663.820
+North  49     ``scan_out[5]``        output     Metal2  1380.520       1663.820
+North  50     ``scan_out[1]``        output     Metal2  1382.440       1663.820
+North  51     ``scan_out[8]``        output     Metal2  1384.360       1663.820
+North  52     ``scan_out[7]``        output     Metal2  1385.320       1663.820
+North  53     ``scan_out[0]``        output     Metal2  1386.280       1663.820
+North  54     ``scan_out[6]``        output     Metal2  1387.240       1663.820
+North  55     ``scan_en``            input      Metal2  1388.200       1663.820
 North  56     ``scan_in[9]``         input      Metal2  1396.840       1663.820
 North  57     ``scan_in[8]``         input      Metal2  1397.800       1663.820
 North  58     ``scan_in[7]``         input      Metal2  1398.760       1663.820
@@ -643,40 +642,40 @@ North  62     ``scan_in[3]``         input      Metal2  1402.600       1663.820
 North  63     ``scan_in[2]``         input      Metal2  1403.560       1663.820
 North  64     ``scan_in[1]``         input      Metal2  1404.520       1663.820
 North  65     ``scan_in[0]``         input      Metal2  1412.200       1663.820
-East   1      ``mv_data[28]``        output     Metal3  2325.680       855.400
-East   2      ``mv_data[15]``        output     Metal3  2325.680       856.240
-East   3      ``mv_data[14]``        output     Metal3  2325.680       857.080
-East   4      ``mv_data[22]``        output     Metal3  2325.680       857.920
-East   5      ``mv_data[17]``        output     Metal3  2325.680       862.120
-East   6      ``mv_valid``           output     Metal3  2325.680       863.800
-East   7      ``mv_data[16]``        output     Metal3  2325.680       864.640
-East   8      ``mv_data[18]``        output     Metal3  2325.680       865.480
-East   9      ``mv_data[11]``        output     Metal3  2325.680       866.320
-East   10     ``mv_ready``           input      Metal3  2325.680       867.160
-East   11     ``mv_data[27]``        output     Metal3  2325.680       868.000
-East   12     ``mv_data[4]``         output     Metal3  2325.680       868.840
-East   13     ``mv_data[6]``         output     Metal3  2325.680       871.360
-East   14     ``mv_data[2]``         output     Metal3  2325.680       878.080
-East   15     ``mv_data[9]``         output     Metal3  2325.680       878.920
-East   16     ``mv_data[25]``        output     Metal3  2325.680       879.760
-East   17     ``mv_data[20]``        output     Metal3  2325.680       881.440
-East   18     ``mv_data[12]``        output     Metal3  2325.680       882.280
-East   19     ``mv_data[8]``         output     Metal3  2325.680       883.120
-East   20     ``mv_data[29]``        output     Metal3  2325.680       883.960
-East   21     ``mv_data[7]``         output     Metal3  2325.680       889.840
-East   22     ``mv_data[0]``         output     Metal3  2325.680       895.720
-East   23     ``mv_data[23]``        output     Metal3  2325.680       898.240
-East   24     ``mv_data[30]``        output     Metal3  2325.680       900.760
-East   25     ``mv_data[19]``        output     Metal3  2325.680       901.600
-East   26     ``mv_data[13]``        output     Metal3  2325.680       902.440
-East   27     ``mv_data[26]``        output     Metal3  2325.680       903.280
-East   28     ``mv_data[10]``        output     Metal3  2325.680       908.320
-East   29     ``mv_data[31]``        output     Metal3  2325.680       909.160
-East   30     ``mv_data[21]``        output     Metal3  2325.680       910.000
-East   31     ``mv_data[5]``         output     Metal3  2325.680       913.360
-East   32     ``mv_data[24]``        output     Metal3  2325.680       915.040
-East   33     ``mv_data[3]``         output     Metal3  2325.680       916.720
-East   34     ``mv_data[1]``         output     Metal3  2325.680       917.560
+East   1      ``mv_data[18]``        output     Metal3  2325.680       841.960
+East   2      ``mv_data[12]``        output     Metal3  2325.680       843.640
+East   3      ``mv_data[11]``        output     Metal3  2325.680       847.000
+East   4      ``mv_data[15]``        output     Metal3  2325.680       857.080
+East   5      ``mv_data[1]``         output     Metal3  2325.680       857.920
+East   6      ``mv_data[31]``        output     Metal3  2325.680       858.760
+East   7      ``mv_valid``           output     Metal3  2325.680       859.600
+East   8      ``mv_data[5]``         output     Metal3  2325.680       860.440
+East   9      ``mv_ready``           input      Metal3  2325.680       861.280
+East   10     ``mv_data[17]``        output     Metal3  2325.680       862.960
+East   11     ``mv_data[13]``        output     Metal3  2325.680       863.800
+East   12     ``mv_data[3]``         output     Metal3  2325.680       871.360
+East   13     ``mv_data[27]``        output     Metal3  2325.680       872.200
+East   14     ``mv_data[23]``        output     Metal3  2325.680       873.880
+East   15     ``mv_data[7]``         output     Metal3  2325.680       877.240
+East   16     ``mv_data[29]``        output     Metal3  2325.680       881.440
+East   17     ``mv_data[6]``         output     Metal3  2325.680       883.960
+East   18     ``mv_data[14]``        output     Metal3  2325.680       888.160
+East   19     ``mv_data[2]``         output     Metal3  2325.680       889.840
+East   20     ``mv_data[30]``        output     Metal3  2325.680       890.680
+East   21     ``mv_data[24]``        output     Metal3  2325.680       894.040
+East   22     ``mv_data[21]``        output     Metal3  2325.680       897.400
+East   23     ``mv_data[0]``         output     Metal3  2325.680       899.080
+East   24     ``mv_data[16]``        output     Metal3  2325.680       902.440
+East   25     ``mv_data[20]``        output     Metal3  2325.680       903.280
+East   26     ``mv_data[28]``        output     Metal3  2325.680       905.800
+East   27     ``mv_data[9]``         output     Metal3  2325.680       906.640
+East   28     ``mv_data[8]``         output     Metal3  2325.680       907.480
+East   29     ``mv_data[25]``        output     Metal3  2325.680       913.360
+East   30     ``mv_data[4]``         output     Metal3  2325.680       914.200
+East   31     ``mv_data[10]``        output     Metal3  2325.680       915.040
+East   32     ``mv_data[22]``        output     Metal3  2325.680       915.880
+East   33     ``mv_data[26]``        output     Metal3  2325.680       917.560
+East   34     ``mv_data[19]``        output     Metal3  2325.680       918.400
 =====  =====  =====================  =========  ======  =============  =============
 
 =======  ======  =========  ===========  ==================  ==================
@@ -700,12 +699,12 @@ the chip.
 Static drop is limited to 3% of each rail from the chip's supply to any cell of the
 block, and the drops of the two levels add. The block takes 0.5% of it, from its
 TopMetal1 pins to its cells, and leaves 2.5% to the chip, from its supplies down to the
-block's TopMetal1 pins. Sign-off measured 0.072% (0.86 mV) at 110 MHz, 0.075%
-(0.90 mV) at 115 MHz, 0.107% (1.28 mV) in the 130 MHz grade and 0.091% (1.09 mV) in the
+block's TopMetal1 pins. Sign-off measured 0.076% (0.91 mV) at 110 MHz, 0.079%
+(0.95 mV) at 115 MHz, 0.067% (0.80 mV) in the 130 MHz grade and 0.064% (0.77 mV) in the
 64-site derivative inside the block with the supply applied along every TopMetal1 pin
-shape (run record *Release 1.5*), so the block keeps most of its share in reserve. The
-grade draws 35.55 mW in the workload at 130 MHz and the derivative 38.86 mW at
-110 MHz, against 31.47 mW for the base at 110 MHz; the decoupling cells' leakage is about
+shape (run record *Release 1.6*), so the block keeps most of its share in reserve. The
+grade draws 35.45 mW in the workload at 130 MHz and the derivative 39.57 mW at
+110 MHz, against 31.73 mW for the base at 110 MHz; the decoupling cells' leakage is about
 0.07 mW of each. The drop figures do not include the drop along a TopMetal1 strap between the chip's vias, so count it in the chip's
 share, or feed each strap at short intervals.
 
@@ -728,7 +727,7 @@ are clean with them in. They hang on the one supply pair of the rows, ``VDD`` an
 against 0.02 mW without them), and they are left out of the utilization figures and of
 the hand-off netlist, as the fill cells are.
 
-.. list-table:: Decoupling cells of each database (route stage's fill report, release-1.5 builds)
+.. list-table:: Decoupling cells of each database (route stage's fill report, release-1.6 build)
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -738,25 +737,25 @@ the hand-off netlist, as the fill cells are.
      - 130 MHz grade
      - 64-site derivative
    * - Decoupling cells (7-site, 4-site)
-     - 89,276 (79,112, 10,164)
+     - 89,600 (79,431, 10,169)
      - the base's, all in place
-     - 89,486 (78,829, 10,657)
-     - 92,958 (81,801, 11,157)
+     - 90,388 (79,895, 10,493)
+     - 93,022 (81,657, 11,365)
    * - Area
-     - 1,078,552 um2
-     - 1,078,552 um2
-     - 1,078,536 um2
-     - 1,119,911 um2
+     - 1,082,640 um2
+     - 1,082,640 um2
+     - 1,090,884 um2
+     - 1,119,592 um2
    * - Share of the free sites (supply pair ``VDD``/``VSS``)
-     - 94.14% of 631,445
-     - 94.14% of 631,445
-     - 93.99% of 632,451
-     - 93.84% of 657,782
+     - 94.14% of 633,809
+     - 94.14% of 633,809
+     - 94.25% of 637,886
+     - 93.77% of 658,057
    * - Free sites left to fill cells: gaps under 4 sites; remainders
-     - 13,502; 23,503
+     - 13,370; 23,746
      - the base's
-     - 14,796; 23,224
-     - 14,880; 25,667
+     - 13,139; 23,510
+     - 14,943; 26,055
 
 The block carries no metal fill on any layer, so the metal and active density over the
 block is left to the chip. Run the chip's fill over the block's area together with the
@@ -871,7 +870,7 @@ describes the modes.
      - ``clk_core``
      - ``scan_in[0]`` to ``scan_in[7]``
      - ``scan_out[0]`` to ``scan_out[7]``
-     - 1,311 or 1,312 flops (base and 115 MHz revision); 1,311 to 1,312 (130 MHz grade)
+     - 1,311 or 1,312 flops (base, 115 MHz revision and 130 MHz grade)
    * - 8
      - ``clk_cam``
      - ``scan_in[8]``
@@ -881,7 +880,7 @@ describes the modes.
      - ``clk_ring``
      - ``scan_in[9]``
      - ``scan_out[9]``
-     - 115 flops
+     - 116 flops
 
 The chains are stitched by location after global placement, so a new layout can change
 their order and, by a few flops, the split of the core flops between the eight core
