@@ -161,6 +161,40 @@ The verdict is SIGNOFF OPEN on the frozen row alone, with the same words as befo
 round touched nothing, so the revision's final DEF is the base's (SHA-256
 10d826a3e540).
 
+Release 1.6
+-----------
+
+The release-1.6 build (commit 1743666, run record *Release 1.6*) ran the round on the
+base of the RTL with the ring node's mended write flag, at 8.6957 ns on the base's
+sign-off parasitics::
+
+  timing (ns)             start  repaired   routed
+  setup WNS               0.953     0.964    0.968
+  setup TNS               0.000     0.000    0.000
+  hold WNS                0.074     0.100    0.091
+
+  instances            this round  since base
+  touched                       0           0
+  budget              2172 instances, 4% of the base's 54316
+  nets rerouted       0
+  DRC after reroute   0
+  antenna faults      0
+  run time            32 s (read 11, repair 5, place 0, route 3, timing 3)
+  frozen cells        unchanged
+  timing met          yes
+
+=======  ========  ==========  ==========  =========  ========  =====
+Round    Period    Setup WNS   Setup TNS   Hold WNS   Touched   DRC
+=======  ========  ==========  ==========  =========  ========  =====
+1        8.6957    +0.968      0           +0.091     0         0
+=======  ========  ==========  ==========  =========  ========  =====
+
+The whole sign-off of the revision passed 29 checks (setup +0.992 ns, hold +0.083 ns in
+both modes, power 32.63 mW, drop 0.079%), and the own checks passed on its database.
+The verdict is SIGNOFF OPEN on the frozen row alone, with the same words as before; the
+round touched nothing, so the revision's final DEF is the base's (SHA-256
+779f7e56d498).
+
 Earlier runs
 ------------
 

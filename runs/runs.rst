@@ -67,6 +67,10 @@ release 1.5, base        db27021  sign-off          +1.429    0        +0.081   
 release 1.5, 115 MHz     db27021  sign-off          +1.034    0        +0.081     0         0      1,105,127     release_1_5.rst
 release 1.5, 130 MHz     0955bad  sign-off          +0.276    0        +0.076     0         0      1,103,302     release_1_5.rst
 release 1.5, n64         0955bad  sign-off          +1.382    0        +0.087     0         0      1,213,471     release_1_5.rst
+release 1.6, base        1743666  sign-off          +1.387    0        +0.083     0         0      1,100,838     release_1_6.rst
+release 1.6, 115 MHz     1743666  sign-off          +0.992    0        +0.083     0         0      1,100,838     release_1_6.rst
+release 1.6, 130 MHz     1743666  sign-off          +0.394    0        +0.068     0         0      1,093,441     release_1_6.rst
+release 1.6, n64         1743666  sign-off          +1.434    0        +0.077     0         0      1,212,972     release_1_6.rst
 =======================  =======  ================  ========  =======  =========  ========  =====  ============  ===============================
 
 The synthesis figure of the first run is synthesis's own estimate before placement. The
@@ -114,3 +118,7 @@ The release-1.5 rows are of the RTL with the core reset in step for the site tab
 row table's read clock, and the derivative's sign-off failed its electrical check on the
 unbuffered port ``rst_core_n`` and was stopped; both were built and signed off again at
 commit 0955bad, each in a build folder of its own (record *Release 1.5*).
+
+The release-1.6 rows are of the RTL with the ring node's write flag loaded with the
+packet's last flit (*Design review*, S4). One ``make signoff`` built and signed off all
+four databases (record *Release 1.6*).
