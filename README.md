@@ -254,10 +254,9 @@ on its planted fault (the base laid out through the clock tree, one scan link's 
 shortened). It then takes the 64-site derivative through the sign-off command's bench,
 mutant and coverage checks at 64, its flow through global placement, the equivalence
 proof of that netlist, the early check and the floorplan check. It ends with a count of
-passed and failed steps: 15 passed in 29 minutes 36 s on a fresh clone of commit
-351bc6b (the release-1.6 RTL with the unit bench `ring`) beside two sign-off runs;
-21 minutes 12 s on commit a01c63e with the machine otherwise idle, before the unit bench
-`ring`. The later commits change documents and run records.
+passed and failed steps: 15 passed in 19 minutes 42 s on a fresh clone of commit
+b8700d1 with the machine otherwise idle (29 minutes 36 s on commit 351bc6b, the same
+code, beside two sign-off runs). The later commits change the README alone.
 
 Other targets:
 - `make gds` runs synthesis, floorplan, power grid, placement, scan stitching, clock tree,
